@@ -1,0 +1,10 @@
+include = "signoff/zrop.limits.toml"
+design = "designs/zrop.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]

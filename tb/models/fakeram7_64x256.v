@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_64x256
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // Write, and read the old word
+  // Read data is unknown after a cycle with chip enable low, as the macro gives.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 256'bx;
+    end
+  end
+
+endmodule
