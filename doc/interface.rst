@@ -107,7 +107,11 @@ in cycle t-1, the output appears in cycle t+11. Contention is any of: a
 its tile or of an earlier quad in its pipe, a bank conflict, a flush, or an
 earlier backlog in its pipe's queue (for example from lanes of one row that
 meet on one pipe). A state token inserted in a row slot adds no latency to
-later rows. The bound that the colour ROP is matched to is 12 cycles.
+later rows. The one exception is a row presented on ``qi_`` in a cycle with
+``co_stall`` high. It is accepted, because ``qi_stall`` follows ``co_stall``
+one cycle later, and it is in the east port register in cycle t+12 although
+no stall cycle finds it inside the unit. The bound that the colour ROP is
+matched to is 12 cycles.
 
 L2 credit link, north edge
 --------------------------
@@ -125,7 +129,8 @@ port                dir    width description
 ``l2_rsp_tag``      in     5     tag of the read being answered
 ``l2_rsp_data``     in     256   read data
 ``l2_rsp_credit``   out    1     one response credit granted per cycle high
-``l2_link_up``      out    1     the unit is out of reset and its credits are zero
+``l2_link_up``      out    1     high while the unit is out of reset, rising with its
+                                 request credits at zero
 =================== ====== ===== ===========================================
 
 Each request and response is one 256-bit beat. Beat b of a tile carries tile
