@@ -1,0 +1,51 @@
+// East port register
+
+module east_port
+  import zrop_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     row_ready,
+  input  logic [LANES-1:0]         row_valid,
+  input  logic [LANES*SAMPLES-1:0] row_cover,
+  input  logic                     co_stall,
+  output logic [LANES-1:0]         co_valid,
+  output logic [LANES*SAMPLES-1:0] co_cov,
+  output logic                     co_stall_held
+);
+
+  logic [LANES-1:0] east_valid;
+  logic             cover_clk;
+
+  // Hold the row while the colour ROP stalls
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      east_valid <= '0;
+    else if (!co_stall)
+      east_valid <= row_valid;
+  end
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(row_ready && !co_stall),
+    .test_enable(scan_en),
+    .gated_clk(cover_clk)
+  );
+
+  always_ff @(posedge cover_clk) begin
+    co_cov <= row_cover;
+  end
+
+  assign co_valid = rst_n ? east_valid : '0;
+
+  // Pass the stall to the west port one cycle later
+  // This register is placed near the middle of the die, so both of its wires fit in a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      co_stall_held <= 1'b0;
+    else
+      co_stall_held <= co_stall;
+  end
+
+endmodule

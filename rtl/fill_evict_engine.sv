@@ -1,0 +1,512 @@
+// Fill and evict engine
+
+module fill_evict_engine
+  import zrop_pkg::*;
+#(
+  parameter int FILL_CREDITS = 4,
+  parameter int RESPONSE_CREDITS = 64,
+  parameter int LINK_DELAY = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // Tile requests captured next to the pipes
+  input  logic [PIPES-1:0]             request_valid,
+  input  logic [PIPES-1:0]             request_evict,
+  input  logic [PIPES-1:0]             request_fill,
+  input  logic [PIPES*PIPE_TILE_W-1:0] request_fill_tile,
+  input  logic [PIPES*PIPE_TILE_W-1:0] request_victim_tile,
+  input  logic [PIPES-1:0]             flush_done,
+
+  // Fill and evict words of every pipe
+  output logic [PIPES-1:0]             fd_valid,
+  output logic [PIPES*4-1:0]           fd_index,
+  output logic [PIPES*WORD_W-1:0]      fd_data,
+  input  logic [PIPES-1:0]             fd_credit,
+  input  logic [PIPES-1:0]             ed_valid,
+  input  logic [PIPES*4-1:0]           ed_index,
+  input  logic [PIPES*WORD_W-1:0]      ed_data,
+  output logic [PIPES-1:0]             ed_credit,
+
+  // L2 link
+  output logic                         l2_req_valid,
+  output logic                         l2_req_write,
+  output logic [L2_ADDR_W-1:0]         l2_req_addr,
+  output logic [L2_TAG_W-1:0]          l2_req_tag,
+  output logic [BEAT_W-1:0]            l2_req_data,
+  input  logic                         l2_req_credit,
+  input  logic                         l2_rsp_valid,
+  input  logic [L2_TAG_W-1:0]          l2_rsp_tag,
+  input  logic [BEAT_W-1:0]            l2_rsp_data,
+  output logic                         l2_rsp_credit,
+  output logic                         l2_link_up,
+
+  // Flush and status
+  input  logic                         flush_start,
+  output logic                         flush_busy,
+  output logic                         link_up,
+  output logic                         idle
+);
+
+  localparam int GRANT_W = $clog2(RESPONSE_CREDITS + 1);
+  localparam int DELAY_W = $clog2(LINK_DELAY + 1);
+
+  // Bring the link up a few cycles after reset
+  // Credits and responses still on the wires from before the reset arrive while the link is down
+  // and are ignored, so both credit loops restart from zero.
+  logic [DELAY_W-1:0] link_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_delay <= DELAY_W'(LINK_DELAY);
+      link_up <= 1'b0;
+    end else begin
+      if (link_delay != '0)
+        link_delay <= link_delay - DELAY_W'(1);
+      link_up <= link_delay == '0;
+    end
+  end
+
+  assign l2_link_up = rst_n && link_up;
+
+  // Register the link inputs first
+  logic                rsp_valid_in;
+  logic                req_credit_in;
+  logic                rsp_valid;
+  logic                req_credit;
+  logic [L2_TAG_W-1:0] rsp_tag;
+  logic [BEAT_W-1:0]   rsp_data;
+  logic                rsp_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_in <= 1'b0;
+      req_credit_in <= 1'b0;
+    end else begin
+      rsp_valid_in <= l2_rsp_valid;
+      req_credit_in <= l2_req_credit;
+    end
+  end
+
+  assign rsp_valid = rsp_valid_in && link_up;
+  assign req_credit = req_credit_in && link_up;
+
+  always_ff @(posedge clk) begin
+    rsp_tag <= l2_rsp_tag;
+  end
+
+  clock_gate u_rsp_gate (
+    .clk(clk),
+    .enable(l2_rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data <= l2_rsp_data;
+  end
+
+  // Tile state of every pipe
+  logic [PIPES-1:0]       fill_open;
+  logic [PIPE_TILE_W-1:0] fill_tile [PIPES];
+  logic [3:0]             fill_requested [PIPES];
+  logic [3:0]             fill_delivered [PIPES];
+  logic [TILE_BEATS-1:0]  fill_outstanding [PIPES];
+  logic [TILE_BEATS-1:0]  fill_staged [PIPES];
+  logic [PIPES-1:0]       evict_open;
+  logic [PIPE_TILE_W-1:0] victim_tile [PIPES];
+  logic [3:0]             evict_sent [PIPES];
+  logic [TILE_BEATS-1:0]  evict_staged [PIPES];
+
+  // Fill and evict ports next to the pipes
+  logic [PIPES-1:0]             beat_load;
+  logic [2:0]                   load_beat;
+  logic [BEAT_W-1:0]            fill_bus;
+  logic [PIPES-1:0]             fill_ready_now;
+  logic [PIPES-1:0]             fill_ready_next;
+  logic [PIPES-1:0]             fill_port_idle;
+  logic [PIPES-1:0]             evict_ready;
+  logic [2:0]                   evict_beat [PIPES];
+  logic [1:0][BEAT_W-1:0]       evict_pair [PIPES];
+  logic [PIPES-1:0]             evict_oldest;
+  logic [PIPES-1:0]             evict_take;
+  logic [PIPES-1:0]             evict_finish;
+  logic [PIPES-1:0]             evict_port_idle;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_port
+
+    fill_port #(
+      .CREDITS(FILL_CREDITS)
+    ) u_fill (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .beat_load(beat_load[p]),
+      .beat_index(load_beat),
+      .beat_data(fill_bus),
+      .ready_now(fill_ready_now[p]),
+      .ready_next(fill_ready_next[p]),
+      .idle(fill_port_idle[p]),
+      .fd_valid(fd_valid[p]),
+      .fd_index(fd_index[4*p +: 4]),
+      .fd_data(fd_data[WORD_W*p +: WORD_W]),
+      .fd_credit(fd_credit[p])
+    );
+
+    evict_port u_evict (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .ed_valid(ed_valid[p]),
+      .ed_index(ed_index[4*p +: 4]),
+      .ed_data(ed_data[WORD_W*p +: WORD_W]),
+      .ed_credit(ed_credit[p]),
+      .beat_ready(evict_ready[p]),
+      .beat_index(evict_beat[p]),
+      .beat_pair(evict_pair[p]),
+      .beat_oldest(evict_oldest[p]),
+      .beat_take(evict_take[p]),
+      .evict_sent(evict_finish[p]),
+      .idle(evict_port_idle[p])
+    );
+
+  end
+
+  // Fill response from the link register
+  logic [1:0] rsp_pipe;
+  logic [2:0] rsp_beat;
+  logic       rsp_match;
+  logic       rsp_through;
+  logic       rsp_stage;
+  logic       fill_read_pending;
+  logic [1:0] fill_read_pipe;
+  logic [2:0] fill_read_beat;
+
+  assign rsp_pipe = rsp_tag[4:3];
+  assign rsp_beat = rsp_tag[2:0];
+  assign rsp_match = rsp_valid && fill_outstanding[rsp_pipe][rsp_beat];
+  assign rsp_through = rsp_match && fill_ready_now[rsp_pipe] && !fill_read_pending;
+  assign rsp_stage = rsp_match && !rsp_through;
+
+  // Read a staged fill beat for a pipe that can take it next cycle
+  // The staging port is left to the response whenever the response has to be written.
+  logic             fill_read;
+  logic [1:0]       fill_read_pick;
+  logic [2:0]       fill_read_pick_beat;
+  logic [PIPES-1:0] fill_read_want;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      fill_read_want[p] = fill_staged[p] != '0 && fill_ready_next[p];
+    fill_read = !rsp_stage && fill_read_want != '0;
+    fill_read_pick = '0;
+    for (int p = PIPES - 1; p >= 0; p--)
+      if (fill_read_want[p])
+        fill_read_pick = 2'(p);
+    fill_read_pick_beat = '0;
+    for (int b = TILE_BEATS - 1; b >= 0; b--)
+      if (fill_staged[fill_read_pick][b])
+        fill_read_pick_beat = 3'(b);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_read_pending <= 1'b0;
+    else
+      fill_read_pending <= fill_read;
+  end
+
+  always_ff @(posedge clk) begin
+    fill_read_pipe <= fill_read_pick;
+    fill_read_beat <= fill_read_pick_beat;
+  end
+
+  // Fill staging buffer
+  logic [BEAT_W-1:0] fill_stage_data;
+
+  staging_buffer u_fill_stage (
+    .clk(clk),
+    .chip_enable(rsp_stage || fill_read),
+    .write_enable(rsp_stage),
+    .address(rsp_stage ? {1'b0, rsp_pipe, rsp_beat} : {1'b0, fill_read_pick, fill_read_pick_beat}),
+    .write_data(rsp_data),
+    .read_data(fill_stage_data)
+  );
+
+  // Load a fill beat into its pipe port
+  assign fill_bus = fill_read_pending ? fill_stage_data : rsp_data;
+  assign load_beat = fill_read_pending ? fill_read_beat : rsp_beat;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      beat_load[p] = (fill_read_pending && fill_read_pipe == 2'(p)) || (rsp_through && rsp_pipe == 2'(p));
+  end
+
+  // Pick one request for the link
+  // Pipes take turns, and a ready evict beat goes before a fill read of its pipe. A fill read
+  // waits only while its own tile is still being evicted, so it returns the written data. One
+  // queue in issue order would let an evict whose words wait behind rows in the collector block
+  // the fill that those rows need.
+  logic [7:0]       request_credit;
+  logic [1:0]       turn;
+  logic             evict_read_pending;
+  logic [1:0]       evict_read_pipe;
+  logic [2:0]       evict_read_beat;
+  logic [PIPES-1:0] evict_direct;
+  logic [PIPES-1:0] evict_staged_next;
+  logic [PIPES-1:0] fill_next;
+  logic [PIPES-1:0] candidate;
+  logic             pick;
+  logic [1:0]       pick_pipe;
+  logic             pick_direct;
+  logic             pick_staged;
+  logic             pick_fill;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      evict_direct[p] = evict_open[p] && evict_ready[p] && evict_beat[p] == evict_sent[p][2:0] && !evict_read_pending;
+      evict_staged_next[p] = evict_open[p] && evict_staged[p][evict_sent[p][2:0]];
+      fill_next[p] = fill_open[p] && !fill_requested[p][3] && !evict_read_pending
+        && !(evict_open[p] && victim_tile[p] == fill_tile[p]);
+      candidate[p] = evict_direct[p] || evict_staged_next[p] || fill_next[p];
+    end
+
+    pick_pipe = turn;
+    for (int i = PIPES - 1; i >= 0; i--)
+      if (candidate[2'(turn + 2'(i))])
+        pick_pipe = turn + 2'(i);
+
+    pick = request_credit != '0 && candidate != '0;
+    pick_staged = pick && evict_staged_next[pick_pipe];
+    pick_direct = pick && !pick_staged && evict_direct[pick_pipe];
+    pick_fill = pick && !pick_staged && !pick_direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_credit <= '0;
+      turn <= '0;
+      evict_read_pending <= 1'b0;
+    end else begin
+      request_credit <= request_credit + 8'(req_credit) - 8'(pick);
+      if (pick)
+        turn <= pick_pipe + 2'd1;
+      evict_read_pending <= pick_staged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    evict_read_pipe <= pick_pipe;
+    evict_read_beat <= evict_sent[pick_pipe][2:0];
+  end
+
+  // Move one beat a cycle out of the evict ports
+  // A beat goes straight to the link when it is picked, and into staging otherwise, unless
+  // it is the next beat of its tile and the link still has credit for it.
+  logic             evict_write;
+  logic [1:0]       evict_write_pipe;
+  logic [PIPES-1:0] evict_write_want;
+  logic [1:0]       evict_bus_pipe;
+  logic [BEAT_W-1:0] evict_bus;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      evict_write_want[p] = evict_ready[p] && (evict_beat[p] != evict_sent[p][2:0] || request_credit == '0);
+    evict_write = !pick_staged && !pick_direct && evict_write_want != '0;
+    evict_write_pipe = '0;
+    for (int p = PIPES - 1; p >= 0; p--)
+      if (evict_write_want[p])
+        evict_write_pipe = 2'(p);
+    evict_bus_pipe = pick_direct ? pick_pipe : evict_write_pipe;
+    evict_bus = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      evict_take[p] = (pick_direct || evict_write) && evict_bus_pipe == 2'(p);
+      for (int r = 0; r < 2; r++)
+        evict_bus = evict_bus | (evict_pair[p][r] & {BEAT_W{evict_bus_pipe == 2'(p) && evict_oldest[p] == 1'(r)}});
+    end
+  end
+
+  // Evict staging buffer
+  logic [BEAT_W-1:0] evict_stage_data;
+
+  staging_buffer u_evict_stage (
+    .clk(clk),
+    .chip_enable(evict_write || pick_staged),
+    .write_enable(evict_write),
+    .address(evict_write ? {1'b0, evict_write_pipe, evict_beat[evict_write_pipe]} : {1'b0, pick_pipe, evict_sent[pick_pipe][2:0]}),
+    .write_data(evict_bus),
+    .read_data(evict_stage_data)
+  );
+
+  // Link request register
+  logic             request_load;
+  logic             request_write;
+  logic [1:0]       request_pipe;
+  logic [2:0]       request_beat;
+  logic [PIPE_TILE_W-1:0] request_tile;
+  logic             data_clk;
+
+  always_comb begin
+    request_load = evict_read_pending || pick_direct || pick_fill;
+    request_write = evict_read_pending || pick_direct;
+    request_pipe = evict_read_pending ? evict_read_pipe : pick_pipe;
+    if (evict_read_pending)
+      request_beat = evict_read_beat;
+    else if (pick_direct)
+      request_beat = evict_sent[pick_pipe][2:0];
+    else
+      request_beat = fill_requested[pick_pipe][2:0];
+    request_tile = request_write ? victim_tile[request_pipe] : fill_tile[request_pipe];
+  end
+
+  logic request_valid_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid_held <= 1'b0;
+    else
+      request_valid_held <= request_load;
+  end
+
+  assign l2_req_valid = rst_n && request_valid_held;
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      l2_req_write <= request_write;
+      l2_req_addr <= {request_tile[PIPE_TILE_W-1:11], request_pipe[1], request_tile[10:0], request_pipe[0], request_beat};
+      l2_req_tag <= request_write ? '0 : {request_pipe, request_beat};
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(request_load && request_write),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    l2_req_data <= evict_read_pending ? evict_stage_data : evict_bus;
+  end
+
+  // Tile state updates
+  always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      evict_finish[p] = evict_open[p] && evict_sent[p] == 4'(TILE_BEATS - 1)
+        && (pick_staged || pick_direct) && pick_pipe == 2'(p);
+  end
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_tile
+
+    // Fill of a new tile
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_open[p] <= 1'b0;
+        fill_outstanding[p] <= '0;
+        fill_staged[p] <= '0;
+      end else begin
+        if (request_valid[p] && request_fill[p])
+          fill_open[p] <= 1'b1;
+        else if (beat_load[p] && fill_delivered[p] == 4'(TILE_BEATS - 1))
+          fill_open[p] <= 1'b0;
+        for (int b = 0; b < TILE_BEATS; b++) begin
+          if (pick_fill && pick_pipe == 2'(p) && fill_requested[p][2:0] == 3'(b))
+            fill_outstanding[p][b] <= 1'b1;
+          else if (rsp_match && rsp_pipe == 2'(p) && rsp_beat == 3'(b))
+            fill_outstanding[p][b] <= 1'b0;
+          if (rsp_stage && rsp_pipe == 2'(p) && rsp_beat == 3'(b))
+            fill_staged[p][b] <= 1'b1;
+          else if (fill_read && fill_read_pick == 2'(p) && fill_read_pick_beat == 3'(b))
+            fill_staged[p][b] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[p] && request_fill[p]) begin
+        fill_tile[p] <= request_fill_tile[PIPE_TILE_W*p +: PIPE_TILE_W];
+        fill_requested[p] <= '0;
+        fill_delivered[p] <= '0;
+      end else begin
+        if (pick_fill && pick_pipe == 2'(p))
+          fill_requested[p] <= fill_requested[p] + 4'd1;
+        if (beat_load[p])
+          fill_delivered[p] <= fill_delivered[p] + 4'd1;
+      end
+    end
+
+    // Evict of a dirty victim
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        evict_open[p] <= 1'b0;
+        evict_staged[p] <= '0;
+      end else begin
+        if (request_valid[p] && request_evict[p])
+          evict_open[p] <= 1'b1;
+        else if (evict_finish[p])
+          evict_open[p] <= 1'b0;
+        for (int b = 0; b < TILE_BEATS; b++) begin
+          if (evict_write && evict_write_pipe == 2'(p) && evict_beat[p] == 3'(b))
+            evict_staged[p][b] <= 1'b1;
+          else if (pick_staged && pick_pipe == 2'(p) && evict_sent[p][2:0] == 3'(b))
+            evict_staged[p][b] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[p] && request_evict[p]) begin
+        victim_tile[p] <= request_victim_tile[PIPE_TILE_W*p +: PIPE_TILE_W];
+        evict_sent[p] <= '0;
+      end else if ((pick_staged || pick_direct) && pick_pipe == 2'(p)) begin
+        evict_sent[p] <= evict_sent[p] + 4'd1;
+      end
+    end
+
+  end
+
+  // Grant a response credit for every free fill staging entry
+  logic [GRANT_W-1:0] grant;
+  logic               credit_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= GRANT_W'(RESPONSE_CREDITS);
+      credit_pulse <= 1'b0;
+    end else begin
+      grant <= grant + GRANT_W'(rsp_valid && !rsp_stage) + GRANT_W'(fill_read) - GRANT_W'(link_up && grant != '0);
+      credit_pulse <= link_up && grant != '0;
+    end
+  end
+
+  assign l2_rsp_credit = rst_n && credit_pulse;
+
+  // Track flushes until the last evict beat has left on the link
+  logic [PIPES-1:0][4:0] flush_count;
+  logic [PIPES-1:0]      flush_wait;
+  logic                  link_busy;
+
+  assign link_busy = evict_read_pending || request_valid_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_count <= '0;
+      flush_wait <= '0;
+      flush_busy <= 1'b0;
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        flush_count[p] <= flush_count[p] + 5'(flush_start) - 5'(flush_done[p]);
+        if (flush_done[p] && evict_open[p])
+          flush_wait[p] <= 1'b1;
+        else if (!evict_open[p] && !link_busy)
+          flush_wait[p] <= 1'b0;
+      end
+      flush_busy <= flush_start || flush_count != '0 || flush_wait != '0;
+    end
+  end
+
+  assign idle = fill_open == '0 && evict_open == '0 && &fill_port_idle && &evict_port_idle
+    && !rsp_valid && !fill_read_pending && !evict_read_pending && !request_valid_held && !flush_busy;
+
+endmodule
