@@ -61,7 +61,7 @@ The model reports an error when:
 - STATUS flush busy falls while the L2 does not yet hold every update made
   before the flush token;
 - a state is reached from which the unit can never drain (liveness), or in
-  which no step is possible (deadlock).
+  which no step changes the state (deadlock).
 
 Pipe model
 ----------
@@ -92,18 +92,19 @@ Nothing after the schedule stage ever stalls. The model reports an error when:
 - the ALU or an evict read uses read data that is unknown, such as an unwritten
   bank word or the read-data register of a cycle without a read;
 - a write or fill word reaches a full write buffer;
-- a hit quad is refused by the write-buffer check although its bank was not
-  read in the previous cycle, has no write in the output register, and no tile
-  request is open (the bank rate, see rule S3);
-- the pipe can no longer drain (liveness at the default size, deadlock at
-  every size).
+- a hit quad is refused by the write-buffer check although no tile request is
+  open and no quad of its bank was issued in the previous cycle or three
+  cycles before (the bank rate, see rule S3);
+- the pipe can no longer drain (liveness at the default size), or no cycle
+  changes the state (deadlock, at every size).
 
 Rules fixed by the models
 -------------------------
 
-These rules are part of the specification. The RTL of the tag table,
-scheduler and engine must follow them exactly, because the models pass with
-them and fail without them (see `Counterexamples and directed tests`_).
+These rules are part of the specification, and the RTL of the tag table,
+scheduler and engine must follow them. Both models pass with all of them. Each
+rule that has a fault run makes its model fail when it is cleared (see
+`Counterexamples and directed tests`_).
 
 Tag table and input queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,11 +162,11 @@ with the read issued in the same cycle. The scheduler refuses the read when
 the check fails. That refusal is the drain cycle it forces.
 
 S3. Each bank drains its oldest entry in every cycle in which it is not read.
-With rule S2 a hit whose bank was not read in the previous cycle and has no
-write in the output register is never refused, so two banks in rotation take
-one quad a cycle and one bank takes one quad every two cycles, at
-``WB_ENTRIES`` of 1 and 2. A reservation that counts every write in flight
-loses this rate.
+With rule S2, and no tile request open, a hit is never refused when no quad of
+its bank was issued in the previous cycle or three cycles before. Two banks
+in rotation therefore take one quad a cycle, and one bank takes one quad every
+two cycles, at ``WB_ENTRIES`` of 1 and 2. A reservation that counts every
+buffered and in-flight write loses this rate at ``WB_ENTRIES`` of 1.
 
 S4. The ALU takes its operand from the newest match on slot and word: the
 output register, then the write-back register, then the write-buffer entries
@@ -193,9 +194,13 @@ E4. After a core reset the unit raises ``l2_link_up`` only when the L2 has seen
 it low and no response, request credit or response credit is still on the
 wires. The unit then grants one response credit per staging entry. The minimum
 low time of ``l2_link_up`` must therefore exceed the L2's reaction time plus
-the register stages of the link in each direction. With this rule no response
-from before the reset can reach the unit, and a response that names no open
-read is an error.
+the register stages of the link in each direction. While ``l2_link_up`` is
+low, the L2 of the model drops the reads it holds and completes the writes it
+has taken. With this rule no response from before the reset can reach the
+unit, and the model treats a response that names no open read as an error.
+Note that the interface returns a credit for such a response. The L2 has
+already zeroed its response credits at that point, so the RTL should drop the
+response without a credit.
 
 Results
 -------
@@ -211,18 +216,22 @@ one evict credit and 2-bit data.
 run                     size                                      states        time (s) result
 ======================= ========================================= ============= ======== ========
 link                    default, with liveness                    271,904       6        pass
-link_words2             2 words a tile, 1 L2 credit, no reset     10,858,133    61       pass
-pipe                    default, with liveness                    433,168       25       pass
-pipe_wb2                ``WB_ENTRIES`` 2, with liveness           633,808       37       pass
+link_words2             2 words a tile, 1 L2 credit, no reset     10,858,133    67       pass
+pipe                    default, with liveness                    433,168       26       pass
+pipe_wb2                ``WB_ENTRIES`` 2, with liveness           633,808       38       pass
 pipe_slots2             2 slots, 3 tiles, 1-bit data              1,381,777     13       pass
-pipe_banks2_wb1         2 banks, 2 words, 1-bit data              3,581,784     43       pass
-pipe_banks2_wb2         as above, ``WB_ENTRIES`` 2                @WB2@         @WB2T@   pass
+pipe_banks2_wb1         2 banks, 2 words, 1-bit data              3,581,784     45       pass
+pipe_banks2_wb2         as above, ``WB_ENTRIES`` 2                6,705,496     88       pass
 ======================= ========================================= ============= ======== ========
 
 Runs without liveness check deadlock only, because the liveness pass of rumur
-did not finish within five minutes at those sizes. ``WB_ENTRIES`` of 3 was not
-run. It adds room to every check of rule S2, so it cannot refuse a read that
-2 takes.
+did not finish within five minutes at those sizes. Each fault run of
+`Counterexamples and directed tests`_ finds its error in under a second and
+fewer than 250,000 states.
+
+``WB_ENTRIES`` of 3 was not run. Rule S2 keeps a buffer from overflowing at
+any size, because it projects the occupancy against the size itself, but the
+data, deadlock and rate checks at 3 are not done.
 
 Counterexamples and directed tests
 ----------------------------------
@@ -243,21 +252,24 @@ tile of the same pipe.
      - Found while ``pipe.m`` was written. After A1 (hit, dirty), B1 (miss,
        evicts A) and A2 (miss, evicts B), the request for A left while the last
        evict read of A was still in the read stage. The fill of A returned the
-       old data and A2 lost the update of A1. ``fault_pipe_fill_order`` and
-       ``fault_link_fill_order`` repeat it.
-     - Send A1, B1 and A2 to one word of one slot on consecutive cycles with
-       the L2 answering reads at once and ``ed_credit`` returned late. Check
-       the final value of A.
+       old data and A2 lost the update of A1. ``fault_pipe_refill`` clears
+       both rules and repeats it. ``fault_link_fill_order`` shows the engine
+       side: with a clean victim the request needs no evict credits, and the
+       fill read of A passed A's evict word queued in the engine.
+     - Send A1, B1 and A2 to one word of one slot in consecutive rows, with
+       the L2 answering reads at once and ``ed_credit`` returned late. Repeat
+       with B clean (B1 reads only). Check the final value of A.
    * - T5
-     - ``fault_link_one_evict``: a flush evict of A is still queued in the
-       engine when the pipe misses again and evicts B. The engine would have
-       two victims for one pipe.
-     - Update A, write FLUSH, then at once miss on B and update it, with
-       ``ed_credit`` held back. Check both tiles in the L2 after a second
-       FLUSH.
+     - ``fault_link_one_evict``: the flush evict of A is still queued in the
+       engine when the pipe updates A again and misses on B. The engine would
+       have two victims for one pipe.
+     - Update A, write FLUSH, then update A and miss on B in the next rows,
+       with ``l2_req_credit`` held low so that the flush beats of A stay in
+       the engine. Check A and B in the L2 after a second FLUSH.
    * - T2
      - ``fault_pipe_claim``: A1 hits, B1 misses, A2 hits again and is counted.
-       B1 at the queue head waits for A2 behind it (design review R5).
+       B1 at the queue head waits for A2 behind it, which is the case of
+       design review R5.
      - Send A1, B1, A2 and then a long run of A and B quads on one slot. The
        unit must not hang.
    * - T8
@@ -267,23 +279,26 @@ tile of the same pipe.
        that flush busy falls and the later quads complete.
    * - S1
      - ``fault_pipe_stall``: a stall in the cycle after a read left the
-       read-data register without data, and the ALU used unknown data (design
-       review R3).
+       read-data register without data, and the ALU used unknown data, which
+       is the case of design review R3.
      - Run ``co_stall`` pulses at every offset against same-word updates.
    * - S2
-     - ``fault_pipe_reserve``: with only the check for a full buffer, four
-       back-to-back reads of one bank meet a fifth write in flight, and the
-       write buffer overflows.
-     - Send a run of at least six quads to one bank after a fill, at
-       ``WB_ENTRIES`` of 1.
+     - ``fault_pipe_reserve``: with only the check for a full buffer, quads
+       of one bank are issued in cycles t, t+1 and t+4. The third read takes
+       the cycle in which the first write should drain, and the second write
+       finds the buffer full.
+     - At ``WB_ENTRIES`` of 1, after a fill, send quads of one bank in rows
+       0, 1 and 4, and every other pattern of three quads in five rows.
    * - S2, S3
-     - ``fault_pipe_rate``: a reservation that counts every write in flight
-       refuses a quad in a two-bank rotation.
-     - Measure ``quads_per_cycle`` with quads in bank rotation, all hits.
+     - ``fault_pipe_rate``: a reservation that counts every buffered and
+       in-flight write refuses the first hit after a fill, although the fill
+       word drains long before the hit's write arrives.
+     - Measure ``quads_per_cycle`` with quads in bank rotation, all hits,
+       directly after fills.
    * - S4
      - ``fault_pipe_forward``: without the write-back register as a source, two
-       updates of one word with one slot between them lose one increment
-       (design review R4).
+       updates of one word with one empty slot between them lose one
+       increment, which is the case of design review R4.
      - Same-word updates at distances 1 to 4 with a state token, a bubble and
        a C quad between them.
    * - E2
@@ -316,13 +331,15 @@ collector, the distributor and the ``c_`` and ``q_`` credits are left out.
 ``link.m`` gives each pipe one slot and one word a tile (two words only in
 ``link_words2``), and treats a beat as one word. The engine's evict staging
 buffer is its per-pipe evict word buffer, and cut-through is not modeled
-separately. The L2 serves requests strictly in order, which is a stricter
-case of its same-address rule. The model has at most one core reset and no
+separately. The L2 serves requests strictly in order. An L2 that reorders
+requests to different addresses adds orders in which no data can differ, but
+its deadlock freedom is not checked. The model has at most one core reset and no
 register reset, and the minimum low time of rule E4 is assumed rather than
 counted in cycles.
 
-``pipe.m`` has no reset and no coverage output. The engine is abstract: fill
-words arrive in any order whenever the pipe has a fill word credit, and evict
-words reach the L2 copy in the cycle they leave the ALU stage. It is checked
-at one bank with one word a tile, and at two banks with two words a tile with
-1-bit data. Liveness is checked only at one bank.
+``pipe.m`` has no reset and no coverage output. Its engine is abstract. Fill
+words arrive in any order whenever the pipe has a fill word credit and no
+evict read of the same tile is in the pipe (rule E1), and evict words reach
+the L2 copy in the cycle they leave the ALU stage. It is checked at one bank
+with one word a tile, and at two banks with two words a tile with 1-bit data.
+Tiles of three words were not run. Liveness is checked only at one bank.

@@ -1,11 +1,11 @@
 #!/bin/sh
-# Run one Murphi model and check its outcome
-#
-# usage: check.sh NAME MODEL EXPECT [CONST=VALUE ...] [nolive]
-# EXPECT is "pass", or a piece of the error message that a fault run must
-# report. Results go to $MODEL_OUT/NAME.*.
+# Check one Murphi model run
 
 set -u
+
+# Read the run name, model, expected outcome and settings. The outcome is
+# "pass" or a piece of the error message that a fault run must report.
+[ $# -ge 3 ] || { echo "usage: check.sh NAME MODEL EXPECT [CONST=VALUE ...] [nolive]"; exit 1; }
 name=$1
 model=$2
 expect=$3

@@ -267,9 +267,9 @@ begin
   endif;
 end;
 
--- One clock cycle. Inputs: arrival (0 none, 1 state token, 2 flush token,
--- 3 and up a quad), a fill word from the engine, an evict credit, and a
--- downstream stall where the fault run allows one.
+-- One clock cycle. The arrival input is 0 for none, 1 for a state token, 2 for
+-- a flush token and 3 on for a quad. The other inputs are a fill word, an evict
+-- credit and a downstream stall, which only the stall fault run allows.
 ruleset arrival: 0..2 + TILES * WORDS; fill_word: 0..WORDS; credit: boolean; stall: boolean do
 rule "cycle"
   (arrival = 0 | queue_count < QUEUE_DEPTH)
@@ -303,7 +303,7 @@ begin
     endif;
   else
 
-  -- Bank port: read, else drain
+  -- Bank port read
   held := wb_count;
   for bb: bank_t do
     undefine read_value[bb];
@@ -402,7 +402,7 @@ begin
     endif;
   endif;
 
-  -- Schedule: evict read first, then the queue head
+  -- Schedule an evict read, else the queue head
   clear_stage(scheduled);
   evict_ready := miss_active & evict_needed;
   if evict_ready then
@@ -477,7 +477,7 @@ begin
       undefine fill_queue[fill_count];
       fill_in := fill_in + 1;
 
-      -- Fill done: new tag, waiting quads look up again
+      -- Finish the fill and look up waiting quads again
       if fill_in = WORDS then
         tags[s].valid := true;
         tags[s].tile := fill_tile;
@@ -565,7 +565,7 @@ begin
     endif;
   endif;
 
-  -- Engine side: fill word in, evict credit back
+  -- Engine side inputs
   if fill_word > 0 then
     w := fill_word - 1;
     fill_sent[w] := true;
