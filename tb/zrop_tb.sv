@@ -30,6 +30,7 @@ module zrop_tb;
     int          delay;
     int          length;
     bit          poll;
+    longint      start;
   } host_op_t;
 
   // Clocks and resets
@@ -391,6 +392,8 @@ module zrop_tb;
       if ((op.flags & REG_AFTER_CORE_RESET) != 0)
         while (!rst_n)
           @(posedge reg_clk);
+      while (cycle < op.start)
+        @(posedge reg_clk);
       @(negedge reg_clk);
       if (op.cut)
         host_cut(op);
@@ -416,7 +419,7 @@ module zrop_tb;
   task automatic wait_status(logic [31:0] mask, logic [31:0] want);
     int serial;
     for (int attempt = 0; attempt < 400; attempt++) begin
-      serial = host_push('{0, 12'h088, 0, REG_WAIT, 0, 0, 0, 1});
+      serial = host_push('{0, 12'h088, 0, REG_WAIT, 0, 0, 0, 1, 0});
       host_wait(serial);
       if ((host_rdata & mask) == want)
         return;
@@ -519,7 +522,7 @@ module zrop_tb;
         end
         OP_ROW: present_row(command);
         OP_REG: begin
-          op = '{0, arg[0][11:0], arg[1], int'(arg[2]), arg[3], 0, 0, 0};
+          op = '{0, arg[0][11:0], arg[1], int'(arg[2]), arg[3], 0, 0, 0, 0};
           serial = host_push(op);
           if ((arg[2] & REG_WAIT) != 0) begin
             drive_idle();
@@ -580,8 +583,8 @@ module zrop_tb;
           endcase
         end
         OP_CORE_RESET: core_reset(int'(arg[0]));
-        OP_REG_RESET: void'(host_push('{1, arg[0][11:0], arg[1], REG_WRITE, 0, int'(arg[2]),
-                                        int'(arg[3]), 0}));
+        OP_REG_RESET: void'(host_push('{1, arg[0][11:0], arg[1], REG_WRITE, 0, int'(arg[2][15:0]),
+                                        int'(arg[3]), 0, cycle + longint'(arg[2][31:16])}));
         OP_MEMORY_CHECK: memory_check(int'(arg[0]), int'(arg[1]));
         OP_SPURIOUS: u_l2.inject(arg[0][4:0]);
         default: begin

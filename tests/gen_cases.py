@@ -177,12 +177,12 @@ class Case:
         self.model.core_reset()
         self.command(OP_CORE_RESET, cycles)
 
-    def register_reset(self, address, data, delay, length):
-        """A write cut by a register reset that starts delay reg_clk cycles after the request."""
+    def register_reset(self, address, data, delay, length, start=0):
+        """A write, raised start clk cycles from now, cut by a register reset delay reg_clk cycles in."""
         self.model.register_lost(address)
         if address == REG_FLUSH:
             self.model.flush()
-        self.command(OP_REG_RESET, address, data, delay, length)
+        self.command(OP_REG_RESET, address, data, start << 16 | delay, length)
 
     def spurious(self, tag):
         self.command(OP_SPURIOUS, tag)
@@ -493,16 +493,14 @@ def case_slots():
     case.l2(L2_REORDER, 0)
     for delay in range(0, 64):
         pipe = delay % 4
-        a = tile(pipe, 50, 0x20 + delay)
-        b = tile(pipe, 50, 0x60 + delay)
-        lanes = [None] * 4
-        lanes[pipe] = case.random_quad(a, None, range(1), dense=True)
-        case.row(lanes)
-        case.idle(delay)
-        for address in (b, a):
+        a = tile(pipe, 51, 0x20 + delay // 4 % 2)
+        b = tile(pipe, 51, 0x60 + delay // 4 % 2)
+        for step, address in enumerate((a, b, a)):
             lanes = [None] * 4
             lanes[pipe] = case.random_quad(address, None, range(1), dense=True)
             case.row(lanes)
+            if step == 0:
+                case.idle(delay)
         case.drain(status=False)
     case.l2(L2_REORDER, 1)
 
@@ -626,6 +624,15 @@ def case_register_reset():
         case.write(REG_COMMIT, slot)
         for i in range(12):
             steady_row(case, tiles, i % 4, measure=False, slots=[slot])
+
+    # Cut a COMMIT that waits for room behind a stopped pipe
+    case.l2(L2_WITHHOLD, 800)
+    case.register_reset(REG_COMMIT, 6, 10, 8, start=150)
+    case.read(state_ops_address(6, 0), wait=False)
+    blocked = [tile(0, 60, 0x111 + i) for i in range(3)]
+    for i in range(12):
+        case.row([case.random_quad(blocked[i // 4], None, range(4)) for _ in range(4)])
+    case.sync()
 
     # Cut a COMMIT that changes nothing and a FLUSH
     case.register_reset(REG_COMMIT, 6, 2, 9)
@@ -846,6 +853,25 @@ def case_protocol():
                 else:
                     case.row([update(c_tiles[pipe], 6) for pipe in range(4)])
         case.sync()
+
+    # Change a slot's state while quads of that slot wait behind a fill
+    case.l2(L2_LATENCY_MIN, 150)
+    case.l2(L2_LATENCY_MAX, 150)
+    for pipe in range(4):
+        case.set_face(5, 0, Face(ALWAYS, KEEP, DECR_WRAP, INCR_WRAP, 0x40, 0xFF, 0xFF))
+        case.set_face(5, 1, Face(GEQUAL, REPLACE, ZERO, INCR_SAT, 0x80, 0xFF, 0xFF))
+        waiting = tile(pipe, 33, 0x700 + pipe)
+        for i in range(4):
+            case.row([Quad(waiting[0], waiting[1], rng.randrange(16), 0xFFFF, rng.getrandbits(16),
+                           rng.randrange(2), 5) for _ in range(4)])
+        case.set_face(5, 0, Face(NEVER, INVERT, KEEP, KEEP, 0x40, 0xFF, 0xFF))
+        case.set_face(5, 1, Face(LESS, ZERO, INCR_WRAP, DECR_SAT, 0x10, 0xF0, 0x3C))
+        for i in range(4):
+            case.row([Quad(waiting[0], waiting[1], rng.randrange(16), 0xFFFF, rng.getrandbits(16),
+                           rng.randrange(2), 5) for _ in range(4)])
+        case.drain(status=False)
+    case.l2(L2_LATENCY_MIN, 0)
+    case.l2(L2_LATENCY_MAX, 1)
 
     # Miss on dirty tiles in two pipes at once with slow credits (E2)
     case.l2(L2_GRANT_CHANCE, 40)
