@@ -150,8 +150,13 @@ Link rules:
   read that follows a write of the same beat returns the written data. The
   unit sends the write beats of an evict before any later read of that tile.
 - Responses to different beats may come back in any order and at any delay.
-- A response whose tag names no outstanding read is dropped, and its credit is
-  still returned.
+- ``l2_link_up`` stays low for at least 8 ``clk`` cycles after the core logic
+  leaves reset. The L2 must have dropped what it owed and cleared its credit
+  counts within that time, and must send nothing during it.
+- A response whose tag names no outstanding read can only come from a faulty
+  L2, because no response from before a reset survives the low time above. It
+  is dropped, and its credit is still returned, since the L2 spent one to
+  send it.
 
 Register port, south edge
 -------------------------
@@ -189,7 +194,8 @@ address name         access fields
 
 Face 0 is front, face 1 back. STATE registers are a staging copy, read back as
 written. They take effect only through COMMIT. Unlisted addresses and unused
-bits read 0, and writes to them are acknowledged and ignored. After a core
+bits read 0, COMMIT and FLUSH read 0, and writes to unlisted addresses are
+acknowledged and ignored. STATUS link up reads the level of ``l2_link_up``. After a core
 reset every slot and every face holds function ALWAYS (7), ops KEEP, reference
 0 and both masks 0xff, in the staging copy and in the pipes.
 
