@@ -5,6 +5,7 @@ module fill_queue
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              push,
   input  logic [3:0]        push_index,
   input  logic [WORD_W-1:0] push_data,
@@ -21,13 +22,33 @@ module fill_queue
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [2:0]        count;
+  logic [DEPTH-1:0]  entry_write;
 
   // Store arriving words
-  always_ff @(posedge clk) begin
-    if (push) begin
-      index[write_pointer] <= push_index;
-      data[write_pointer] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic              gated_clk;
+    logic [3:0]        stored_index;
+    logic [WORD_W-1:0] stored_data;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[i]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored_index <= push_index;
+      stored_data <= push_data;
     end
+
+    assign index[i] = stored_index;
+    assign data[i] = stored_data;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      entry_write[i] = push && write_pointer == 2'(i);
   end
 
   // Advance pointers

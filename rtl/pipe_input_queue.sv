@@ -25,6 +25,10 @@ module pipe_input_queue
   output logic [QUAD_W-1:0] head_data,
   output logic [1:0]        head_status,
   output logic              barrier,
+  output logic              candidate_held,
+  output logic [SLOT_W-1:0] candidate_slot,
+  output logic [TAG_W-1:0]  candidate_tag,
+  output logic              head_load,
   input  logic [SLOT_W-1:0] probe_slot,
   output logic              slot_named,
 
@@ -48,9 +52,12 @@ module pipe_input_queue
   logic [DEPTH-1:0]  valid;
   logic [2:0]        write_pointer;
   logic [2:0]        read_pointer;
+  logic [2:0]        next_read_pointer;
+  logic              storage_occupied;
+  logic [SLOT_W-1:0] oldest_slot;
+  logic [TAG_W-1:0]  oldest_tag;
   logic [2:0]        age [DEPTH];
 
-  logic              head_load;
   logic              head_write;
   logic              storage_push;
   logic              storage_pop;
@@ -65,7 +72,6 @@ module pipe_input_queue
   logic [SLOT_W-1:0] push_slot;
   logic [TAG_W-1:0]  push_tag;
 
-  logic [1:0]        head_now;
   logic [1:0]        head_next;
   logic [1:0]        push_next;
   logic [1:0]        entry_next [DEPTH];
@@ -143,12 +149,43 @@ module pipe_input_queue
     end
   end
 
-  // Take the lookup of a held head quad
-  assign head_now = (head_status == HELD) ? resolve_status : head_status;
+  // Offer the next head quad for lookup while it is held
+  // A held quad looks up in the cycle it moves to the head, so the head itself is never held and the issue decision
+  // reads its status from a flop. The oldest stored entry keeps a copy of its slot and tag to shorten that lookup.
+  assign next_read_pointer = (read_pointer == 3'(DEPTH - 1)) ? '0 : read_pointer + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (storage_pop || !valid[read_pointer]) begin
+      if (storage_pop && valid[next_read_pointer]) begin
+        oldest_slot <= entry_slot[next_read_pointer];
+        oldest_tag <= entry_tag[next_read_pointer];
+      end else begin
+        oldest_slot <= push_slot;
+        oldest_tag <= push_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      storage_occupied <= 1'b0;
+    else if (storage_pop)
+      storage_occupied <= valid[next_read_pointer] || storage_push;
+    else
+      storage_occupied <= valid[read_pointer] || storage_push;
+  end
+
+  assign candidate_held = barrier && (valid[read_pointer]
+                                      ? kind[read_pointer] == KIND_QUAD && status[read_pointer] == HELD
+                                      : push && push_kind == KIND_QUAD);
+  assign candidate_slot = storage_occupied ? oldest_slot : push_slot;
+  assign candidate_tag = storage_occupied ? oldest_tag : push_tag;
 
   // Find the quads waiting on the filled slot
+  // The slot is being replaced until the fill is done, so a quad looking it up in this cycle can only wait. Its
+  // lookup result is therefore not needed here, which keeps the tag read out of this path.
   always_comb begin
-    head_waiting = fill_done && head_valid && head_kind == KIND_QUAD && (head_now == WAIT || head_now == CLAIM)
+    head_waiting = fill_done && head_valid && head_kind == KIND_QUAD && (head_status == WAIT || head_status == CLAIM)
                    && head_slot == fill_slot;
     head_other = head_waiting && head_tag != fill_tag;
 
@@ -158,8 +195,7 @@ module pipe_input_queue
       entry_other[i] = entry_waiting[i] && entry_tag[i] != fill_tag;
     end
 
-    push_waiting = fill_done && push && push_kind == KIND_QUAD && (push_status == WAIT || push_status == CLAIM)
-                   && push_slot == fill_slot;
+    push_waiting = fill_done && push && push_kind == KIND_QUAD && !barrier && push_slot == fill_slot;
     push_other = push_waiting && push_tag != fill_tag;
   end
 
@@ -176,7 +212,7 @@ module pipe_input_queue
       end
     end
 
-    head_next = head_now;
+    head_next = head_status;
     if (head_waiting)
       head_next = head_other ? CLAIM : HIT;
 
@@ -221,9 +257,9 @@ module pipe_input_queue
 
     if (head_load) begin
       if (valid[read_pointer])
-        head_status <= entry_next[read_pointer];
+        head_status <= (status[read_pointer] == HELD) ? resolve_status : entry_next[read_pointer];
       else
-        head_status <= push_next;
+        head_status <= barrier ? resolve_status : push_next;
     end else begin
       head_status <= head_next;
     end
@@ -251,13 +287,13 @@ module pipe_input_queue
         write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? '0 : write_pointer + 3'd1;
 
       if (storage_pop)
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? '0 : read_pointer + 3'd1;
+        read_pointer <= next_read_pointer;
     end
   end
 
   // Hold arrivals behind a flush token or a held quad
   always_comb begin
-    barrier = head_valid && (head_kind == KIND_FLUSH || (head_kind == KIND_QUAD && head_status == HELD));
+    barrier = head_valid && head_kind == KIND_FLUSH;
     for (int i = 0; i < DEPTH; i++) begin
       if (valid[i] && (kind[i] == KIND_FLUSH || (kind[i] == KIND_QUAD && status[i] == HELD)))
         barrier = 1'b1;

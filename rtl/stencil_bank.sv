@@ -12,7 +12,7 @@ module stencil_bank
 );
 
   // Samples 0 to 7
-  fakeram_256x64 u_low (
+  fakeram_256x64 u_half0 (
     .rd_out(read_data[63:0]),
     .addr_in(address),
     .we_in(write_enable),
@@ -22,7 +22,7 @@ module stencil_bank
   );
 
   // Samples 8 to 15
-  fakeram_256x64 u_high (
+  fakeram_256x64 u_half1 (
     .rd_out(read_data[127:64]),
     .addr_in(address),
     .we_in(write_enable),

@@ -50,7 +50,6 @@ module stencil_pipe
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
-  // ------------------------------------------------------------------
   // Port registers
 
   logic reset_n;
@@ -111,8 +110,7 @@ module stencil_pipe
     fill_data <= fd_data;
   end
 
-  // ------------------------------------------------------------------
-  // Tag lookup at queue entry, or for a held quad at the head
+  // Tag lookup
 
   // Quad status in the queue
   localparam logic [1:0] HIT = 2'd0;
@@ -125,16 +123,18 @@ module stencil_pipe
   logic [QUAD_W-1:0] head_data;
   logic [1:0]        head_status;
   logic              head_pop;
-  logic              head_held;
   logic              head_quad;
   logic              head_token;
   logic              head_flush;
   logic              head_ready;
   logic [SLOT_W-1:0] head_slot;
-  logic [TAG_W-1:0]  head_tag;
   logic [1:0]        head_bank;
   logic [BANK_ADDR_W-1:0] head_address;
   logic              barrier;
+  logic              candidate_held;
+  logic [SLOT_W-1:0] candidate_slot;
+  logic [TAG_W-1:0]  candidate_tag;
+  logic              head_load;
 
   logic [SLOT_W-1:0] input_slot;
   logic [TAG_W-1:0]  input_tag;
@@ -163,19 +163,18 @@ module stencil_pipe
   assign input_slot = {input_data[Q_TILE_Y_LSB + 1 +: 3], input_data[Q_TILE_X_LSB + 1 +: 3]};
   assign input_tag = {input_data[Q_TILE_Y_LSB + 4 +: 8], input_data[Q_TILE_X_LSB + 4 +: 8]};
   assign head_slot = {head_data[Q_TILE_Y_LSB + 1 +: 3], head_data[Q_TILE_X_LSB + 1 +: 3]};
-  assign head_tag = {head_data[Q_TILE_Y_LSB + 4 +: 8], head_data[Q_TILE_X_LSB + 4 +: 8]};
   assign head_bank = {head_data[Q_QUAD_LSB + 2], head_data[Q_QUAD_LSB]};
   assign head_address = {head_slot, head_data[Q_QUAD_LSB + 3], head_data[Q_QUAD_LSB + 1]};
   assign head_quad = head_valid && head_kind == KIND_QUAD;
   assign head_token = head_valid && head_kind == KIND_STATE;
   assign head_flush = head_valid && head_kind == KIND_FLUSH;
-  assign head_held = head_quad && head_status == HELD;
 
   // Share one lookup port
-  // A held quad at the head looks up only while later arrivals are held, so it never meets a lookup at entry.
-  assign lookup_slot = head_held ? head_slot : input_slot;
-  assign lookup_wanted = head_held ? head_tag : input_tag;
-  assign lookup_active = head_held || (input_valid && input_kind == KIND_QUAD && !barrier);
+  // A held quad looks up only while later arrivals are held, so it never meets a lookup at entry. Its lookup takes
+  // effect only in the cycle it moves to the head.
+  assign lookup_slot = barrier ? candidate_slot : input_slot;
+  assign lookup_wanted = barrier ? candidate_tag : input_tag;
+  assign lookup_active = (candidate_held && head_load) || (input_valid && input_kind == KIND_QUAD && !barrier);
   assign lookup_hit = lookup_valid && !lookup_replacing && lookup_tag == lookup_wanted;
 
   always_comb begin
@@ -191,7 +190,6 @@ module stencil_pipe
   assign lookup_claim = lookup_active && !lookup_hit && !lookup_replacing;
   assign push_status = (input_kind == KIND_QUAD && barrier) ? HELD : lookup_status;
 
-  // ------------------------------------------------------------------
   // Input queue
 
   pipe_input_queue u_queue (
@@ -214,6 +212,10 @@ module stencil_pipe
     .head_data(head_data),
     .head_status(head_status),
     .barrier(barrier),
+    .candidate_held(candidate_held),
+    .candidate_slot(candidate_slot),
+    .candidate_tag(candidate_tag),
+    .head_load(head_load),
     .probe_slot(transfer_slot),
     .slot_named(queue_named),
     .claim_valid(claim_valid),
@@ -221,9 +223,8 @@ module stencil_pipe
     .claim_tag(claim_tag)
   );
 
-  assign head_ready = head_quad && (head_status == HIT || (head_status == HELD && lookup_hit));
+  assign head_ready = head_quad && head_status == HIT;
 
-  // ------------------------------------------------------------------
   // Tag table
 
   logic              transfer_valid;
@@ -235,6 +236,7 @@ module stencil_pipe
   tag_table u_tags (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .lookup_slot(lookup_slot),
     .lookup_valid(lookup_valid),
     .lookup_replacing(lookup_replacing),
@@ -253,7 +255,6 @@ module stencil_pipe
     .dirty_slots(dirty_slots)
   );
 
-  // ------------------------------------------------------------------
   // Schedule
 
   logic [BANKS-1:0]       read_allowed;
@@ -361,12 +362,12 @@ module stencil_pipe
     .available(collector_available)
   );
 
-  // ------------------------------------------------------------------
   // Fill words
 
   fill_queue u_fill_queue (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .push(fill_valid),
     .push_index(fill_index),
     .push_data(fill_data),
@@ -376,7 +377,6 @@ module stencil_pipe
     .head_data(fill_queue_data)
   );
 
-  // ------------------------------------------------------------------
   // Miss, evict and flush control
 
   logic slot_buffered [BANKS];
@@ -384,8 +384,8 @@ module stencil_pipe
   logic slot_quiet;
 
   // Wait until no quad names the slot and no buffered write does
-  // A quad names its slot from its lookup as a hit until its write enters the buffer, which is the slot count of the
-  // cache protocol. Only its zero test is needed, so the queue and the stages are searched for the slot instead.
+  // A quad names its slot from its lookup as a hit until its write enters the buffer. Only the zero test of that
+  // count is needed, so the queue and the stages are searched for the slot instead of counting.
   assign pipeline_named = (s5_quad && s5_address[BANK_ADDR_W-1 -: SLOT_W] == transfer_slot)
                           || (s6_quad && s6_address[BANK_ADDR_W-1 -: SLOT_W] == transfer_slot)
                           || (s7_quad && s7_address[BANK_ADDR_W-1 -: SLOT_W] == transfer_slot)
@@ -433,7 +433,6 @@ module stencil_pipe
   assign evict_bank = {evict_word[2], evict_word[0]};
   assign evict_address = {transfer_slot, evict_word[3], evict_word[1]};
 
-  // ------------------------------------------------------------------
   // Schedule register and banks
 
   logic [1:0]             s5_bank;
@@ -441,6 +440,10 @@ module stencil_pipe
   logic [QUAD_W-1:0]      s5_data;
   logic                   s5_gated_clk;
 
+  logic [BANKS-1:0]       bank_chip_enable;
+  logic [BANKS-1:0]       bank_write_enable;
+  logic [BANK_ADDR_W-1:0] bank_address [BANKS];
+  logic [WORD_W-1:0]      bank_write_data [BANKS];
   logic [WORD_W-1:0]      bank_read_data [BANKS];
   logic                   buffer_hit [BANKS];
   logic [WORD_W-1:0]      buffer_data [BANKS];
@@ -481,15 +484,11 @@ module stencil_pipe
   assign s5_token = s5_kind == OP_TOKEN;
 
   // Buffer writes and drive each bank
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                   chip_enable;
-    logic                   write_enable;
-    logic [BANK_ADDR_W-1:0] address;
-    logic [WORD_W-1:0]      write_data;
-
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer
     write_buffer #(.ENTRIES(WB_ENTRIES), .COUNT_W(COUNT_W)) u_buffer (
       .clk(clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .read(bank_read[b]),
       .read_address(read_address),
       .drain(bank_drain[b]),
@@ -503,23 +502,49 @@ module stencil_pipe
       .probe_data(buffer_data[b]),
       .probe_slot(transfer_slot),
       .slot_buffered(slot_buffered[b]),
-      .chip_enable(chip_enable),
-      .write_enable(write_enable),
-      .address(address),
-      .write_data(write_data)
-    );
-
-    stencil_bank u_bank (
-      .clk(clk),
-      .chip_enable(chip_enable),
-      .write_enable(write_enable),
-      .address(address),
-      .write_data(write_data),
-      .read_data(bank_read_data[b])
+      .chip_enable(bank_chip_enable[b]),
+      .write_enable(bank_write_enable[b]),
+      .address(bank_address[b]),
+      .write_data(bank_write_data[b])
     );
   end
 
-  // ------------------------------------------------------------------
+  stencil_bank u_bank0 (
+    .clk(clk),
+    .chip_enable(bank_chip_enable[0]),
+    .write_enable(bank_write_enable[0]),
+    .address(bank_address[0]),
+    .write_data(bank_write_data[0]),
+    .read_data(bank_read_data[0])
+  );
+
+  stencil_bank u_bank1 (
+    .clk(clk),
+    .chip_enable(bank_chip_enable[1]),
+    .write_enable(bank_write_enable[1]),
+    .address(bank_address[1]),
+    .write_data(bank_write_data[1]),
+    .read_data(bank_read_data[1])
+  );
+
+  stencil_bank u_bank2 (
+    .clk(clk),
+    .chip_enable(bank_chip_enable[2]),
+    .write_enable(bank_write_enable[2]),
+    .address(bank_address[2]),
+    .write_data(bank_write_data[2]),
+    .read_data(bank_read_data[2])
+  );
+
+  stencil_bank u_bank3 (
+    .clk(clk),
+    .chip_enable(bank_chip_enable[3]),
+    .write_enable(bank_write_enable[3]),
+    .address(bank_address[3]),
+    .write_data(bank_write_data[3]),
+    .read_data(bank_read_data[3])
+  );
+
   // Draw state
 
   logic [FACE_W-1:0] s5_face;
@@ -529,6 +554,7 @@ module stencil_pipe
   draw_state u_draw_state (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .load(s5_token),
     .load_slot(s5_data[T_SLOT_LSB +: DRAW_SLOT_W]),
     .load_front(s5_data[T_FRONT_LSB +: FACE_W]),
@@ -538,7 +564,6 @@ module stencil_pipe
     .read_face(s5_face)
   );
 
-  // ------------------------------------------------------------------
   // Read stage
 
   logic [3:0]         s6_word;
@@ -557,7 +582,7 @@ module stencil_pipe
     if (!reset_n)
       s6_kind <= OP_NONE;
     else
-      s6_kind <= (s5_kind == OP_TOKEN) ? OP_NONE : s5_kind;
+      s6_kind <= s5_token ? OP_NONE : s5_kind;
   end
 
   assign s6_quad = s6_kind == OP_QUAD;
@@ -587,11 +612,10 @@ module stencil_pipe
   // Forward the newest buffered write, write-back register first
   // The write buffer also offers the word it is draining, because that write reaches the bank after this read did.
   assign s6_write_back_hit = wb_valid && wb_bank == s6_bank && wb_address == s6_address;
-  assign s6_forward_hit = s6_kind == OP_QUAD && (s6_write_back_hit || buffer_hit[s6_bank]);
+  assign s6_forward_hit = s6_quad && (s6_write_back_hit || buffer_hit[s6_bank]);
   assign s6_forward_data = s6_write_back_hit ? wb_data : buffer_data[s6_bank];
   assign s6_read_data = s6_forward_hit ? s6_forward_data : bank_read_data[s6_bank];
 
-  // ------------------------------------------------------------------
   // ALU stage
 
   logic [1:0]             s7_bank;
@@ -625,7 +649,7 @@ module stencil_pipe
     s7_bank <= s6_bank;
     s7_address <= s6_address;
     s7_word <= s6_word;
-    s7_alu_forward <= s6_kind == OP_QUAD && s7_kind == OP_QUAD && s7_bank == s6_bank && s7_address == s6_address;
+    s7_alu_forward <= s6_quad && s7_quad && s7_bank == s6_bank && s7_address == s6_address;
   end
 
   clock_gate u_alu_gate (
@@ -668,14 +692,13 @@ module stencil_pipe
     .surviving(surviving)
   );
 
-  // ------------------------------------------------------------------
   // Write-back register and outputs
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       wb_valid <= 1'b0;
     else
-      wb_valid <= s7_kind == OP_QUAD;
+      wb_valid <= s7_quad;
   end
 
   always_ff @(posedge clk) begin
@@ -701,8 +724,8 @@ module stencil_pipe
       q_credit <= 1'b0;
       fd_credit <= 1'b0;
     end else begin
-      c_valid <= s7_kind == OP_QUAD;
-      ed_valid <= s7_kind == OP_EVICT;
+      c_valid <= s7_quad;
+      ed_valid <= s7_evict;
       q_credit <= head_pop;
       fd_credit <= fill_insert;
     end

@@ -5,6 +5,7 @@ module tag_table
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [SLOT_W-1:0] lookup_slot,
   output logic              lookup_valid,
@@ -30,6 +31,7 @@ module tag_table
   logic [SLOTS-1:0] valid;
   logic [SLOTS-1:0] replacing;
   logic [SLOTS-1:0] dirty;
+  logic [SLOTS-1:0] tag_write;
 
   // Update each slot
   // A hit marks the slot dirty at lookup, so the dirty bit is final by the time a later miss sends its request.
@@ -54,11 +56,27 @@ module tag_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (fill_done && transfer_slot == SLOT_W'(s))
-        tag[s] <= fill_tag;
-    end
+  // Store the tag of a completed fill
+  for (genvar s = 0; s < SLOTS; s++) begin : g_tag
+    logic             gated_clk;
+    logic [TAG_W-1:0] stored_tag;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(tag_write[s]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      stored_tag <= fill_tag;
+
+    assign tag[s] = stored_tag;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      tag_write[s] = fill_done && transfer_slot == SLOT_W'(s);
   end
 
   // Read the lookup and transfer slots

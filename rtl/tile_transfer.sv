@@ -91,8 +91,7 @@ module tile_transfer
   end
 
   // Pick the lowest dirty slot for a flush
-  // The search is not registered, because a held quad that looks up at the head just before a second flush token
-  // sets its dirty bit only one cycle earlier. It runs in groups of eight to keep the priority chain short.
+  // The search runs in groups of eight to keep the priority chain short.
   always_comb begin
     for (int g = 0; g < 8; g++)
       dirty_groups[g] = dirty_slots[8*g +: 8] != '0;

@@ -8,6 +8,7 @@ module write_buffer
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   read,
   input  logic [BANK_ADDR_W-1:0] read_address,
@@ -33,21 +34,48 @@ module write_buffer
   logic [BANK_ADDR_W-1:0] entry_address [ENTRIES];
   logic [WORD_W-1:0]      entry_data [ENTRIES];
   logic [ENTRIES-1:0]     entry_valid;
+  logic [ENTRIES-1:0]     entry_arrival;
+  logic [ENTRIES-1:0]     entry_load;
   logic [COUNT_W-1:0]     insert_position;
+  logic                   port_write;
+  logic                   port_gated_clk;
 
   assign insert_position = used - COUNT_W'(drain);
 
-  // Shift out the oldest entry and append the arriving word
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (insert && insert_position == COUNT_W'(i)) begin
-        entry_address[i] <= arrive_address;
-        entry_data[i] <= arrive_data;
-      end else if (drain && i + 1 < ENTRIES) begin
-        entry_address[i] <= entry_address[(i + 1) % ENTRIES];
-        entry_data[i] <= entry_data[(i + 1) % ENTRIES];
+      entry_arrival[i] = insert && insert_position == COUNT_W'(i);
+      entry_load[i] = entry_arrival[i] || (drain && i + 1 < ENTRIES);
+    end
+  end
+
+  // Shift out the oldest entry and append the arriving word
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                   gated_clk;
+    logic [BANK_ADDR_W-1:0] stored_address;
+    logic [WORD_W-1:0]      stored_data;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    if (i + 1 < ENTRIES) begin : g_shift
+      always_ff @(posedge gated_clk) begin
+        stored_address <= entry_arrival[i] ? arrive_address : entry_address[i + 1];
+        stored_data <= entry_arrival[i] ? arrive_data : entry_data[i + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge gated_clk) begin
+        stored_address <= arrive_address;
+        stored_data <= arrive_data;
       end
     end
+
+    assign entry_address[i] = stored_address;
+    assign entry_data[i] = stored_data;
   end
 
   always_ff @(posedge clk) begin
@@ -64,13 +92,15 @@ module write_buffer
 
   // Load the macro inputs from flops
   // A bypass writes the arriving word straight to the bank when the buffer is empty and the bank is not read.
+  assign port_write = drain || bypass;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chip_enable <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      chip_enable <= read || drain || bypass;
-      write_enable <= drain || bypass;
+      chip_enable <= read || port_write;
+      write_enable <= port_write;
     end
   end
 
@@ -81,12 +111,17 @@ module write_buffer
       address <= entry_address[0];
     else
       address <= arrive_address;
-
-    if (drain)
-      write_data <= entry_data[0];
-    else if (bypass)
-      write_data <= arrive_data;
   end
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_write),
+    .test_enable(scan_en),
+    .gated_clk(port_gated_clk)
+  );
+
+  always_ff @(posedge port_gated_clk)
+    write_data <= drain ? entry_data[0] : arrive_data;
 
   // Offer the newest match, then the word being written
   always_comb begin
