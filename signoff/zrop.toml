@@ -1,6 +1,35 @@
 include = "signoff/zrop.limits.toml"
 design = "designs/zrop.json"
 
+[vars]
+pipe = "build/stencil_pipe"
+
+[files]
+synth = "build/zrop/1_synth.v"
+odb = "build/zrop/6_final.odb"
+gds = "build/zrop/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/zrop.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zrop_shift.sdc"]
+
+# Scan, clock and reset ports in functional mode
+# The specification budgets only the four interfaces. Scan ports keep half a core cycle so that
+# the flow times shift paths at speed, and every input is driven as the others are.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Macros
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -8,3 +37,51 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "stencil_pipe"
+lef = "$pipe/abstract/stencil_pipe.lef"
+gds = "$pipe/6_final.gds"
+lib = { slow = "$pipe/abstract/stencil_pipe_SS.lib", typical = "$pipe/abstract/stencil_pipe_TT.lib", fast = "$pipe/abstract/stencil_pipe_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the top chains are stitched by location after global placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at its own synchronizer and released on that synchronizer's clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the shift mode holds both resets inactive"
+
+# Register port request
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg"]
+reason = "the request level enters the core clock domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_phase_reg", "held_write_reg", "held_addr*", "held_wdata*"]
+reason = "held stable from before the request level rises until the done level returns, and copied by the core only after the synchronized request"
+
+# Register port done, busy and ready
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_done_reg", "core_busy_reg", "core_ready_reg"]
+reason = "each core level enters the register clock domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_done_phase_reg", "core_rdata*"]
+reason = "held stable while the done level is high, and read by the register port only after the synchronized done"

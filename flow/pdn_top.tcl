@@ -1,0 +1,63 @@
+# Stencil unit taps and power grid
+
+source flow/platform.tcl
+source flow/config_zrop.tcl
+set_thread_count 8
+set out_dir $::env(BUILD_DIR)
+load_views SS
+read_db $out_dir/2_3_scan.odb
+
+# Insert taps and end caps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the core grid
+# Rails and M5 and M6 straps serve the top's own cells as in the pipe. M7 straps join them to an
+# M8 and M9 mesh, which carries power only. The via arrays between M6 and M7 and between M8 and
+# M9 are spread, because pdngen's default cut spacing breaks the via spacing rules there.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the pipes
+# Each pipe brings its supply pins on M6, and the top's M7 straps cross them.
+define_pdn_grid -name pipes -macro -cells stencil_pipe -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid pipes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid pipes -layers {M7 M8}
+
+# Join the staging buffers
+# Their supply pins are M4 bars across their width, crossed by M5 straps as in the pipe.
+define_pdn_grid -name staging -macro -cells fakeram7_64x256 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+
+pdngen
+
+# Check the grid
+check_power_grid -floorplanning -net VDD
+check_power_grid -floorplanning -net VSS
+
+write_db $out_dir/2_floorplan.odb
+puts "pdn: wrote $out_dir/2_floorplan.odb"
