@@ -84,43 +84,75 @@ module collector
     end
   end
 
-  // Decode the head row
-  logic [LANES*3-1:0]    head_row;
-  logic [LANES-1:0]      head_valid;
-  logic [1:0]            head_pipe [LANES];
-  logic [1:0]            head_rank [LANES];
-  logic [2:0]            need [PIPES];
+  // Decode a row record
+  function automatic logic [2:0] row_need(logic [LANES*3-1:0] row, logic [1:0] pipe);
+    logic [2:0] total;
+    total = '0;
+    for (int l = 0; l < LANES; l++)
+      total = total + 3'(row[3*l + 2] && row[3*l +: 2] == pipe);
+    return total;
+  endfunction
+
+  function automatic logic [1:0] row_rank(logic [LANES*3-1:0] row, int l);
+    logic [1:0] rank;
+    rank = '0;
+    for (int j = 0; j < l; j++)
+      rank = rank + 2'(row[3*j + 2] && row[3*j +: 2] == row[3*l +: 2]);
+    return rank;
+  endfunction
+
+  // Keep the head row decoded in registers
+  // The next head is the entry behind it or the record arriving now, and both are decoded before
+  // pop picks one, so the pop decision reaches the head through a single multiplexer.
+  logic [LANES*3-1:0]       head_row;
+  logic [PIPES-1:0][2:0]    need;
+  logic [LANES-1:0][1:0]    head_rank;
+  logic [ORDER_DEPTH-1:0]   order_following;
+  logic [LANES*3-1:0]       following_row;
+  logic [LANES*3-1:0]       popped_row;
+  logic [LANES*3-1:0]       kept_row;
+  logic [PIPES-1:0][2:0]    popped_need;
+  logic [PIPES-1:0][2:0]    kept_need;
+  logic [LANES-1:0][1:0]    popped_rank;
+  logic [LANES-1:0][1:0]    kept_rank;
+
+  assign order_following = {order_head[ORDER_DEPTH-2:0], order_head[ORDER_DEPTH-1]};
 
   always_comb begin
-    head_row = '0;
+    following_row = '0;
     for (int e = 0; e < ORDER_DEPTH; e++)
-      head_row = head_row | (order_store[e] & {(LANES*3){order_head[e]}});
+      following_row = following_row | (order_store[e] & {(LANES*3){order_following[e]}});
+
+    popped_row = order_count == ORDER_COUNT_W'(1) ? order_middle : following_row;
+    kept_row = order_count == '0 ? order_middle : head_row;
+    for (int p = 0; p < PIPES; p++) begin
+      popped_need[p] = row_need(popped_row, 2'(p));
+      kept_need[p] = order_count == '0 ? row_need(order_middle, 2'(p)) : need[p];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      popped_rank[l] = row_rank(popped_row, l);
+      kept_rank[l] = order_count == '0 ? row_rank(order_middle, l) : head_rank[l];
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_row <= popped_row;
+      need <= popped_need;
+      head_rank <= popped_rank;
+    end else begin
+      head_row <= kept_row;
+      need <= kept_need;
+      head_rank <= kept_rank;
+    end
+  end
+
+  logic [LANES-1:0] head_valid;
+  logic [1:0]       head_pipe [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_head_lane
     assign head_valid[l] = head_row[3*l + 2];
     assign head_pipe[l] = head_row[3*l +: 2];
-  end
-
-  // Count the quads each pipe owes the row, and the rank of each lane in its pipe
-  for (genvar p = 0; p < PIPES; p++) begin : g_need
-    always_comb begin
-      logic [2:0] total;
-      total = '0;
-      for (int l = 0; l < LANES; l++)
-        total = total + 3'(head_valid[l] && head_pipe[l] == 2'(p));
-      need[p] = total;
-    end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_rank
-    always_comb begin
-      logic [1:0] rank;
-      rank = '0;
-      for (int j = 0; j < l; j++)
-        rank = rank + 2'(head_valid[j] && head_pipe[j] == head_pipe[l]);
-      head_rank[l] = rank;
-    end
   end
 
   // Coverage queue of every pipe, in four columns
@@ -172,6 +204,15 @@ module collector
 
     assign cover_ready[p] = COVER_COUNT_W'(need[p]) <= count;
 
+    // Prepare both outcomes of pop
+    logic [COVER_PTR_W-1:0]   popped_head;
+    logic [COVER_COUNT_W-1:0] kept_count;
+    logic [COVER_COUNT_W-1:0] popped_count;
+
+    assign popped_head = cover_head[p] + COVER_PTR_W'(need[p]);
+    assign kept_count = count + COVER_COUNT_W'(coverage_valid[p]);
+    assign popped_count = kept_count - COVER_COUNT_W'(need[p]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tail <= '0;
@@ -181,8 +222,8 @@ module collector
         if (coverage_valid[p])
           tail <= tail + COVER_PTR_W'(1);
         if (pop)
-          cover_head[p] <= cover_head[p] + COVER_PTR_W'(need[p]);
-        count <= count + COVER_COUNT_W'(coverage_valid[p]) - (pop ? COVER_COUNT_W'(need[p]) : '0);
+          cover_head[p] <= popped_head;
+        count <= pop ? popped_count : kept_count;
       end
     end
 
@@ -209,13 +250,18 @@ module collector
   for (genvar p = 0; p < PIPES; p++) begin : g_credit
 
     logic [COVER_COUNT_W-1:0] pending;
+    logic [COVER_COUNT_W-1:0] kept_pending;
+    logic [COVER_COUNT_W-1:0] popped_pending;
+
+    assign kept_pending = pending - COVER_COUNT_W'(pending != '0);
+    assign popped_pending = kept_pending + COVER_COUNT_W'(need[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending <= '0;
         credit_pulse[p] <= 1'b0;
       end else begin
-        pending <= pending + (pop ? COVER_COUNT_W'(need[p]) : '0) - COVER_COUNT_W'(pending != '0);
+        pending <= pop ? popped_pending : kept_pending;
         credit_pulse[p] <= pending != '0;
       end
     end

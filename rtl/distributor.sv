@@ -39,9 +39,17 @@ module distributor
   logic token_stall;
   logic token_slot;
 
+  // Copy the core reset next to the west edge
+  // Synthesis keeps the copy apart from the other edges' copies.
+  logic west_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_rst_n <= rst_n;
+  end
+
   // Stall output
-  // The core reset gate covers the cycle before the stall register is set.
-  assign qi_stall = !rst_n || stall || co_stall_held;
+  assign qi_stall = !west_rst_n || stall || co_stall_held;
   assign accept = !qi_stall;
 
   // Pick the pipe of every lane
@@ -68,26 +76,12 @@ module distributor
 
   for (genvar p = 0; p < PIPES; p++) begin : g_queue
 
-    logic [LANES-1:0] take;
-    logic [2:0]       arriving;
+    // Find the lanes on the pins that belong to this pipe
+    // This is the one path from the quad inputs to logic other than the west port register.
+    logic [LANES-1:0] lane_hit;
 
-    // Count the quads of the row being accepted straight from the pins
-    // This is the one path from the quad inputs to logic other than the west port
-    // register. A token slot counts as one entry.
-    always_comb begin
-      arriving = '0;
-      for (int l = 0; l < LANES; l++)
-        arriving = arriving + 3'(qi_valid[l] && qi_pipe[l] == 2'(p));
-      if (!accept)
-        arriving = 3'(token_stall);
-    end
-
-    for (genvar l = 0; l < LANES; l++) begin : g_take
-      if (l == 0) begin : g_first
-        assign take[l] = token_slot || (lane_valid[l] && lane_pipe[l] == 2'(p));
-      end else begin : g_other
-        assign take[l] = lane_valid[l] && lane_pipe[l] == 2'(p);
-      end
+    for (genvar l = 0; l < LANES; l++) begin : g_hit
+      assign lane_hit[l] = qi_valid[l] && qi_pipe[l] == 2'(p);
     end
 
     dist_queue #(
@@ -98,9 +92,10 @@ module distributor
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .take(take),
+      .lane_hit(lane_hit),
+      .accept(accept),
+      .token_stall(token_stall),
       .lane_entry(lane_entry),
-      .arriving(arriving),
       .credit_return(q_credit_capture[p]),
       .send_valid(send_valid[p]),
       .send_entry(send_entry[ENTRY_W*p +: ENTRY_W]),

@@ -18,6 +18,14 @@ module east_port
   logic [LANES-1:0] east_valid;
   logic             cover_clk;
 
+  // Copy the core reset next to the east edge
+  logic east_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_rst_n <= rst_n;
+  end
+
   // Hold the row while the colour ROP stalls
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -37,7 +45,7 @@ module east_port
     co_cov <= row_cover;
   end
 
-  assign co_valid = rst_n ? east_valid : '0;
+  assign co_valid = east_rst_n ? east_valid : '0;
 
   // Pass the stall to the west port one cycle later
   // This register is placed near the middle of the die, so both of its wires fit in a cycle.

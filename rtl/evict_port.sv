@@ -10,7 +10,9 @@ module evict_port
   input  logic [3:0]                   ed_index,
   input  logic [WORD_W-1:0]            ed_data,
   output logic                         ed_credit,
+  input  logic [2:0]                   next_beat,
   output logic                         beat_ready,
+  output logic                         beat_in_turn,
   output logic [2:0]                   beat_index,
   output logic [1:0][BEAT_W-1:0]       beat_pair,
   output logic                         beat_oldest,
@@ -83,25 +85,62 @@ module evict_port
 
   end
 
+  // Keep two more copies of oldest
+  // One steers the wide data and one the offer to the engine, so that neither carries the
+  // other's load. Synthesis keeps the copies apart.
+  logic offer_oldest;
+  logic data_oldest;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      offer_oldest <= 1'b0;
+    else if (beat_take)
+      offer_oldest <= !offer_oldest;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      data_oldest <= 1'b0;
+    else if (beat_take)
+      data_oldest <= !data_oldest;
+  end
+
   // Offer the oldest complete beat
-  // Both beat registers go out, and the engine picks the oldest in its own multiplexer.
-  assign beat_ready = low_valid[oldest] && high_valid[oldest];
-  assign beat_index = beat_number[oldest];
+  // Both beat registers go out, and the engine picks the oldest in its own multiplexer. Each
+  // register is compared with the next beat of the tile before the oldest is chosen.
+  logic [1:0] complete;
+  logic [1:0] in_turn;
+
+  for (genvar r = 0; r < 2; r++) begin : g_offer
+    assign complete[r] = low_valid[r] && high_valid[r];
+    assign in_turn[r] = complete[r] && beat_number[r] == next_beat;
+  end
+
+  assign beat_ready = complete[offer_oldest];
+  assign beat_in_turn = in_turn[offer_oldest];
+  assign beat_index = beat_number[offer_oldest];
   assign beat_pair = beat;
-  assign beat_oldest = oldest;
+  assign beat_oldest = data_oldest;
 
   // Return two credits per beat taken
   // The credits of the last beat come back only once the whole tile is on the link,
   // so the pipe holds every credit again only when its evict has finished.
   logic [2:0] pending;
-  logic [2:0] pending_add;
+  logic [2:0] pending_kept;
+  logic [2:0] pending_next;
+  logic       beat_returned;
+
+  assign pending_kept = pending - 3'(pending != '0);
+  assign beat_returned = beat_take && beat_index != 3'd7;
 
   always_comb begin
-    pending_add = '0;
-    if (beat_take && beat_index != 3'd7)
-      pending_add = pending_add + 3'd2;
-    if (evict_sent)
-      pending_add = pending_add + 3'd2;
+    case ({beat_returned, evict_sent})
+      2'b00: pending_next = pending_kept;
+      2'b11: pending_next = pending_kept + 3'd4;
+      default: pending_next = pending_kept + 3'd2;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -112,7 +151,7 @@ module evict_port
     end else begin
       if (beat_take)
         oldest <= !oldest;
-      pending <= pending + pending_add - 3'(pending != '0);
+      pending <= pending_next;
       ed_credit <= pending != '0;
     end
   end

@@ -68,7 +68,15 @@ module fill_evict_engine
     end
   end
 
-  assign l2_link_up = rst_n && link_up;
+  // Copy the core reset next to the north edge
+  logic north_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    north_rst_n <= rst_n;
+  end
+
+  assign l2_link_up = north_rst_n && link_up;
 
   // Register the link inputs first
   logic                rsp_valid_in;
@@ -118,15 +126,18 @@ module fill_evict_engine
   logic [PIPE_TILE_W-1:0] victim_tile [PIPES];
   logic [3:0]             evict_sent [PIPES];
   logic [TILE_BEATS-1:0]  evict_staged [PIPES];
+  logic [TILE_BEATS-1:0]  sent_onehot [PIPES];
+  logic [PIPES-1:0]       same_tile;
 
   // Fill and evict ports next to the pipes
   logic [PIPES-1:0]             beat_load;
   logic [2:0]                   load_beat;
   logic [BEAT_W-1:0]            fill_bus;
   logic [PIPES-1:0]             fill_ready_now;
-  logic [PIPES-1:0]             fill_ready_next;
+  logic [PIPES-1:0]             fill_ready_unloaded;
   logic [PIPES-1:0]             fill_port_idle;
   logic [PIPES-1:0]             evict_ready;
+  logic [PIPES-1:0]             evict_in_turn;
   logic [2:0]                   evict_beat [PIPES];
   logic [1:0][BEAT_W-1:0]       evict_pair [PIPES];
   logic [PIPES-1:0]             evict_oldest;
@@ -146,7 +157,7 @@ module fill_evict_engine
       .beat_index(load_beat),
       .beat_data(fill_bus),
       .ready_now(fill_ready_now[p]),
-      .ready_next(fill_ready_next[p]),
+      .ready_unloaded(fill_ready_unloaded[p]),
       .idle(fill_port_idle[p]),
       .fd_valid(fd_valid[p]),
       .fd_index(fd_index[4*p +: 4]),
@@ -162,7 +173,9 @@ module fill_evict_engine
       .ed_index(ed_index[4*p +: 4]),
       .ed_data(ed_data[WORD_W*p +: WORD_W]),
       .ed_credit(ed_credit[p]),
+      .next_beat(evict_sent[p][2:0]),
       .beat_ready(evict_ready[p]),
+      .beat_in_turn(evict_in_turn[p]),
       .beat_index(evict_beat[p]),
       .beat_pair(evict_pair[p]),
       .beat_oldest(evict_oldest[p]),
@@ -185,29 +198,78 @@ module fill_evict_engine
 
   assign rsp_pipe = rsp_tag[4:3];
   assign rsp_beat = rsp_tag[2:0];
-  assign rsp_match = rsp_valid && fill_outstanding[rsp_pipe][rsp_beat];
-  assign rsp_through = rsp_match && fill_ready_now[rsp_pipe] && !fill_read_pending;
-  assign rsp_stage = rsp_match && !rsp_through;
+
+  // Look up the outstanding bit of a response as it is captured
+  // The bit can still change at the capture edge, by the fill read picked and the response
+  // matched in that cycle, so both are kept for one cycle and applied here in the same order
+  // as the update of the outstanding bits.
+  logic                rsp_listed;
+  logic                issued_fill;
+  logic [L2_TAG_W-1:0] issued_tag;
+  logic                matched;
+  logic [L2_TAG_W-1:0] matched_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rsp_listed <= 1'b0;
+    else
+      rsp_listed <= fill_outstanding[l2_rsp_tag[4:3]][l2_rsp_tag[2:0]];
+  end
+
+  assign rsp_match = rsp_valid
+    && ((issued_fill && issued_tag == rsp_tag) || (rsp_listed && !(matched && matched_tag == rsp_tag)));
+
+  // Decide from registers whether a matching response could pass straight to its pipe
+  logic rsp_ready;
+
+  assign rsp_ready = fill_ready_now[rsp_pipe] && !fill_read_pending;
+  assign rsp_through = rsp_match && rsp_ready;
+  assign rsp_stage = rsp_match && !rsp_ready;
 
   // Read a staged fill beat for a pipe that can take it next cycle
-  // The staging port is left to the response whenever the response has to be written.
+  // The staging port is left to the response whenever the response has to be written. The lowest
+  // pipe that wants a beat is picked. The wants are prepared with and without a response passing
+  // to its pipe, and the match only chooses between them.
   logic             fill_read;
   logic [1:0]       fill_read_pick;
   logic [2:0]       fill_read_pick_beat;
-  logic [PIPES-1:0] fill_read_want;
+  logic [PIPES-1:0] want_idle;
+  logic [PIPES-1:0] want_passed;
+  logic [PIPES-1:0] first_idle;
+  logic [PIPES-1:0] first_passed;
+  logic [PIPES-1:0] fill_read_onehot;
+  logic [PIPES-1:0] rsp_onehot;
+  logic [PIPES-1:0] pending_onehot;
+  logic [2:0]       first_staged [PIPES];
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      rsp_onehot[p] = rsp_pipe == 2'(p);
+      pending_onehot[p] = fill_read_pending && fill_read_pipe == 2'(p);
+      first_staged[p] = '0;
+      for (int b = TILE_BEATS - 1; b >= 0; b--)
+        if (fill_staged[p][b])
+          first_staged[p] = 3'(b);
+      want_idle[p] = fill_staged[p] != '0 && fill_ready_unloaded[p] && !pending_onehot[p];
+      want_passed[p] = want_idle[p] && !rsp_onehot[p];
+    end
+    first_idle = want_idle & ~(want_idle - PIPES'(1));
+    first_passed = want_passed & ~(want_passed - PIPES'(1));
+  end
 
   always_comb begin
     for (int p = 0; p < PIPES; p++)
-      fill_read_want[p] = fill_staged[p] != '0 && fill_ready_next[p];
-    fill_read = !rsp_stage && fill_read_want != '0;
+      beat_load[p] = pending_onehot[p] || (rsp_through && rsp_onehot[p]);
+    fill_read = rsp_match ? rsp_ready && want_passed != '0 : want_idle != '0;
+    fill_read_onehot = rsp_through ? first_passed : first_idle;
+
     fill_read_pick = '0;
-    for (int p = PIPES - 1; p >= 0; p--)
-      if (fill_read_want[p])
-        fill_read_pick = 2'(p);
     fill_read_pick_beat = '0;
-    for (int b = TILE_BEATS - 1; b >= 0; b--)
-      if (fill_staged[fill_read_pick][b])
-        fill_read_pick_beat = 3'(b);
+    for (int p = 0; p < PIPES; p++)
+      if (fill_read_onehot[p]) begin
+        fill_read_pick = 2'(p);
+        fill_read_pick_beat = first_staged[p];
+      end
   end
 
   always_ff @(posedge clk) begin
@@ -238,18 +300,14 @@ module fill_evict_engine
   assign fill_bus = fill_read_pending ? fill_stage_data : rsp_data;
   assign load_beat = fill_read_pending ? fill_read_beat : rsp_beat;
 
-  always_comb begin
-    for (int p = 0; p < PIPES; p++)
-      beat_load[p] = (fill_read_pending && fill_read_pipe == 2'(p)) || (rsp_through && rsp_pipe == 2'(p));
-  end
-
   // Pick one request for the link
   // Pipes take turns, and a ready evict beat goes before a fill read of its pipe. A fill read
   // waits only while its own tile is still being evicted, so it returns the written data. One
   // queue in issue order would let an evict whose words wait behind rows in the collector block
   // the fill that those rows need.
   logic [7:0]       request_credit;
-  logic [1:0]       turn;
+  logic             credit_ready;
+  logic [PIPES-1:0] turn;
   logic             evict_read_pending;
   logic [1:0]       evict_read_pipe;
   logic [2:0]       evict_read_beat;
@@ -257,41 +315,66 @@ module fill_evict_engine
   logic [PIPES-1:0] evict_staged_next;
   logic [PIPES-1:0] fill_next;
   logic [PIPES-1:0] candidate;
+  logic [PIPES-1:0] picked_write;
+  logic [PIPES-1:0] picked_fill;
+  logic [PIPES-1:0] pick_onehot;
   logic             pick;
   logic [1:0]       pick_pipe;
   logic             pick_direct;
   logic             pick_staged;
   logic             pick_fill;
+  logic             pick_evict;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      evict_direct[p] = evict_open[p] && evict_ready[p] && evict_beat[p] == evict_sent[p][2:0] && !evict_read_pending;
-      evict_staged_next[p] = evict_open[p] && evict_staged[p][evict_sent[p][2:0]];
+      evict_direct[p] = evict_open[p] && evict_in_turn[p] && !evict_read_pending;
+      evict_staged_next[p] = evict_open[p] && (evict_staged[p] & sent_onehot[p]) != '0;
       fill_next[p] = fill_open[p] && !fill_requested[p][3] && !evict_read_pending
-        && !(evict_open[p] && victim_tile[p] == fill_tile[p]);
+        && !(evict_open[p] && same_tile[p]);
       candidate[p] = evict_direct[p] || evict_staged_next[p] || fill_next[p];
+      picked_write[p] = evict_direct[p] && !evict_staged_next[p];
+      picked_fill[p] = !evict_direct[p] && !evict_staged_next[p];
     end
 
-    pick_pipe = turn;
-    for (int i = PIPES - 1; i >= 0; i--)
-      if (candidate[2'(turn + 2'(i))])
-        pick_pipe = turn + 2'(i);
+    // Take the first candidate from the pipe whose turn it is
+    pick_pipe = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      pick_onehot[p] = 1'b0;
+      for (int t = 0; t < PIPES; t++) begin
+        logic ahead;
+        ahead = 1'b0;
+        for (int i = 0; i < (p - t + PIPES) % PIPES; i++)
+          ahead = ahead | candidate[(t + i) % PIPES];
+        pick_onehot[p] = pick_onehot[p] | (turn[t] && candidate[p] && !ahead);
+      end
+      if (pick_onehot[p])
+        pick_pipe = 2'(p);
+    end
 
-    pick = request_credit != '0 && candidate != '0;
-    pick_staged = pick && evict_staged_next[pick_pipe];
-    pick_direct = pick && !pick_staged && evict_direct[pick_pipe];
-    pick_fill = pick && !pick_staged && !pick_direct;
+    // Sort the pick by the class its pipe had prepared
+    pick = credit_ready && candidate != '0;
+    pick_staged = credit_ready && (pick_onehot & evict_staged_next) != '0;
+    pick_direct = credit_ready && (pick_onehot & picked_write) != '0;
+    pick_fill = credit_ready && (pick_onehot & picked_fill) != '0;
+    pick_evict = credit_ready && (pick_onehot & (evict_staged_next | evict_direct)) != '0;
   end
+
+  // Keep whether a request credit is held, for both outcomes of the pick
+  logic [7:0] credit_kept;
+
+  assign credit_kept = request_credit + 8'(req_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_credit <= '0;
-      turn <= '0;
+      credit_ready <= 1'b0;
+      turn <= PIPES'(1);
       evict_read_pending <= 1'b0;
     end else begin
-      request_credit <= request_credit + 8'(req_credit) - 8'(pick);
+      request_credit <= credit_kept - 8'(pick);
+      credit_ready <= pick ? credit_kept > 8'd1 : credit_kept != '0;
       if (pick)
-        turn <= pick_pipe + 2'd1;
+        turn <= {pick_onehot[PIPES-2:0], pick_onehot[PIPES-1]};
       evict_read_pending <= pick_staged;
     end
   end
@@ -301,41 +384,86 @@ module fill_evict_engine
     evict_read_beat <= evict_sent[pick_pipe][2:0];
   end
 
+  // Keep the last read issued and the last response matched
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_fill <= 1'b0;
+      matched <= 1'b0;
+    end else begin
+      issued_fill <= pick_fill;
+      matched <= rsp_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_tag <= {pick_pipe, fill_requested[pick_pipe][2:0]};
+    matched_tag <= rsp_tag;
+  end
+
   // Move one beat a cycle out of the evict ports
   // A beat goes straight to the link when it is picked, and into staging otherwise, unless
   // it is the next beat of its tile and the link still has credit for it.
   logic             evict_write;
   logic [1:0]       evict_write_pipe;
   logic [PIPES-1:0] evict_write_want;
-  logic [1:0]       evict_bus_pipe;
-  logic [BEAT_W-1:0] evict_bus;
+  logic [PIPES-1:0] evict_write_onehot;
+  logic             evict_write_lower;
 
   always_comb begin
-    for (int p = 0; p < PIPES; p++)
-      evict_write_want[p] = evict_ready[p] && (evict_beat[p] != evict_sent[p][2:0] || request_credit == '0);
-    evict_write = !pick_staged && !pick_direct && evict_write_want != '0;
     evict_write_pipe = '0;
-    for (int p = PIPES - 1; p >= 0; p--)
-      if (evict_write_want[p])
-        evict_write_pipe = 2'(p);
-    evict_bus_pipe = pick_direct ? pick_pipe : evict_write_pipe;
-    evict_bus = '0;
+    evict_write_lower = 1'b0;
+    for (int p = 0; p < PIPES; p++)
+      evict_write_want[p] = evict_ready[p] && (!evict_in_turn[p] || !credit_ready);
     for (int p = 0; p < PIPES; p++) begin
-      evict_take[p] = (pick_direct || evict_write) && evict_bus_pipe == 2'(p);
-      for (int r = 0; r < 2; r++)
-        evict_bus = evict_bus | (evict_pair[p][r] & {BEAT_W{evict_bus_pipe == 2'(p) && evict_oldest[p] == 1'(r)}});
+      evict_write_onehot[p] = evict_write_want[p] && !evict_write_lower;
+      evict_write_lower = evict_write_lower | evict_write_want[p];
+      if (evict_write_onehot[p])
+        evict_write_pipe = 2'(p);
+    end
+    evict_write = !pick_evict && evict_write_want != '0;
+    for (int p = 0; p < PIPES; p++)
+      evict_take[p] = (credit_ready && pick_onehot[p] && picked_write[p]) || (!pick_evict && evict_write_onehot[p]);
+  end
+
+  // Select the oldest beat of a pipe for the link and for staging
+  // The link takes the picked pipe and staging the pipe that writes, each through its own
+  // multiplexer, so the staging data does not wait for the link pick.
+  logic [BEAT_W-1:0] oldest_beat [PIPES];
+  logic [BEAT_W-1:0] link_beat;
+  logic [BEAT_W-1:0] stage_beat;
+
+  always_comb begin
+    link_beat = '0;
+    stage_beat = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      oldest_beat[p] = evict_pair[p][evict_oldest[p]];
+      link_beat = link_beat | (oldest_beat[p] & {BEAT_W{pick_onehot[p]}});
+      stage_beat = stage_beat | (oldest_beat[p] & {BEAT_W{evict_write_onehot[p]}});
     end
   end
 
   // Evict staging buffer
   logic [BEAT_W-1:0] evict_stage_data;
 
+  // Address the buffer for a staged read whenever one is picked, since no write happens then
+  // The read address is built from the pick of each pipe directly, and is zero without one.
+  logic [5:0] evict_read_address;
+  logic [5:0] evict_write_address;
+
+  always_comb begin
+    evict_read_address = '0;
+    for (int p = 0; p < PIPES; p++)
+      evict_read_address = evict_read_address
+        | ({1'b0, 2'(p), evict_sent[p][2:0]} & {6{credit_ready && pick_onehot[p] && evict_staged_next[p]}});
+    evict_write_address = {1'b0, evict_write_pipe, evict_beat[evict_write_pipe]};
+  end
+
   staging_buffer u_evict_stage (
     .clk(clk),
     .chip_enable(evict_write || pick_staged),
     .write_enable(evict_write),
-    .address(evict_write ? {1'b0, evict_write_pipe, evict_beat[evict_write_pipe]} : {1'b0, pick_pipe, evict_sent[pick_pipe][2:0]}),
-    .write_data(evict_bus),
+    .address(evict_read_address | (evict_write_address & {6{!pick_staged}})),
+    .write_data(stage_beat),
     .read_data(evict_stage_data)
   );
 
@@ -347,17 +475,26 @@ module fill_evict_engine
   logic [PIPE_TILE_W-1:0] request_tile;
   logic             data_clk;
 
+  // Prepare the address of every pipe as if it were picked
+  // A picked pipe sends its evict beat when that beat waits in the port, and a fill read otherwise.
+  logic [PIPE_TILE_W-1:0] picked_tile;
+  logic [2:0]             picked_beat;
+
+  always_comb begin
+    picked_tile = '0;
+    picked_beat = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      picked_tile = picked_tile | ((picked_write[p] ? victim_tile[p] : fill_tile[p]) & {PIPE_TILE_W{pick_onehot[p]}});
+      picked_beat = picked_beat | ((picked_write[p] ? evict_sent[p][2:0] : fill_requested[p][2:0]) & {3{pick_onehot[p]}});
+    end
+  end
+
   always_comb begin
     request_load = evict_read_pending || pick_direct || pick_fill;
     request_write = evict_read_pending || pick_direct;
     request_pipe = evict_read_pending ? evict_read_pipe : pick_pipe;
-    if (evict_read_pending)
-      request_beat = evict_read_beat;
-    else if (pick_direct)
-      request_beat = evict_sent[pick_pipe][2:0];
-    else
-      request_beat = fill_requested[pick_pipe][2:0];
-    request_tile = request_write ? victim_tile[request_pipe] : fill_tile[request_pipe];
+    request_beat = evict_read_pending ? evict_read_beat : picked_beat;
+    request_tile = evict_read_pending ? victim_tile[evict_read_pipe] : picked_tile;
   end
 
   logic request_valid_held;
@@ -369,14 +506,22 @@ module fill_evict_engine
       request_valid_held <= request_load;
   end
 
-  assign l2_req_valid = rst_n && request_valid_held;
+  assign l2_req_valid = north_rst_n && request_valid_held;
 
-  always_ff @(posedge clk) begin
-    if (request_load) begin
-      l2_req_write <= request_write;
-      l2_req_addr <= {request_tile[PIPE_TILE_W-1:11], request_pipe[1], request_tile[10:0], request_pipe[0], request_beat};
-      l2_req_tag <= request_write ? '0 : {request_pipe, request_beat};
-    end
+  // Gate the request clock with the late load decision, which then meets no data path
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_load),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    l2_req_write <= request_write;
+    l2_req_addr <= {request_tile[PIPE_TILE_W-1:11], request_pipe[1], request_tile[10:0], request_pipe[0], request_beat};
+    l2_req_tag <= request_write ? '0 : {request_pipe, request_beat};
   end
 
   clock_gate u_data_gate (
@@ -387,14 +532,14 @@ module fill_evict_engine
   );
 
   always_ff @(posedge data_clk) begin
-    l2_req_data <= evict_read_pending ? evict_stage_data : evict_bus;
+    l2_req_data <= evict_read_pending ? evict_stage_data : link_beat;
   end
 
   // Tile state updates
   always_comb begin
     for (int p = 0; p < PIPES; p++)
       evict_finish[p] = evict_open[p] && evict_sent[p] == 4'(TILE_BEATS - 1)
-        && (pick_staged || pick_direct) && pick_pipe == 2'(p);
+        && credit_ready && pick_onehot[p] && (evict_staged_next[p] || evict_direct[p]);
   end
 
   for (genvar p = 0; p < PIPES; p++) begin : g_tile
@@ -411,13 +556,13 @@ module fill_evict_engine
         else if (beat_load[p] && fill_delivered[p] == 4'(TILE_BEATS - 1))
           fill_open[p] <= 1'b0;
         for (int b = 0; b < TILE_BEATS; b++) begin
-          if (pick_fill && pick_pipe == 2'(p) && fill_requested[p][2:0] == 3'(b))
+          if (credit_ready && pick_onehot[p] && picked_fill[p] && fill_requested[p][2:0] == 3'(b))
             fill_outstanding[p][b] <= 1'b1;
           else if (rsp_match && rsp_pipe == 2'(p) && rsp_beat == 3'(b))
             fill_outstanding[p][b] <= 1'b0;
           if (rsp_stage && rsp_pipe == 2'(p) && rsp_beat == 3'(b))
             fill_staged[p][b] <= 1'b1;
-          else if (fill_read && fill_read_pick == 2'(p) && fill_read_pick_beat == 3'(b))
+          else if (fill_read && fill_read_onehot[p] && first_staged[p] == 3'(b))
             fill_staged[p][b] <= 1'b0;
         end
       end
@@ -429,7 +574,7 @@ module fill_evict_engine
         fill_requested[p] <= '0;
         fill_delivered[p] <= '0;
       end else begin
-        if (pick_fill && pick_pipe == 2'(p))
+        if (credit_ready && pick_onehot[p] && picked_fill[p])
           fill_requested[p] <= fill_requested[p] + 4'd1;
         if (beat_load[p])
           fill_delivered[p] <= fill_delivered[p] + 4'd1;
@@ -447,20 +592,35 @@ module fill_evict_engine
         else if (evict_finish[p])
           evict_open[p] <= 1'b0;
         for (int b = 0; b < TILE_BEATS; b++) begin
-          if (evict_write && evict_write_pipe == 2'(p) && evict_beat[p] == 3'(b))
+          if (evict_write && evict_write_onehot[p] && evict_beat[p] == 3'(b))
             evict_staged[p][b] <= 1'b1;
-          else if (pick_staged && pick_pipe == 2'(p) && evict_sent[p][2:0] == 3'(b))
+          else if (credit_ready && pick_onehot[p] && evict_staged_next[p] && evict_sent[p][2:0] == 3'(b))
             evict_staged[p][b] <= 1'b0;
         end
       end
     end
 
+    // Compare the fill and victim tiles as they are recorded
+    logic [PIPE_TILE_W-1:0] next_fill_tile;
+    logic [PIPE_TILE_W-1:0] next_victim_tile;
+
+    assign next_fill_tile = request_fill[p] ? request_fill_tile[PIPE_TILE_W*p +: PIPE_TILE_W] : fill_tile[p];
+    assign next_victim_tile = request_evict[p] ? request_victim_tile[PIPE_TILE_W*p +: PIPE_TILE_W] : victim_tile[p];
+
+    always_ff @(posedge clk) begin
+      if (request_valid[p])
+        same_tile[p] <= next_fill_tile == next_victim_tile;
+    end
+
+    // Count the beats sent, with a one-hot copy of the beat number for the staged lookup
     always_ff @(posedge clk) begin
       if (request_valid[p] && request_evict[p]) begin
         victim_tile[p] <= request_victim_tile[PIPE_TILE_W*p +: PIPE_TILE_W];
         evict_sent[p] <= '0;
-      end else if ((pick_staged || pick_direct) && pick_pipe == 2'(p)) begin
+        sent_onehot[p] <= TILE_BEATS'(1);
+      end else if (credit_ready && pick_onehot[p] && (evict_staged_next[p] || evict_direct[p])) begin
         evict_sent[p] <= evict_sent[p] + 4'd1;
+        sent_onehot[p] <= {sent_onehot[p][TILE_BEATS-2:0], sent_onehot[p][TILE_BEATS-1]};
       end
     end
 
@@ -468,19 +628,34 @@ module fill_evict_engine
 
   // Grant a response credit for every free fill staging entry
   logic [GRANT_W-1:0] grant;
+  logic [GRANT_W-1:0] grant_less;
+  logic [GRANT_W-1:0] grant_next;
   logic               credit_pulse;
+  logic               rsp_freed;
+
+  // Add the two late returns of a free entry to a prepared difference
+  assign grant_less = grant - GRANT_W'(link_up && grant != '0);
+  assign rsp_freed = rsp_match ? rsp_ready : rsp_valid;
+
+  always_comb begin
+    case ({rsp_freed, fill_read})
+      2'b00: grant_next = grant_less;
+      2'b11: grant_next = grant_less + GRANT_W'(2);
+      default: grant_next = grant_less + GRANT_W'(1);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= GRANT_W'(RESPONSE_CREDITS);
       credit_pulse <= 1'b0;
     end else begin
-      grant <= grant + GRANT_W'(rsp_valid && !rsp_stage) + GRANT_W'(fill_read) - GRANT_W'(link_up && grant != '0);
+      grant <= grant_next;
       credit_pulse <= link_up && grant != '0;
     end
   end
 
-  assign l2_rsp_credit = rst_n && credit_pulse;
+  assign l2_rsp_credit = north_rst_n && credit_pulse;
 
   // Track flushes until the last evict beat has left on the link
   logic [PIPES-1:0][4:0] flush_count;

@@ -12,7 +12,7 @@ module fill_port
   input  logic [2:0]        beat_index,
   input  logic [BEAT_W-1:0] beat_data,
   output logic              ready_now,
-  output logic              ready_next,
+  output logic              ready_unloaded,
   output logic              idle,
   output logic              fd_valid,
   output logic [3:0]        fd_index,
@@ -37,8 +37,15 @@ module fill_port
   assign word_send = beat_load || hold_valid;
   assign credit_next = credit - CREDIT_W'(word_send) + CREDIT_W'(credit_return);
   assign ready_now = !hold_valid && credit >= CREDIT_W'(2);
-  assign ready_next = !beat_load && credit_next >= CREDIT_W'(2);
   assign idle = !hold_valid && credit == CREDIT_W'(CREDITS);
+
+  // Tell whether a beat could be taken next cycle if none is loaded now
+  // The engine applies its own late beat_load to this. Without a load the port sends only a
+  // held high word.
+  logic [CREDIT_W-1:0] credit_unloaded;
+
+  assign credit_unloaded = credit - CREDIT_W'(hold_valid) + CREDIT_W'(credit_return);
+  assign ready_unloaded = credit_unloaded >= CREDIT_W'(2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

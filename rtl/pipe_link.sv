@@ -45,7 +45,10 @@ module pipe_link
   logic quad_clk;
   logic request_clk;
 
-  // Drive the pipe reset from a register
+  // Drive the pipe reset from a register of its own
+  // Synthesis would otherwise merge the four pipe copies, and every other plain copy of the core
+  // reset, into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     pipe_rst_n <= rst_n;
   end

@@ -221,6 +221,17 @@ module reg_block
       idle_count <= idle_count + 4'd1;
   end
 
+  // Report the core out of reset to the register clock side
+  // This flop is kept apart in synthesis, which would otherwise merge it with the reset copies
+  // placed at the edges of the die.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_ready <= 1'b0;
+    else
+      core_ready <= 1'b1;
+  end
+
   // Perform the access and hand back done with its phase
   // Done and busy are plain flops, because they cross into the register clock.
   always_ff @(posedge clk) begin
@@ -229,13 +240,11 @@ module reg_block
       core_done <= 1'b0;
       core_done_phase <= 1'b0;
       core_busy <= 1'b0;
-      core_ready <= 1'b0;
       core_rdata <= '0;
       token_request <= 1'b0;
       token_kind <= KIND_STATE;
       flush_start <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
       flush_start <= 1'b0;
       case (state)
         IDLE: begin
