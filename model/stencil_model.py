@@ -265,12 +265,21 @@ class StencilModel:
         """STATUS has shown the unit idle with no flush busy."""
         self.flushing = set()
 
-    def core_reset(self):
-        """Tiles with updates not yet written back are lost."""
+    def core_reset(self, written=None):
+        """Tiles with updates not yet written back are lost.
+
+        written maps a tile to a copy of its words as the L2 holds them, for a
+        tile that was not written back since its last flush. Such a tile reads
+        back as that copy instead of becoming unknown.
+        """
+        written = written or {}
         lost = self.dirty | self.flushing
-        self.unknown |= lost
         for tile in lost:
             self.memory.pop(tile, None)
+            if tile in written:
+                self.memory[tile] = written[tile]
+            else:
+                self.unknown.add(tile)
         self.dirty = set()
         self.flushing = set()
         self.reset_state()

@@ -48,6 +48,7 @@ module l2_link_model
   int reads = 0;
   int writes = 0;
   int responses = 0;
+  int tile_reads [logic [23:0]];
 
   function automatic int draw(int range);
     random_state = next_random(random_state);
@@ -89,6 +90,10 @@ module l2_link_model
 
   function automatic void inject(logic [4:0] tag);
     spurious.push_back(tag);
+  endfunction
+
+  function automatic int reads_of(logic [23:0] tile);
+    return tile_reads.exists(tile) ? tile_reads[tile] : 0;
   endfunction
 
   function automatic int outstanding();
@@ -154,6 +159,7 @@ module l2_link_model
           pending.push_back('{l2_req_tag, beat(l2_req_addr),
                               cycle + longint'(latency_min + draw(latency_max - latency_min + 1))});
           reads++;
+          tile_reads[l2_req_addr[26:3]] = reads_of(l2_req_addr[26:3]) + 1;
         end
       end
 

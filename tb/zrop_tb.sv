@@ -22,6 +22,12 @@ module zrop_tb;
   } window_t;
 
   typedef struct {
+    int          row;
+    logic [23:0] tile;
+    int          reads;
+  } read_expect_t;
+
+  typedef struct {
     bit          cut;
     logic [11:0] address;
     logic [31:0] data;
@@ -128,6 +134,9 @@ module zrop_tb;
   // Rate windows
   window_t windows [$];
 
+  // Fill reads that must precede a row
+  read_expect_t read_expects [$];
+
   // Latency
   int measured = 0;
   int measured_after_stall = 0;
@@ -182,6 +191,11 @@ module zrop_tb;
         $display("ERROR: rate window %0d never closed or its last row never came out", i);
         total++;
       end
+    foreach (read_expects[i]) begin
+      $display("ERROR: row %0d never came out to be checked against its fill read",
+               read_expects[i].row);
+      total++;
+    end
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -587,6 +601,8 @@ module zrop_tb;
                                         int'(arg[3]), 0, cycle + longint'(arg[2][31:16])}));
         OP_MEMORY_CHECK: memory_check(int'(arg[0]), int'(arg[1]));
         OP_SPURIOUS: u_l2.inject(arg[0][4:0]);
+        OP_EXPECT_READ:
+          read_expects.push_back('{int'(arg[1]), arg[0][23:0], u_l2.reads_of(arg[0][23:0])});
         default: begin
           fail($sformatf("unknown command %0d at %0d", command[303:300], pc));
           finish_run();
@@ -671,6 +687,7 @@ module zrop_tb;
   // Core side monitor
   longint last_co_stall = -100;
   bit co_stall_before = 0;
+  bit link_up_before = 0;
   bit holding = 0;
   logic [3:0] held_valid = '0;
   logic [63:0] held_cov = '0;
@@ -689,6 +706,15 @@ module zrop_tb;
       if (windows[i].closed && entry.index == windows[i].last_row)
         close_window(i, now);
     rows_checked++;
+
+    // Check that fills started before this row came out
+    for (int i = read_expects.size() - 1; i >= 0; i--)
+      if (read_expects[i].row == entry.index) begin
+        if (u_l2.reads_of(read_expects[i].tile) == read_expects[i].reads)
+          fail($sformatf("row %0d out before any read of tile (%0d, %0d)", entry.index,
+                         read_expects[i].tile[11:0], read_expects[i].tile[23:12]));
+        read_expects.delete(i);
+      end
     if (co_valid != want[3:0])
       fail($sformatf("row %0d out with lanes %b, expected %b", entry.index, co_valid, want[3:0]));
     for (int l = 0; l < 4; l++)
@@ -740,6 +766,19 @@ module zrop_tb;
     // Refuse rows after co_stall
     if (co_stall_before && !qi_stall)
       fail("qi_stall low in the cycle after co_stall");
+
+    // Keep the link down for its low time
+    // Count from the rise of rst_n, a lower bound for any depth of the synchronizer.
+    // In simulation the synchronizer cells release in fewer edges than the interface states.
+    if (l2_link_up && !link_up_before) begin
+      if (core_rise < core_fall || now - core_rise <= LINK_LOW_CYCLES)
+        fail($sformatf("l2_link_up rose %0d cycles after rst_n, before its low time had passed",
+                       now - core_rise));
+      else
+        $display("zrop_tb: cycle %0d, l2_link_up rose %0d cycles after rst_n", now,
+                 now - core_rise);
+    end
+    link_up_before = l2_link_up;
 
     // Check rows leaving the east port
     if (co_valid != 0 && !in_reset) begin

@@ -10,7 +10,7 @@ package zrop_tb_pkg;
   localparam int MAX_COMMANDS = 16384;
   localparam int MAX_ROWS = 16384;
   localparam int MAX_REFS = 256;
-  localparam int MAX_MEMORY = 8192;
+  localparam int MAX_MEMORY = 16384;
 
   // Command codes
   localparam int OP_END = 0;
@@ -26,6 +26,7 @@ package zrop_tb_pkg;
   localparam int OP_REG_RESET = 10;
   localparam int OP_MEMORY_CHECK = 11;
   localparam int OP_SPURIOUS = 12;
+  localparam int OP_EXPECT_READ = 13;
 
   // Register command flags
   localparam int REG_WRITE = 1;
@@ -49,6 +50,9 @@ package zrop_tb_pkg;
 
   // Link sizes
   localparam int FILL_CREDITS = 64;
+
+  // Shortest low time of l2_link_up after the core logic leaves reset
+  localparam int LINK_LOW_CYCLES = 8;
 
   // Byte k of the beat at address a is ((a * 2654435761 mod 2**32) >> 16) + 53 * k,
   // modulo 256. model/stencil_model.py computes the same function.

@@ -32,6 +32,7 @@ OP_CORE_RESET = 9
 OP_REG_RESET = 10
 OP_MEMORY_CHECK = 11
 OP_SPURIOUS = 12
+OP_EXPECT_READ = 13
 
 # Register command flags
 REG_WRITE = 1
@@ -173,8 +174,8 @@ class Case:
         """Close the rate window and fail the run below minimum quads a cycle."""
         self.command(OP_MARK, 3, int(minimum * 1000))
 
-    def core_reset(self, cycles):
-        self.model.core_reset()
+    def core_reset(self, cycles, written=None):
+        self.model.core_reset(written)
         self.command(OP_CORE_RESET, cycles)
 
     def register_reset(self, address, data, delay, length, start=0):
@@ -186,6 +187,10 @@ class Case:
 
     def spurious(self, tag):
         self.command(OP_SPURIOUS, tag)
+
+    def expect_read(self, tile_address, row):
+        """Fail if the row with this index comes out before the L2 takes a read of the tile."""
+        self.command(OP_EXPECT_READ, tile_address[1] << 12 | tile_address[0], row)
 
     def memory_check(self):
         """Flush, wait for idle and compare every known tile with the L2."""
@@ -487,21 +492,60 @@ def case_slots():
             case.idle(rng.randrange(1, 6))
     case.memory_check()
 
-    # Send the other tile of a slot at every delay after a miss
+    # Send the other tile of a slot at every delay after a miss, in every pipe at once
+    # Sweep the delays around 85 cycles, where the four fills complete because they share the link.
     case.l2(L2_LATENCY_MIN, 12)
     case.l2(L2_LATENCY_MAX, 12)
     case.l2(L2_REORDER, 0)
-    for delay in range(0, 64):
-        pipe = delay % 4
-        a = tile(pipe, 51, 0x20 + delay // 4 % 2)
-        b = tile(pipe, 51, 0x60 + delay // 4 % 2)
-        for step, address in enumerate((a, b, a)):
-            lanes = [None] * 4
-            lanes[pipe] = case.random_quad(address, None, range(1), dense=True)
-            case.row(lanes)
-            if step == 0:
+    for delay in range(56, 120):
+        for step, tag in enumerate((0x20, 0x60)):
+            if step == 1:
                 case.idle(delay)
+            case.row([case.random_quad(tile(pipe, 51, tag + delay % 2), None, range(1), dense=True)
+                      for pipe in range(4)])
         case.drain(status=False)
+
+    # Send the missing tile again in a run of rows, so that one arrives as its fill completes
+    for delay in range(0, 128, 7):
+        case.row([case.random_quad(tile(pipe, 52, 0x40 + delay), None, range(1), dense=True)
+                  for pipe in range(4)])
+        case.idle(delay)
+        for _ in range(7):
+            case.row([case.random_quad(tile(pipe, 52, 0x40 + delay), None, range(1), dense=True)
+                      for pipe in range(4)])
+        case.drain(status=False)
+
+    # Replace a slot while a hit on its old tile waits behind a full collector
+    # Two misses on one slot of the blocked pipe hold the first row, so every other pipe uses up
+    # its collector credits and stops with a queue of resident hits, a hit on the old tile, a miss
+    # on a clean slot and a miss that evicts the old tile. The clean miss must start its fill
+    # before the first row comes out, and the evict must wait for the hit.
+    case.l2(L2_LATENCY_MIN, 200)
+    case.l2(L2_LATENCY_MAX, 200)
+    resident = [tile(pipe, 20, 0) for pipe in range(4)]
+    old = [tile(pipe, 21, 0x010) for pipe in range(4)]
+    warm(case, resident + old)
+    for repeat in range(8):
+        blocked = repeat % 4
+        pipes = [pipe for pipe in range(4) if pipe != blocked]
+        blockers = [tile(blocked, 22, 0x030 + 2 * repeat + k) for k in range(2)]
+        queues = []
+        for pipe in pipes:
+            new = tile(pipe, 21, 0x011 + repeat)
+            clean = tile(pipe, 30 + repeat, 0x020)
+            case.expect_read(clean, case.rows)
+            quads = [case.random_quad(resident[pipe], None, range(1)) for _ in range(19)]
+            quads += [case.random_quad(address, None, range(1), dense=True)
+                      for address in (old[pipe], clean, new)]
+            queues.append(quads)
+            old[pipe] = new
+        case.row([case.random_quad(address, None, range(1)) for address in blockers] + [None] * 2)
+        for lanes in zip(*queues):
+            case.row(list(lanes) + [None])
+        case.drain(status=False)
+    case.l2(L2_LATENCY_MIN, 12)
+    case.l2(L2_LATENCY_MAX, 12)
+    case.memory_check()
     case.l2(L2_REORDER, 1)
 
     # Refill from the L2 after the flush
@@ -569,8 +613,10 @@ def case_core_reset():
             case.row([case.random_quad(rng.choice(pool), None, range(4)) for _ in range(4)])
 
     # Reset with fills outstanding and a register request pending
+    # Hold co_stall across the end of the reset, so that the east port leaves reset without a load.
     traffic(first, 40)
     case.core_reset(60)
+    case.co_stall(STALL_BURST, 60)
     case.read(state_ops_address(2, 1), wait=False)
     traffic(second, 32)
     case.sync()
@@ -597,6 +643,30 @@ def case_core_reset():
     case.sync()
     program_slots(case, range(4))
     traffic(third, 60)
+    case.memory_check()
+
+    # Revisit tiles whose updates a reset discarded
+    # The tag registers keep their old contents through a reset, so a revisit must miss on the
+    # cleared valid bit and read the flushed copy back from the L2.
+    kept = [tile(p, 45, 0x0A5 + p) for p in range(4)]
+
+    def sweep(slot):
+        for word in range(16):
+            case.row([Quad(address[0], address[1], word, 0xFFFF, rng.getrandbits(16),
+                           rng.randrange(2), slot) for address in kept])
+
+    case.set_face(4, 0, Face(ALWAYS, KEEP, INCR_WRAP, DECR_WRAP))
+    case.set_face(4, 1, Face(ALWAYS, KEEP, DECR_WRAP, INCR_WRAP))
+    sweep(4)
+    case.memory_check()
+    written = {address: [list(word) for word in case.model.tile_words(address)]
+               for address in kept}
+    sweep(4)
+    case.drain()
+    case.core_reset(20, written)
+    case.set_face(0, 0, Face(ALWAYS, KEEP, INCR_WRAP, INCR_WRAP))
+    case.set_face(0, 1, Face(LESS, DECR_WRAP, ZERO, INCR_WRAP, 0x80, 0xFF, 0xFF))
+    sweep(0)
     case.memory_check()
     return case
 
@@ -812,6 +882,40 @@ def case_protocol():
         case.row(one(1, update(a, 9)))
     case.wait_flush()
     case.drain()
+
+    # Send flush, quad, flush and quad behind a slow write-back
+    # Twelve dirty tiles in pipe 3 keep the first token at the head while the L2 holds back its
+    # credits, so the second token enters behind a held quad.
+    busy = [tile(3, 56 + k % 8, 0x050 + k // 8) for k in range(12)]
+    for address in busy:
+        case.row(one(3, update(address, rng.randrange(16))))
+    case.drain(status=False)
+    case.l2(L2_WITHHOLD, 400)
+    case.flush()
+    case.row(one(3, update(busy[11], 1)))
+    case.flush()
+    case.row(one(3, update(busy[11], 1)))
+    case.wait_flush()
+    case.drain()
+
+    # Commit state between quads that wait on a slot being replaced
+    # The token of slot 6 carries the tile bits of a quad on slot 31 in its payload, so only its
+    # kind tells it from the waiting quads.
+    case.set_face(6, 0, Face(ALWAYS, KEEP, KEEP, INCR_WRAP, 0x42, 0xFF, 0xFF), commit=False)
+    case.set_face(6, 1, Face(GEQUAL, ZERO, KEEP, INCR_SAT, 0x10, 0xFF, 0xFF), commit=False)
+    pair = [(tile(pipe, 31, 0x060), tile(pipe, 31, 0x061)) for pipe in range(4)]
+    case.row([update(a, 1) for a, b in pair])
+    case.drain(status=False)
+    case.l2(L2_LATENCY_MIN, 80)
+    case.l2(L2_LATENCY_MAX, 80)
+    case.row([update(b, 1) for a, b in pair])
+    case.row([update(a, 1) for a, b in pair])
+    case.write(REG_COMMIT, 6)
+    case.row([update(b, 2) for a, b in pair])
+    case.row([update(a, 2) for a, b in pair])
+    case.drain()
+    case.l2(L2_LATENCY_MIN, 0)
+    case.l2(L2_LATENCY_MAX, 1)
 
     # Stall the east port against same-word updates (S1)
     targets = [tile(pipe, 40, 0) for pipe in range(4)]
