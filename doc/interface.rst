@@ -29,8 +29,12 @@ port           dir    description
 
 Each reset passes a two-flop reset synchronizer and then two plain flops, so
 that both assertion and release reach the logic aligned to its clock. The core
-logic is therefore in reset from the fourth ``clk`` edge after ``rst_n`` falls
-until the fourth edge after it rises (plus one edge inside the partitions).
+synchronizer's second stage follows a falling ``rst_n`` at once and a rising
+one at the second edge, and the plain flops add two edges. The core logic is
+therefore in reset from the second ``clk`` edge after ``rst_n`` falls until the
+fourth edge after it rises. Held outputs and the partitions take the reset
+from a register of their own, one edge later, so every output has its reset
+value by the fourth edge after ``rst_n`` falls.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` low for at
 least 8 ``reg_clk`` cycles.
 
