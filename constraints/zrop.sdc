@@ -66,11 +66,26 @@ set_output_delay {*}$port -max 2000 $register_outputs
 set_output_delay {*}$port -min 0 $register_outputs
 
 # Scan ports
-# Scan ports keep a core clock budget here, so that the flow times shift paths at speed.
-set_input_delay {*}$core -max 450 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 20 runs through the register port's flops, so its scan pins are timed on reg_clk.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 450 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$port -max 450 [get_ports {scan_in[20]}]
+set_input_delay {*}$port -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$port -max 450 [get_ports {scan_out[20]}]
+set_output_delay {*}$port -min 0 [get_ports {scan_out[20]}]
+
+# Scan inputs are shifted at 10 ns only
+# scan_in feeds nothing but scan inputs of flops, which scan_en holds off in functional mode. The
+# pipe's timing view has no such condition, so setup from scan_in is cut here and kept in shift mode.
+set_false_path -setup -from [get_ports scan_in*]
 
 # Register port crossings
 # reg_clk and clk are asynchronous. Every crossing is a two-flop synchronizer or held data that a

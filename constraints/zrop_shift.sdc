@@ -29,14 +29,18 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # Budget every port for shift
-# The register port keeps its own clock, and the other ports the core clock.
+# The register port and scan chain 20 keep their own clock, and the other ports the core clock.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set register_outputs [get_ports {reg_rdata* reg_ack}]
-set core_inputs [get_ports {qi_valid* qi_tile_x* qi_tile_y* qi_quad* qi_cov* qi_zpass* qi_back* qi_slot* qi_ref_sel* qi_ref* co_stall l2_req_credit l2_rsp_valid l2_rsp_tag* l2_rsp_data* scan_en scan_in* rst_n reg_rst_n}]
-set core_outputs [get_ports {qi_stall co_valid* co_cov* l2_req_valid l2_req_write l2_req_addr* l2_req_tag* l2_req_data* l2_rsp_credit l2_link_up scan_out*}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[20]}]
+set register_outputs [get_ports {reg_rdata* reg_ack scan_out[20]}]
+set core_inputs [get_ports {qi_valid* qi_tile_x* qi_tile_y* qi_quad* qi_cov* qi_zpass* qi_back* qi_slot* qi_ref_sel* qi_ref* co_stall l2_req_credit l2_rsp_valid l2_rsp_tag* l2_rsp_data* scan_en rst_n reg_rst_n}]
+set core_outputs [get_ports {qi_stall co_valid* co_cov* l2_req_valid l2_req_write l2_req_addr* l2_req_tag* l2_req_data* l2_rsp_credit l2_link_up}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs

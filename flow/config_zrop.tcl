@@ -22,6 +22,7 @@ set west_column 48.6
 set east_column 27.0
 set south_strip 23.76
 set engine_gap 21.6
+set middle_register co_stall_held_reg
 set core_margin_x 1.08
 set core_margin_y 2.16
 set routing_layers {M2 M7}

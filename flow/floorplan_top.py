@@ -91,6 +91,20 @@ for role, inst in buffers.items():
                                          box.xMin() - halo, box.yMax())
     blockage.setSoft()
 
+# Hold the stall register in the middle
+# co_stall is registered once and ORed into qi_stall. A fence in the middle of the south strip holds
+# that register halfway between the east port, where co_stall enters, and the west port.
+register = block.findInst(settings["middle_register"])
+if register is None:
+    sys.exit(f"floorplan_top: no register {settings['middle_register']}")
+fence = odb.dbRegion_create(block, "stall_middle")
+fence.setRegionType("INCLUSIVE")
+half_width = to_dbu(5.4)
+bottom = core.yMin() + to_dbu(2.16)
+odb.dbBox_create(fence, centre - half_width, bottom, centre + half_width, bottom + to_dbu(5.4))
+fence.addInst(register)
+print(f"floorplan_top: {register.getName()} fenced at ({centre / dbu:.3f}, {bottom / dbu:.3f})")
+
 # Place the pins by edge
 # Quad input on the west edge, coverage and stall on the east, the L2 link on the north, and the
 # register port, clocks, resets and scan on the south.

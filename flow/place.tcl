@@ -12,6 +12,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 puts "place: [llength [get_cells *]] instances after global placement"
 remove_buffers
 
+# Buffer every port
+# Sign-off wants a buffer at each port that switches, and the buffer isolates the pin from the logic.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 # The fanout limit makes repair build trees for scan_en and the reset, which it would otherwise
 # buffer as one long chain.
@@ -22,7 +26,7 @@ repair_design
 
 # Repair setup
 puts "place: repairing setup"
-repair_timing -setup -sequence "sizeup,swap,buffer"
+repair_timing -setup
 
 # Connect supplies of new cells
 global_connect

@@ -37,6 +37,7 @@ for inst in list(block.getInsts()):
     name = inst.getName()
     location = inst.getLocation()
     status = inst.getPlacementStatus()
+    fence = inst.getRegion()
     nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
     odb.dbInst_destroy(inst)
     scan_flop = odb.dbInst_create(block, twin, name)
@@ -46,6 +47,8 @@ for inst in list(block.getInsts()):
         if pin in nets:
             scan_flop.findITerm(pin).connect(nets[pin])
     scan_flop.findITerm("SE").connect(enable_net)
+    if fence is not None:
+        fence.addInst(scan_flop)
     swapped += 1
 
 print(f"scan_swap: {swapped} flops swapped, {kept} clock gates and reset synchronizer flops kept")

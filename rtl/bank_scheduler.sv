@@ -17,17 +17,13 @@ module bank_scheduler
 
   input  logic [BANKS-1:0] read_allowed,
   input  logic [BANKS-1:0] fill_allowed,
-  input  logic [BANKS-1:0] buffer_empty,
-  input  logic [BANKS-1:0] write_arriving,
 
   output logic             issue_quad,
   output logic             issue_token,
   output logic             issue_evict,
   output logic             fill_insert,
   output logic [BANKS-1:0] bank_read,
-  output logic [BANKS-1:0] bank_drain,
-  output logic [BANKS-1:0] bank_bypass,
-  output logic [BANKS-1:0] bank_insert
+  output logic [BANKS-1:0] bank_fill
 );
 
   // Give evict reads the schedule slot ahead of the head
@@ -38,13 +34,11 @@ module bank_scheduler
   // Take a fill word where no quad write arrives
   assign fill_insert = fill_request && fill_allowed[fill_bank];
 
-  // Drain every bank that is not read
+  // Mark the banks read and filled
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read[b] = (issue_evict && evict_bank == 2'(b)) || (issue_quad && head_bank == 2'(b));
-      bank_drain[b] = !bank_read[b] && !buffer_empty[b];
-      bank_bypass[b] = !bank_read[b] && buffer_empty[b] && write_arriving[b];
-      bank_insert[b] = (write_arriving[b] && !bank_bypass[b]) || (fill_insert && fill_bank == 2'(b));
+      bank_fill[b] = fill_insert && fill_bank == 2'(b);
     end
   end
 

@@ -76,7 +76,20 @@ module fill_evict_engine
     north_rst_n <= rst_n;
   end
 
-  assign l2_link_up = north_rst_n && link_up;
+  // Drive the pin from a register of its own
+  // The copy carries keep, so that synthesis does not merge it with link_up and the placer can put
+  // it beside the pin.
+  logic link_up_out;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_up_out <= 1'b0;
+    else
+      link_up_out <= link_delay == '0;
+  end
+
+  assign l2_link_up = north_rst_n && link_up_out;
 
   // Register the link inputs first
   logic                rsp_valid_in;

@@ -19,10 +19,12 @@ module fill_queue
 
   logic [3:0]        index [DEPTH];
   logic [WORD_W-1:0] data [DEPTH];
-  logic [1:0]        write_pointer;
-  logic [1:0]        read_pointer;
+  logic [DEPTH-1:0]  write_select;
+  logic [DEPTH-1:0]  read_select;
   logic [2:0]        count;
   logic [DEPTH-1:0]  entry_write;
+  logic [DEPTH-1:0]  next_select;
+  logic [3:0]        next_index;
 
   // Store arriving words
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -46,22 +48,19 @@ module fill_queue
     assign data[i] = stored_data;
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      entry_write[i] = push && write_pointer == 2'(i);
-  end
+  assign entry_write = write_select & {DEPTH{push}};
 
-  // Advance pointers
+  // Advance the one-hot pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       if (push && !pop)
         count <= count + 3'd1;
       else if (pop && !push)
@@ -69,8 +68,30 @@ module fill_queue
     end
   end
 
+  // Present the oldest word
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head_data = head_data | (data[i] & {WORD_W{read_select[i]}});
+  end
+
+  // Keep the oldest index in its own register
+  // The index picks the bank of the next fill insert, so it is kept off the wide read multiplexer.
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+  always_comb begin
+    next_index = '0;
+    for (int i = 0; i < DEPTH; i++)
+      next_index = next_index | (index[i] & {4{next_select[i]}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && count > 3'd1)
+      head_index <= next_index;
+    else if (push && (count == '0 || (pop && count == 3'd1)))
+      head_index <= push_index;
+  end
+
   assign head_valid = count != '0;
-  assign head_index = index[read_pointer];
-  assign head_data = data[read_pointer];
 
 endmodule

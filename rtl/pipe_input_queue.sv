@@ -10,9 +10,9 @@ module pipe_input_queue
   input  logic              push,
   input  logic [1:0]        push_kind,
   input  logic [QUAD_W-1:0] push_data,
-  input  logic [1:0]        push_status,
+  input  logic [SLOT_W-1:0] arriving_slot,
 
-  input  logic [1:0]        resolve_status,
+  input  logic [1:0]        lookup_status,
   input  logic              fill_done,
   input  logic [SLOT_W-1:0] fill_slot,
   input  logic [TAG_W-1:0]  fill_tag,
@@ -26,8 +26,9 @@ module pipe_input_queue
   output logic [1:0]        head_status,
   output logic              barrier,
   output logic              candidate_held,
-  output logic [SLOT_W-1:0] candidate_slot,
-  output logic [TAG_W-1:0]  candidate_tag,
+  output logic [7:0]        lookup_row,
+  output logic [7:0]        lookup_column,
+  output logic [TAG_W-1:0]  lookup_tag,
   output logic              head_load,
   input  logic [SLOT_W-1:0] probe_slot,
   output logic              slot_named,
@@ -50,13 +51,21 @@ module pipe_input_queue
   logic [QUAD_W-1:0] data [DEPTH];
   logic [1:0]        status [DEPTH];
   logic [DEPTH-1:0]  valid;
-  logic [2:0]        write_pointer;
-  logic [2:0]        read_pointer;
-  logic [2:0]        next_read_pointer;
+  logic [DEPTH-1:0]  blocking;
+  logic [DEPTH-1:0]  older [DEPTH];
+  logic [DEPTH-1:0]  write_select;
+  logic [DEPTH-1:0]  read_select;
   logic              storage_occupied;
-  logic [SLOT_W-1:0] oldest_slot;
-  logic [TAG_W-1:0]  oldest_tag;
-  logic [2:0]        age [DEPTH];
+  logic [7:0]        candidate_row;
+  logic [7:0]        candidate_column;
+  logic [TAG_W-1:0]  candidate_tag;
+  logic [1:0]        oldest_kind;
+  logic [1:0]        oldest_status;
+  logic [QUAD_W-1:0] oldest_data;
+  logic [1:0]        oldest_next;
+  logic [DEPTH-1:0]  next_select;
+  logic [SLOT_W-1:0] following_slot;
+  logic [TAG_W-1:0]  following_tag;
 
   logic              head_write;
   logic              storage_push;
@@ -64,6 +73,26 @@ module pipe_input_queue
   logic [DEPTH-1:0]  entry_write;
   logic              head_gated_clk;
   logic [DEPTH-1:0]  entry_gated_clk;
+  logic              push_blocking;
+  logic [DEPTH-1:0]  valid_next;
+  logic [DEPTH-1:0]  blocking_next;
+  logic [DEPTH-1:0]  remaining;
+  logic              following_valid;
+  logic              occupied_on_load;
+  logic              occupied_on_hold;
+  logic              barrier_on_load;
+  logic              barrier_on_hold;
+  logic              oldest_on_load;
+  logic              oldest_on_hold;
+  logic [7:0]        row_on_load;
+  logic [7:0]        row_on_hold;
+  logic [7:0]        column_on_load;
+  logic [7:0]        column_on_hold;
+  logic [TAG_W-1:0]  tag_on_load;
+  logic [TAG_W-1:0]  tag_on_hold;
+  logic [7:0]        arriving_row;
+  logic [7:0]        arriving_column;
+  logic              lookup_oldest;
 
   logic [SLOT_W-1:0] entry_slot [DEPTH];
   logic [TAG_W-1:0]  entry_tag [DEPTH];
@@ -73,29 +102,38 @@ module pipe_input_queue
   logic [TAG_W-1:0]  push_tag;
 
   logic [1:0]        head_next;
-  logic [1:0]        push_next;
+  logic              push_held;
+  logic [1:0]        push_relookup;
+  logic [1:0]        push_fixed;
+  logic              push_takes_lookup;
+  logic              head_takes_lookup;
   logic [1:0]        entry_next [DEPTH];
-  logic              head_waiting;
+  logic [DEPTH-1:0]  slot_match;
+  logic [DEPTH-1:0]  tag_match;
+  logic              head_slot_match;
+  logic              head_tag_match;
+  logic              push_slot_match;
+  logic              push_tag_match;
+  logic [SLOT_W-1:0] oldest_slot;
+  logic [TAG_W-1:0]  oldest_tag;
+  logic              head_candidate;
   logic              head_other;
-  logic [DEPTH-1:0]  entry_waiting;
+  logic [DEPTH-1:0]  entry_candidate;
   logic [DEPTH-1:0]  entry_other;
   logic              push_waiting;
   logic              push_other;
   logic [DEPTH-1:0]  other_before;
   logic              other_before_push;
   logic [DEPTH-1:0]  entry_claim;
-  logic [DEPTH-1:0]  claim_before;
+  logic [DEPTH-1:0]  first_claim;
+  logic              head_claim;
 
   // Route the next entry
   assign head_load = !head_valid || pop;
-  assign storage_pop = head_load && valid[read_pointer];
-  assign storage_push = push && !(head_load && !valid[read_pointer]);
-  assign head_write = head_load && (valid[read_pointer] || push);
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      entry_write[i] = storage_push && write_pointer == 3'(i);
-  end
+  assign storage_pop = head_load && storage_occupied;
+  assign storage_push = push && !(head_load && !storage_occupied);
+  assign head_write = head_load && (storage_occupied || push);
+  assign entry_write = write_select & {DEPTH{storage_push}};
 
   // Gate the payload clocks
   clock_gate u_head_gate (
@@ -125,10 +163,22 @@ module pipe_input_queue
     assign data[i] = stored_data;
   end
 
+  // Select the oldest stored entry
+  always_comb begin
+    oldest_kind = '0;
+    oldest_status = '0;
+    oldest_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest_kind = oldest_kind | (kind[i] & {2{read_select[i]}});
+      oldest_status = oldest_status | (status[i] & {2{read_select[i]}});
+      oldest_data = oldest_data | (data[i] & {QUAD_W{read_select[i]}});
+    end
+  end
+
   always_ff @(posedge head_gated_clk) begin
-    if (valid[read_pointer]) begin
-      head_kind <= kind[read_pointer];
-      head_data <= data[read_pointer];
+    if (storage_occupied) begin
+      head_kind <= oldest_kind;
+      head_data <= oldest_data;
     end else begin
       head_kind <= push_kind;
       head_data <= push_data;
@@ -145,58 +195,145 @@ module pipe_input_queue
     for (int i = 0; i < DEPTH; i++) begin
       entry_slot[i] = {data[i][Q_TILE_Y_LSB + 1 +: 3], data[i][Q_TILE_X_LSB + 1 +: 3]};
       entry_tag[i] = {data[i][Q_TILE_Y_LSB + 4 +: 8], data[i][Q_TILE_X_LSB + 4 +: 8]};
-      age[i] = (3'(i) >= read_pointer) ? 3'(i) - read_pointer : 3'(i) + 3'(DEPTH) - read_pointer;
     end
   end
 
-  // Offer the next head quad for lookup while it is held
-  // A held quad looks up in the cycle it moves to the head, so the head itself is never held and the issue decision
-  // reads its status from a flop. The oldest stored entry keeps a copy of its slot and tag to shorten that lookup.
-  assign next_read_pointer = (read_pointer == 3'(DEPTH - 1)) ? '0 : read_pointer + 3'd1;
-
+  // Keep the age order of stored entries
+  // An entry written now is younger than every valid one. Row i holds the entries older than entry i.
   always_ff @(posedge clk) begin
-    if (storage_pop || !valid[read_pointer]) begin
-      if (storage_pop && valid[next_read_pointer]) begin
-        oldest_slot <= entry_slot[next_read_pointer];
-        oldest_tag <= entry_tag[next_read_pointer];
-      end else begin
-        oldest_slot <= push_slot;
-        oldest_tag <= push_tag;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (i == j)
+          older[i][j] <= 1'b0;
+        else if (entry_write[i])
+          older[i][j] <= valid[j];
+        else if (entry_write[j])
+          older[i][j] <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      storage_occupied <= 1'b0;
-    else if (storage_pop)
-      storage_occupied <= valid[next_read_pointer] || storage_push;
-    else
-      storage_occupied <= valid[read_pointer] || storage_push;
+  // Keep the candidate for a held lookup
+  // A held quad looks up in the cycle it moves to the head, so the head itself is never held and the issue decision
+  // reads its status from a flop. The candidate is the oldest stored entry, or the arriving quad when none is stored,
+  // and its decoded slot and its tag are kept in flops. The head load is known late in the cycle, so the next
+  // candidate is formed for both outcomes and the head load only selects it.
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+  always_comb begin
+    following_slot = '0;
+    following_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      following_slot = following_slot | (entry_slot[i] & {SLOT_W{next_select[i]}});
+      following_tag = following_tag | (entry_tag[i] & {TAG_W{next_select[i]}});
+    end
   end
 
-  assign candidate_held = barrier && (valid[read_pointer]
-                                      ? kind[read_pointer] == KIND_QUAD && status[read_pointer] == HELD
-                                      : push && push_kind == KIND_QUAD);
-  assign candidate_slot = storage_occupied ? oldest_slot : push_slot;
-  assign candidate_tag = storage_occupied ? oldest_tag : push_tag;
+  assign following_valid = |(valid & next_select);
 
-  // Find the quads waiting on the filled slot
-  // The slot is being replaced until the fill is done, so a quad looking it up in this cycle can only wait. Its
-  // lookup result is therefore not needed here, which keeps the tag read out of this path.
   always_comb begin
-    head_waiting = fill_done && head_valid && head_kind == KIND_QUAD && (head_status == WAIT || head_status == CLAIM)
-                   && head_slot == fill_slot;
-    head_other = head_waiting && head_tag != fill_tag;
-
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_waiting[i] = fill_done && valid[i] && kind[i] == KIND_QUAD && (status[i] == WAIT || status[i] == CLAIM)
-                         && entry_slot[i] == fill_slot;
-      entry_other[i] = entry_waiting[i] && entry_tag[i] != fill_tag;
+    if (storage_occupied && following_valid) begin
+      row_on_load = 8'(1) << following_slot[5:3];
+      column_on_load = 8'(1) << following_slot[2:0];
+      tag_on_load = following_tag;
+    end else begin
+      row_on_load = 8'(1) << push_slot[5:3];
+      column_on_load = 8'(1) << push_slot[2:0];
+      tag_on_load = push_tag;
     end
 
-    push_waiting = fill_done && push && push_kind == KIND_QUAD && !barrier && push_slot == fill_slot;
-    push_other = push_waiting && push_tag != fill_tag;
+    if (storage_occupied) begin
+      row_on_hold = candidate_row;
+      column_on_hold = candidate_column;
+      tag_on_hold = candidate_tag;
+    end else begin
+      row_on_hold = 8'(1) << push_slot[5:3];
+      column_on_hold = 8'(1) << push_slot[2:0];
+      tag_on_hold = push_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      candidate_row <= row_on_load;
+      candidate_column <= column_on_load;
+      candidate_tag <= tag_on_load;
+    end else begin
+      candidate_row <= row_on_hold;
+      candidate_column <= column_on_hold;
+      candidate_tag <= tag_on_hold;
+    end
+  end
+
+  assign candidate_held = barrier && (storage_occupied
+                                      ? oldest_kind == KIND_QUAD && oldest_status == HELD
+                                      : push && push_kind == KIND_QUAD);
+
+  // Choose the lookup port's quad a cycle early
+  // The arriving quad is looked up unless a held quad is stored. Both the choice and the one-hot row and column of
+  // the slot are registered, the arriving slot straight from the quad port, so the tag read starts from flops.
+  assign arriving_row = 8'(1) << arriving_slot[5:3];
+  assign arriving_column = 8'(1) << arriving_slot[2:0];
+
+  always_ff @(posedge clk) begin
+    if (head_load ? oldest_on_load : oldest_on_hold) begin
+      lookup_row <= head_load ? row_on_load : row_on_hold;
+      lookup_column <= head_load ? column_on_load : column_on_hold;
+    end else begin
+      lookup_row <= arriving_row;
+      lookup_column <= arriving_column;
+    end
+  end
+
+  assign lookup_tag = lookup_oldest ? candidate_tag : push_tag;
+
+  // Compare each entry with the transfer slot and tag a cycle early
+  // A transfer keeps its slot and tag from its request until its fill is done, so a compare registered one cycle
+  // before fill_done still holds. Every match is refreshed each cycle from the entry's present or incoming quad.
+  assign push_slot_match = push_slot == fill_slot;
+  assign push_tag_match = push_tag == fill_tag;
+
+  assign oldest_slot = {oldest_data[Q_TILE_Y_LSB + 1 +: 3], oldest_data[Q_TILE_X_LSB + 1 +: 3]};
+  assign oldest_tag = {oldest_data[Q_TILE_Y_LSB + 4 +: 8], oldest_data[Q_TILE_X_LSB + 4 +: 8]};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_write[i]) begin
+        slot_match[i] <= push_slot_match;
+        tag_match[i] <= push_tag_match;
+      end else begin
+        slot_match[i] <= entry_slot[i] == fill_slot;
+        tag_match[i] <= entry_tag[i] == fill_tag;
+      end
+    end
+    if (!head_write) begin
+      head_slot_match <= head_slot == fill_slot;
+      head_tag_match <= head_tag == fill_tag;
+    end else if (storage_occupied) begin
+      head_slot_match <= oldest_slot == fill_slot;
+      head_tag_match <= oldest_tag == fill_tag;
+    end else begin
+      head_slot_match <= push_slot_match;
+      head_tag_match <= push_tag_match;
+    end
+  end
+
+  // Find the quads waiting on the filled slot
+  // The matches come from flops and fill_done only selects them at the end. The slot is being replaced until the
+  // fill is done, so a quad looking it up in this cycle can only wait and its lookup is not needed here.
+  always_comb begin
+    head_candidate = head_valid && head_kind == KIND_QUAD && (head_status == WAIT || head_status == CLAIM)
+                     && head_slot_match;
+    head_other = head_candidate && !head_tag_match;
+
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_candidate[i] = valid[i] && kind[i] == KIND_QUAD && (status[i] == WAIT || status[i] == CLAIM)
+                           && slot_match[i];
+      entry_other[i] = entry_candidate[i] && !tag_match[i];
+    end
+
+    push_waiting = fill_done && push && push_kind == KIND_QUAD && !barrier && push_slot_match;
+    push_other = push_waiting && !push_tag_match;
   end
 
   // Look them up again in queue order
@@ -204,24 +341,19 @@ module pipe_input_queue
   // every later one keeps waiting.
   always_comb begin
     other_before_push = head_other || |entry_other;
-    for (int i = 0; i < DEPTH; i++) begin
-      other_before[i] = head_other;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (entry_other[j] && age[j] < age[i])
-          other_before[i] = 1'b1;
-      end
-    end
+    for (int i = 0; i < DEPTH; i++)
+      other_before[i] = head_other || |(entry_other & older[i]);
 
     head_next = head_status;
-    if (head_waiting)
+    if (fill_done && head_candidate)
       head_next = head_other ? CLAIM : HIT;
 
-    fill_hit = head_waiting && !head_other;
+    fill_hit = head_candidate && !head_other;
     fill_claim = head_other;
 
     for (int i = 0; i < DEPTH; i++) begin
       entry_next[i] = status[i];
-      if (entry_waiting[i]) begin
+      if (fill_done && entry_candidate[i]) begin
         if (other_before[i])
           entry_next[i] = WAIT;
         else if (entry_other[i])
@@ -229,40 +361,52 @@ module pipe_input_queue
         else
           entry_next[i] = HIT;
       end
-      fill_hit = fill_hit || (entry_waiting[i] && !entry_other[i] && !other_before[i]);
+      fill_hit = fill_hit || (entry_candidate[i] && !entry_other[i] && !other_before[i]);
       fill_claim = fill_claim || (entry_other[i] && !other_before[i]);
     end
 
-    push_next = push_status;
-    if (push_waiting) begin
-      if (other_before_push)
-        push_next = WAIT;
-      else if (push_other)
-        push_next = CLAIM;
-      else
-        push_next = HIT;
-    end
+    if (other_before_push)
+      push_relookup = WAIT;
+    else if (push_other)
+      push_relookup = CLAIM;
+    else
+      push_relookup = HIT;
     fill_hit = fill_hit || (push_waiting && !push_other && !other_before_push);
     fill_claim = fill_claim || (push_other && !other_before_push);
   end
 
+  always_comb begin
+    oldest_next = '0;
+    for (int i = 0; i < DEPTH; i++)
+      oldest_next = oldest_next | (entry_next[i] & {2{read_select[i]}});
+  end
+
   // Track entry status
+  // The tag compare ends late, so the lookup status enters every status register through a last multiplexer whose
+  // select is known early. A quad that arrives behind a barrier is held, and one that meets its fill looks up again.
+  assign push_held = push_kind == KIND_QUAD && barrier;
+  assign push_fixed = push_waiting ? push_relookup : HELD;
+  assign push_takes_lookup = !push_waiting && !push_held;
+  assign head_takes_lookup = head_load && (storage_occupied ? oldest_status == HELD : barrier || !push_waiting);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_write[i])
-        status[i] <= push_next;
+      if (entry_write[i] && push_takes_lookup)
+        status[i] <= lookup_status;
+      else if (entry_write[i])
+        status[i] <= push_fixed;
       else
         status[i] <= entry_next[i];
     end
 
-    if (head_load) begin
-      if (valid[read_pointer])
-        head_status <= (status[read_pointer] == HELD) ? resolve_status : entry_next[read_pointer];
-      else
-        head_status <= barrier ? resolve_status : push_next;
-    end else begin
+    if (head_takes_lookup)
+      head_status <= lookup_status;
+    else if (head_load && storage_occupied)
+      head_status <= oldest_next;
+    else if (head_load)
+      head_status <= push_relookup;
+    else
       head_status <= head_next;
-    end
   end
 
   // Move pointers and valid bits
@@ -270,33 +414,62 @@ module pipe_input_queue
     if (!rst_n) begin
       valid <= '0;
       head_valid <= 1'b0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      storage_occupied <= 1'b0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (entry_write[i])
-          valid[i] <= 1'b1;
-        else if (storage_pop && read_pointer == 3'(i))
-          valid[i] <= 1'b0;
-      end
+      valid <= valid_next;
 
       if (head_load)
-        head_valid <= valid[read_pointer] || push;
+        head_valid <= storage_occupied || push;
 
       if (storage_push)
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? '0 : write_pointer + 3'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
 
       if (storage_pop)
-        read_pointer <= next_read_pointer;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+      storage_occupied <= head_load ? occupied_on_load : occupied_on_hold;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_write[i])
+        valid_next[i] = 1'b1;
+      else if (storage_pop && read_select[i])
+        valid_next[i] = 1'b0;
+      else
+        valid_next[i] = valid[i];
     end
   end
 
   // Hold arrivals behind a flush token or a held quad
+  // The barrier and the lookup choice depend on whether the head is loaded, which is known late in the cycle. Both
+  // outcomes are formed from flops and the head load only selects between them.
+  assign push_blocking = push_kind == KIND_FLUSH || (push_kind == KIND_QUAD && barrier);
+  assign remaining = valid & ~read_select;
+  assign occupied_on_load = |remaining || (push && storage_occupied);
+  assign occupied_on_hold = storage_occupied || push;
+  assign barrier_on_load = (storage_occupied ? oldest_kind == KIND_FLUSH : push && push_kind == KIND_FLUSH)
+                           || |(remaining & blocking) || (push && storage_occupied && push_blocking);
+  assign barrier_on_hold = (head_valid && head_kind == KIND_FLUSH) || |(valid & blocking) || (push && push_blocking);
+  assign oldest_on_load = barrier_on_load && occupied_on_load;
+  assign oldest_on_hold = barrier_on_hold && occupied_on_hold;
+
   always_comb begin
-    barrier = head_valid && head_kind == KIND_FLUSH;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (valid[i] && (kind[i] == KIND_FLUSH || (kind[i] == KIND_QUAD && status[i] == HELD)))
-        barrier = 1'b1;
+    for (int i = 0; i < DEPTH; i++)
+      blocking_next[i] = entry_write[i] ? push_blocking : blocking[i];
+  end
+
+  always_ff @(posedge clk) begin
+    blocking <= blocking_next;
+    if (!rst_n) begin
+      barrier <= 1'b0;
+      lookup_oldest <= 1'b0;
+    end else begin
+      barrier <= head_load ? barrier_on_load : barrier_on_hold;
+      lookup_oldest <= head_load ? oldest_on_load : oldest_on_hold;
     end
   end
 
@@ -311,24 +484,16 @@ module pipe_input_queue
 
   // Find the oldest claim
   always_comb begin
+    head_claim = head_valid && head_kind == KIND_QUAD && head_status == CLAIM;
+    claim_valid = head_claim;
+    claim_slot = head_claim ? head_slot : '0;
+    claim_tag = head_claim ? head_tag : '0;
     for (int i = 0; i < DEPTH; i++) begin
       entry_claim[i] = valid[i] && kind[i] == KIND_QUAD && status[i] == CLAIM;
-      claim_before[i] = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (entry_claim[j] && age[j] < age[i])
-          claim_before[i] = 1'b1;
-      end
-    end
-
-    claim_valid = head_valid && head_kind == KIND_QUAD && head_status == CLAIM;
-    claim_slot = head_slot;
-    claim_tag = head_tag;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!claim_valid && entry_claim[i] && !claim_before[i]) begin
-        claim_valid = 1'b1;
-        claim_slot = entry_slot[i];
-        claim_tag = entry_tag[i];
-      end
+      first_claim[i] = !head_claim && entry_claim[i] && (entry_claim & older[i]) == '0;
+      claim_valid = claim_valid || first_claim[i];
+      claim_slot = claim_slot | (entry_slot[i] & {SLOT_W{first_claim[i]}});
+      claim_tag = claim_tag | (entry_tag[i] & {TAG_W{first_claim[i]}});
     end
   end
 

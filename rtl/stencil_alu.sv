@@ -4,8 +4,7 @@ module stencil_alu
   import zrop_pkg::*;
 (
   input  logic [WORD_W-1:0]  stored,
-  input  logic [WORD_W-1:0]  shader_references,
-  input  logic               shader_select,
+  input  logic [WORD_W-1:0]  references,
   input  logic [FACE_W-1:0]  face,
   input  logic [SAMPLES-1:0] coverage,
   input  logic [SAMPLES-1:0] depth_pass,
@@ -17,8 +16,7 @@ module stencil_alu
   for (genvar i = 0; i < SAMPLES; i++) begin : g_sample
     stencil_sample u_sample (
       .stored(stored[8*i +: 8]),
-      .shader_reference(shader_references[8*i +: 8]),
-      .shader_select(shader_select),
+      .reference(references[8*i +: 8]),
       .face(face),
       .covered(coverage[i]),
       .depth_pass(depth_pass[i]),

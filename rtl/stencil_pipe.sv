@@ -3,7 +3,7 @@
 module stencil_pipe
   import zrop_pkg::*;
 #(
-  parameter int WB_ENTRIES = 2
+  parameter int WB_ENTRIES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -116,7 +116,6 @@ module stencil_pipe
   localparam logic [1:0] HIT = 2'd0;
   localparam logic [1:0] WAIT = 2'd1;
   localparam logic [1:0] CLAIM = 2'd2;
-  localparam logic [1:0] HELD = 2'd3;
 
   logic              head_valid;
   logic [1:0]        head_kind;
@@ -132,13 +131,10 @@ module stencil_pipe
   logic [BANK_ADDR_W-1:0] head_address;
   logic              barrier;
   logic              candidate_held;
-  logic [SLOT_W-1:0] candidate_slot;
-  logic [TAG_W-1:0]  candidate_tag;
   logic              head_load;
 
-  logic [SLOT_W-1:0] input_slot;
-  logic [TAG_W-1:0]  input_tag;
-  logic [SLOT_W-1:0] lookup_slot;
+  logic [7:0]        lookup_row;
+  logic [7:0]        lookup_column;
   logic [TAG_W-1:0]  lookup_wanted;
   logic              lookup_valid;
   logic              lookup_replacing;
@@ -148,7 +144,6 @@ module stencil_pipe
   logic              lookup_counted;
   logic              lookup_claim;
   logic [1:0]        lookup_status;
-  logic [1:0]        push_status;
 
   logic              claim_valid;
   logic [SLOT_W-1:0] claim_slot;
@@ -158,10 +153,9 @@ module stencil_pipe
   logic              fill_claim;
   logic              queue_named;
   logic [SLOT_W-1:0] transfer_slot;
+  logic [SLOTS-1:0]  transfer_select;
   logic [TAG_W-1:0]  transfer_fill_tag;
 
-  assign input_slot = {input_data[Q_TILE_Y_LSB + 1 +: 3], input_data[Q_TILE_X_LSB + 1 +: 3]};
-  assign input_tag = {input_data[Q_TILE_Y_LSB + 4 +: 8], input_data[Q_TILE_X_LSB + 4 +: 8]};
   assign head_slot = {head_data[Q_TILE_Y_LSB + 1 +: 3], head_data[Q_TILE_X_LSB + 1 +: 3]};
   assign head_bank = {head_data[Q_QUAD_LSB + 2], head_data[Q_QUAD_LSB]};
   assign head_address = {head_slot, head_data[Q_QUAD_LSB + 3], head_data[Q_QUAD_LSB + 1]};
@@ -172,8 +166,6 @@ module stencil_pipe
   // Share one lookup port
   // A held quad looks up only while later arrivals are held, so it never meets a lookup at entry. Its lookup takes
   // effect only in the cycle it moves to the head.
-  assign lookup_slot = barrier ? candidate_slot : input_slot;
-  assign lookup_wanted = barrier ? candidate_tag : input_tag;
   assign lookup_active = (candidate_held && head_load) || (input_valid && input_kind == KIND_QUAD && !barrier);
   assign lookup_hit = lookup_valid && !lookup_replacing && lookup_tag == lookup_wanted;
 
@@ -188,7 +180,6 @@ module stencil_pipe
 
   assign lookup_counted = lookup_active && lookup_hit;
   assign lookup_claim = lookup_active && !lookup_hit && !lookup_replacing;
-  assign push_status = (input_kind == KIND_QUAD && barrier) ? HELD : lookup_status;
 
   // Input queue
 
@@ -199,8 +190,8 @@ module stencil_pipe
     .push(input_valid),
     .push_kind(input_kind),
     .push_data(input_data),
-    .push_status(push_status),
-    .resolve_status(lookup_status),
+    .arriving_slot({q_data[Q_TILE_Y_LSB + 1 +: 3], q_data[Q_TILE_X_LSB + 1 +: 3]}),
+    .lookup_status(lookup_status),
     .fill_done(fill_done),
     .fill_slot(transfer_slot),
     .fill_tag(transfer_fill_tag),
@@ -213,8 +204,9 @@ module stencil_pipe
     .head_status(head_status),
     .barrier(barrier),
     .candidate_held(candidate_held),
-    .candidate_slot(candidate_slot),
-    .candidate_tag(candidate_tag),
+    .lookup_row(lookup_row),
+    .lookup_column(lookup_column),
+    .lookup_tag(lookup_wanted),
     .head_load(head_load),
     .probe_slot(transfer_slot),
     .slot_named(queue_named),
@@ -237,13 +229,14 @@ module stencil_pipe
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .lookup_slot(lookup_slot),
+    .lookup_row(lookup_row),
+    .lookup_column(lookup_column),
     .lookup_valid(lookup_valid),
     .lookup_replacing(lookup_replacing),
     .lookup_tag(lookup_tag),
     .hit(lookup_counted),
     .claim(lookup_claim),
-    .transfer_slot(transfer_slot),
+    .transfer_select(transfer_select),
     .transfer_valid(transfer_valid),
     .transfer_dirty(transfer_dirty),
     .transfer_tag(transfer_tag),
@@ -259,11 +252,8 @@ module stencil_pipe
 
   logic [BANKS-1:0]       read_allowed;
   logic [BANKS-1:0]       fill_allowed;
-  logic [BANKS-1:0]       buffer_empty;
   logic [BANKS-1:0]       bank_read;
-  logic [BANKS-1:0]       bank_drain;
-  logic [BANKS-1:0]       bank_bypass;
-  logic [BANKS-1:0]       bank_insert;
+  logic [BANKS-1:0]       bank_fill;
   logic                   issue_quad;
   logic                   issue_token;
   logic                   issue_evict;
@@ -281,8 +271,9 @@ module stencil_pipe
   logic                   issue_payload;
   logic [BANK_ADDR_W-1:0] read_address;
 
-  logic [COUNT_W-1:0]     buffer_used [BANKS];
+  logic [COUNT_W-1:0]     buffer_used_next [BANKS];
   logic [BANKS-1:0]       write_arriving;
+  logic [BANKS-1:0]       write_selected;
   logic [BANK_ADDR_W-1:0] arrive_address [BANKS];
   logic [WORD_W-1:0]      arrive_data [BANKS];
 
@@ -300,6 +291,7 @@ module stencil_pipe
   logic [1:0]             s6_bank;
   logic [BANK_ADDR_W-1:0] s6_address;
   logic [1:0]             s7_kind;
+  logic [1:0]             s7_bank;
   logic [BANK_ADDR_W-1:0] s7_address;
   logic                   s7_quad;
   logic                   s7_evict;
@@ -311,15 +303,25 @@ module stencil_pipe
 
   // Find banks that can take a read or a fill word
   // A read leaves no drain cycle, so it is refused when a write arriving now would overfill the buffer. The word a
-  // bank is writing sits in its port register, not in the buffer, so no later edge can overflow.
+  // bank is writing sits in its port register, not in the buffer, so no later edge can overflow. Both tests are
+  // registered from the next buffer fill and the next arriving write, so the issue decision starts from flops.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reset_n) begin
+        read_allowed[b] <= 1'b1;
+        fill_allowed[b] <= 1'b1;
+      end else begin
+        read_allowed[b] <= 32'(buffer_used_next[b]) + 32'(s7_quad && s7_bank == 2'(b)) <= WB_ENTRIES;
+        fill_allowed[b] <= 32'(buffer_used_next[b]) < WB_ENTRIES && !(s7_quad && s7_bank == 2'(b));
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_arriving[b] = wb_valid && wb_bank == 2'(b);
-      arrive_address[b] = write_arriving[b] ? wb_address : fill_address;
-      arrive_data[b] = write_arriving[b] ? wb_data : fill_queue_data;
-      buffer_empty[b] = buffer_used[b] == '0;
-      read_allowed[b] = 32'(buffer_used[b]) + 32'(write_arriving[b]) <= WB_ENTRIES;
-      fill_allowed[b] = 32'(buffer_used[b]) < WB_ENTRIES && !write_arriving[b];
+      write_selected[b] = wb_valid && wb_bank == 2'(b);
+      arrive_address[b] = write_selected[b] ? wb_address : fill_address;
+      arrive_data[b] = write_selected[b] ? wb_data : fill_queue_data;
     end
   end
 
@@ -338,16 +340,12 @@ module stencil_pipe
     .fill_bank(fill_bank),
     .read_allowed(read_allowed),
     .fill_allowed(fill_allowed),
-    .buffer_empty(buffer_empty),
-    .write_arriving(write_arriving),
     .issue_quad(issue_quad),
     .issue_token(issue_token),
     .issue_evict(issue_evict),
     .fill_insert(fill_insert),
     .bank_read(bank_read),
-    .bank_drain(bank_drain),
-    .bank_bypass(bank_bypass),
-    .bank_insert(bank_insert)
+    .bank_fill(bank_fill)
   );
 
   assign head_pop = issue_quad || issue_token || flush_pop;
@@ -413,6 +411,7 @@ module stencil_pipe
     .fill_queue_valid(fill_queue_valid),
     .fill_inserted(fill_insert),
     .slot(transfer_slot),
+    .slot_select(transfer_select),
     .fill_tag(transfer_fill_tag),
     .clean(clean),
     .fill_done(fill_done),
@@ -445,7 +444,7 @@ module stencil_pipe
   logic [BANK_ADDR_W-1:0] bank_address [BANKS];
   logic [WORD_W-1:0]      bank_write_data [BANKS];
   logic [WORD_W-1:0]      bank_read_data [BANKS];
-  logic                   buffer_hit [BANKS];
+  logic [BANKS-1:0]       buffer_next_hit;
   logic [WORD_W-1:0]      buffer_data [BANKS];
 
   // Advance the schedule register
@@ -491,14 +490,13 @@ module stencil_pipe
       .scan_en(scan_en),
       .read(bank_read[b]),
       .read_address(read_address),
-      .drain(bank_drain[b]),
-      .bypass(bank_bypass[b]),
-      .insert(bank_insert[b]),
+      .arriving(write_arriving[b]),
+      .fill(bank_fill[b]),
       .arrive_address(arrive_address[b]),
       .arrive_data(arrive_data[b]),
-      .used(buffer_used[b]),
-      .probe_address(s6_address),
-      .probe_hit(buffer_hit[b]),
+      .used_next(buffer_used_next[b]),
+      .next_probe_address(s5_address),
+      .next_probe_hit(buffer_next_hit[b]),
       .probe_data(buffer_data[b]),
       .probe_slot(transfer_slot),
       .slot_buffered(slot_buffered[b]),
@@ -570,10 +568,15 @@ module stencil_pipe
   logic [FACE_W-1:0]  s6_face;
   logic [WORD_W-1:0]  s6_references;
   logic               s6_shader_select;
+  logic [WORD_W-1:0]  s6_selected_references;
   logic [SAMPLES-1:0] s6_coverage;
   logic [SAMPLES-1:0] s6_depth_pass;
   logic               s6_gated_clk;
+  logic [BANKS-1:0]   s6_bank_select;
   logic               s6_write_back_hit;
+  logic               s6_buffer_hit;
+  logic [WORD_W-1:0]  s6_buffer_data;
+  logic [WORD_W-1:0]  s6_bank_data;
   logic               s6_forward_hit;
   logic [WORD_W-1:0]  s6_forward_data;
   logic [WORD_W-1:0]  s6_read_data;
@@ -588,10 +591,16 @@ module stencil_pipe
   assign s6_quad = s6_kind == OP_QUAD;
   assign s6_read = s6_kind != OP_NONE;
 
+  // Decide the forwarding source a cycle early
+  // The quad now in the ALU stage is in the write-back register when this one reads, and the write buffers report
+  // the hits they will have then, so both selects are registered here.
   always_ff @(posedge clk) begin
     s6_bank <= s5_bank;
     s6_address <= s5_address;
     s6_word <= s5_word;
+    s6_bank_select <= BANKS'(1) << s5_bank;
+    s6_write_back_hit <= s5_quad && s7_quad && s7_bank == s5_bank && s7_address == s5_address;
+    s6_buffer_hit <= |(buffer_next_hit & (BANKS'(1) << s5_bank));
   end
 
   clock_gate u_read_gate (
@@ -609,27 +618,38 @@ module stencil_pipe
     s6_references <= s5_data[Q_REF_LSB +: WORD_W];
   end
 
+  // Pick each sample's reference a stage before the ALU
+  always_comb begin
+    for (int i = 0; i < SAMPLES; i++)
+      s6_selected_references[8*i +: 8] = s6_shader_select ? s6_references[8*i +: 8] : s6_face[F_REF_LSB +: 8];
+  end
+
   // Forward the newest buffered write, write-back register first
   // The write buffer also offers the word it is draining, because that write reaches the bank after this read did.
-  assign s6_write_back_hit = wb_valid && wb_bank == s6_bank && wb_address == s6_address;
-  assign s6_forward_hit = s6_quad && (s6_write_back_hit || buffer_hit[s6_bank]);
-  assign s6_forward_data = s6_write_back_hit ? wb_data : buffer_data[s6_bank];
-  assign s6_read_data = s6_forward_hit ? s6_forward_data : bank_read_data[s6_bank];
+  always_comb begin
+    s6_buffer_data = '0;
+    s6_bank_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      s6_buffer_data = s6_buffer_data | (buffer_data[b] & {WORD_W{s6_bank_select[b]}});
+      s6_bank_data = s6_bank_data | (bank_read_data[b] & {WORD_W{s6_bank_select[b]}});
+    end
+  end
+
+  assign s6_forward_hit = s6_quad && (s6_write_back_hit || s6_buffer_hit);
+  assign s6_forward_data = s6_write_back_hit ? wb_data : s6_buffer_data;
+  assign s6_read_data = s6_forward_hit ? s6_forward_data : s6_bank_data;
 
   // ALU stage
 
-  logic [1:0]             s7_bank;
   logic [3:0]             s7_word;
   logic [FACE_W-1:0]      s7_face;
   logic [WORD_W-1:0]      s7_references;
-  logic                   s7_shader_select;
   logic [SAMPLES-1:0]     s7_coverage;
   logic [SAMPLES-1:0]     s7_depth_pass;
   logic [WORD_W-1:0]      s7_read_data;
-  logic                   s7_alu_forward;
+  logic                   s6_alu_forward;
   logic                   s7_gated_clk;
   logic                   s7_data_gated_clk;
-  logic [WORD_W-1:0]      alu_input;
   logic [WORD_W-1:0]      alu_output;
   logic [SAMPLES-1:0]     surviving;
   logic                   wb_gated_clk;
@@ -649,7 +669,6 @@ module stencil_pipe
     s7_bank <= s6_bank;
     s7_address <= s6_address;
     s7_word <= s6_word;
-    s7_alu_forward <= s6_quad && s7_quad && s7_bank == s6_bank && s7_address == s6_address;
   end
 
   clock_gate u_alu_gate (
@@ -661,8 +680,7 @@ module stencil_pipe
 
   always_ff @(posedge s7_gated_clk) begin
     s7_face <= s6_face;
-    s7_references <= s6_references;
-    s7_shader_select <= s6_shader_select;
+    s7_references <= s6_selected_references;
     s7_coverage <= s6_coverage;
     s7_depth_pass <= s6_depth_pass;
   end
@@ -675,16 +693,17 @@ module stencil_pipe
     .gated_clk(s7_data_gated_clk)
   );
 
-  always_ff @(posedge s7_data_gated_clk)
-    s7_read_data <= s6_read_data;
+  // Close the one-cycle loop into the read data register
+  // A quad that updates the word of the quad just behind it passes its result straight into that quad's operand
+  // register, so the ALU input needs no multiplexer and the select is known early in the cycle.
+  assign s6_alu_forward = s6_quad && s7_quad && s7_bank == s6_bank && s7_address == s6_address;
 
-  // Close the one-cycle loop through the write-back register
-  assign alu_input = s7_alu_forward ? wb_data : s7_read_data;
+  always_ff @(posedge s7_data_gated_clk)
+    s7_read_data <= s6_alu_forward ? alu_output : s6_read_data;
 
   stencil_alu u_alu (
-    .stored(alu_input),
-    .shader_references(s7_references),
-    .shader_select(s7_shader_select),
+    .stored(s7_read_data),
+    .references(s7_references),
     .face(s7_face),
     .coverage(s7_coverage),
     .depth_pass(s7_depth_pass),
@@ -694,11 +713,18 @@ module stencil_pipe
 
   // Write-back register and outputs
 
+  // Keep a one-hot copy of the write's bank
+  // The decoded form of wb_valid and wb_bank drives the wide data selects, so the write buffer controls get a
+  // lightly loaded flop of their own.
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       wb_valid <= 1'b0;
-    else
+      write_arriving <= '0;
+    end else begin
       wb_valid <= s7_quad;
+      for (int b = 0; b < BANKS; b++)
+        write_arriving[b] <= s7_quad && s7_bank == 2'(b);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -4,8 +4,7 @@ module stencil_sample
   import zrop_pkg::*;
 (
   input  logic [7:0]        stored,
-  input  logic [7:0]        shader_reference,
-  input  logic              shader_select,
+  input  logic [7:0]        reference,
   input  logic [FACE_W-1:0] face,
   input  logic              covered,
   input  logic              depth_pass,
@@ -13,7 +12,6 @@ module stencil_sample
   output logic              survives
 );
 
-  logic [7:0] reference;
   logic [2:0] func;
   logic [2:0] sfail_op;
   logic [2:0] zfail_op;
@@ -34,7 +32,6 @@ module stencil_sample
   logic [7:0] merge_mask;
 
   // Split the face
-  assign reference = shader_select ? shader_reference : face[F_REF_LSB +: 8];
   assign func = face[F_FUNC_LSB +: 3];
   assign sfail_op = face[F_SFAIL_LSB +: 3];
   assign zfail_op = face[F_ZFAIL_LSB +: 3];

@@ -7,14 +7,15 @@ module tag_table
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic [SLOT_W-1:0] lookup_slot,
+  input  logic [7:0]        lookup_row,
+  input  logic [7:0]        lookup_column,
   output logic              lookup_valid,
   output logic              lookup_replacing,
   output logic [TAG_W-1:0]  lookup_tag,
   input  logic              hit,
   input  logic              claim,
 
-  input  logic [SLOT_W-1:0] transfer_slot,
+  input  logic [SLOTS-1:0]  transfer_select,
   output logic              transfer_valid,
   output logic              transfer_dirty,
   output logic [TAG_W-1:0]  transfer_tag,
@@ -27,30 +28,58 @@ module tag_table
   output logic [SLOTS-1:0]  dirty_slots
 );
 
-  logic [TAG_W-1:0] tag [SLOTS];
-  logic [SLOTS-1:0] valid;
-  logic [SLOTS-1:0] replacing;
-  logic [SLOTS-1:0] dirty;
-  logic [SLOTS-1:0] tag_write;
+  logic [TAG_W-1:0]  tag [SLOTS];
+  logic [SLOTS-1:0]  valid;
+  logic [SLOTS-1:0]  replacing;
+  logic [SLOTS-1:0]  dirty;
+  logic [SLOTS-1:0]  tag_write;
+  logic [SLOTS-1:0]  lookup_select;
+  logic [SLOTS-1:0]  pending_select;
+  logic              pending_hit;
+  logic              pending_claim;
+  logic [7:0]        pending_row;
+  logic [7:0]        pending_column;
+
+  // Register the lookup result before it reaches the slots
+  // The update lands one cycle after the lookup. Only a claim changes what the next lookup reads, so a claim of the
+  // same slot is forwarded below. A dirty bit set one cycle later is still final before any tile request reads it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_hit <= 1'b0;
+      pending_claim <= 1'b0;
+    end else begin
+      pending_hit <= hit;
+      pending_claim <= claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row <= lookup_row;
+    pending_column <= lookup_column;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      pending_select[s] = pending_row[s / 8] && pending_column[s % 8];
+  end
 
   // Update each slot
-  // A hit marks the slot dirty at lookup, so the dirty bit is final by the time a later miss sends its request.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n) begin
         valid[s] <= 1'b0;
         replacing[s] <= 1'b0;
         dirty[s] <= 1'b0;
-      end else if (fill_done && transfer_slot == SLOT_W'(s)) begin
+      end else if (fill_done && transfer_select[s]) begin
         valid[s] <= 1'b1;
         replacing[s] <= fill_claim;
         dirty[s] <= fill_hit;
       end else begin
-        if (claim && lookup_slot == SLOT_W'(s))
+        if (pending_claim && pending_select[s])
           replacing[s] <= 1'b1;
-        if (hit && lookup_slot == SLOT_W'(s))
+        if (pending_hit && pending_select[s])
           dirty[s] <= 1'b1;
-        else if (clean && transfer_slot == SLOT_W'(s))
+        else if (clean && transfer_select[s])
           dirty[s] <= 1'b0;
       end
     end
@@ -74,19 +103,32 @@ module tag_table
     assign tag[s] = stored_tag;
   end
 
+  assign tag_write = transfer_select & {SLOTS{fill_done}};
+
+  // Read the lookup slot
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
-      tag_write[s] = fill_done && transfer_slot == SLOT_W'(s);
+    lookup_valid = 1'b0;
+    lookup_replacing = pending_claim && |(pending_row & lookup_row) && |(pending_column & lookup_column);
+    lookup_tag = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      lookup_select[s] = lookup_row[s / 8] && lookup_column[s % 8];
+      lookup_valid = lookup_valid | (valid[s] & lookup_select[s]);
+      lookup_replacing = lookup_replacing | (replacing[s] & lookup_select[s]);
+      lookup_tag = lookup_tag | (tag[s] & {TAG_W{lookup_select[s]}});
+    end
   end
 
-  // Read the lookup and transfer slots
-  assign lookup_valid = valid[lookup_slot];
-  assign lookup_replacing = replacing[lookup_slot];
-  assign lookup_tag = tag[lookup_slot];
-
-  assign transfer_valid = valid[transfer_slot];
-  assign transfer_dirty = dirty[transfer_slot];
-  assign transfer_tag = tag[transfer_slot];
+  // Read the transfer slot
+  always_comb begin
+    transfer_valid = 1'b0;
+    transfer_dirty = 1'b0;
+    transfer_tag = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      transfer_valid = transfer_valid | (valid[s] & transfer_select[s]);
+      transfer_dirty = transfer_dirty | (dirty[s] & transfer_select[s]);
+      transfer_tag = transfer_tag | (tag[s] & {TAG_W{transfer_select[s]}});
+    end
+  end
 
   assign dirty_slots = valid & dirty;
 

@@ -24,6 +24,7 @@ module tile_transfer
   input  logic                   fill_inserted,
 
   output logic [SLOT_W-1:0]      slot,
+  output logic [SLOTS-1:0]       slot_select,
   output logic [TAG_W-1:0]       fill_tag,
   output logic                   clean,
   output logic                   fill_done,
@@ -57,6 +58,9 @@ module tile_transfer
   logic       evict_needed;
   logic       request_now;
   logic       move_done;
+  logic       fill_open;
+  logic       evict_open;
+  logic       fill_last;
 
   logic [2:0]        evict_credits;
   logic [2:0]        evict_credits_next;
@@ -68,6 +72,9 @@ module tile_transfer
   logic [2:0]        first_group;
   logic [7:0]        group_slots;
   logic [2:0]        first_in_group;
+  logic [7:0]        group_first;
+  logic [SLOTS-1:0]  flush_select;
+  logic [SLOT_W-1:0] next_slot;
 
   // Count evict credits, 4 after reset
   always_comb begin
@@ -113,6 +120,17 @@ module tile_transfer
   assign flush_candidate_valid = dirty_groups != '0;
   assign flush_candidate = {first_group, first_in_group};
 
+  // Find the same slot as one-hot
+  // Each slot tests only its own group and the lower ones, so the select register is loaded without an encoder.
+  always_comb begin
+    for (int g = 0; g < 8; g++)
+      group_first[g] = dirty_groups[g] && (dirty_groups & ((8'(1) << g) - 8'(1))) == '0;
+
+    for (int s = 0; s < SLOTS; s++)
+      flush_select[s] = dirty_slots[s] && group_first[s / 8]
+                        && (dirty_slots[8*(s/8) +: 8] & ((8'(1) << (s % 8)) - 8'(1))) == '0;
+  end
+
   // Decide the request
   // An evicting request waits for every evict credit, so that the engine holds one victim of this pipe at a time.
   assign evict_needed = !filling || (slot_valid && slot_dirty);
@@ -120,11 +138,10 @@ module tile_transfer
   assign move_done = (!evicting || evict_words == 5'd16) && (!filling || fill_words == 5'd16);
 
   // Read out the victim, then take fill words
-  assign evict_request = state == MOVE && evicting && slot_quiet && evict_reads != 5'd16;
+  assign evict_request = evict_open && slot_quiet;
   assign evict_word = evict_reads[3:0];
-  assign fill_request = state == MOVE && filling && (!evicting || evict_reads == 5'd16) && fill_queue_valid
-                        && fill_words != 5'd16;
-  assign fill_done = fill_inserted && fill_words == 5'd15;
+  assign fill_request = fill_open && fill_queue_valid;
+  assign fill_done = fill_inserted && fill_last;
   assign clean = request_now && !filling;
 
   // Leave the flush token once no slot is dirty
@@ -159,11 +176,16 @@ module tile_transfer
   end
 
   // Hold the slot and the word counts
+  // A one-hot copy of the slot selects the tag table entry without a decoder in the request path.
+  assign next_slot = flush_head ? flush_candidate : claim_slot;
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       filling <= !flush_head;
-      slot <= flush_head ? flush_candidate : claim_slot;
+      slot <= next_slot;
       fill_tag <= claim_tag;
+      for (int s = 0; s < SLOTS; s++)
+        slot_select[s] <= flush_head ? flush_select[s] : claim_slot == SLOT_W'(s);
     end
 
     if (request_now) begin
@@ -179,6 +201,37 @@ module tile_transfer
       if (fill_inserted)
         fill_words <= fill_words + 5'd1;
     end
+  end
+
+  // Open the evict and fill windows
+  // The windows and the last-word flag are registered, so the evict reads, a fill word's insert and the fill's
+  // completion are decided from flops. The fill window opens after the last evict read, or at the request when
+  // nothing is evicted.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      evict_open <= 1'b0;
+    else if (request_now)
+      evict_open <= evict_needed;
+    else if (evict_issued && evict_reads == 5'd15)
+      evict_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_open <= 1'b0;
+    else if (request_now)
+      fill_open <= filling && !evict_needed;
+    else if (evict_issued && evict_reads == 5'd15)
+      fill_open <= filling;
+    else if (fill_inserted && fill_words == 5'd15)
+      fill_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_now)
+      fill_last <= 1'b0;
+    else if (fill_inserted)
+      fill_last <= fill_words == 5'd14;
   end
 
   // Present the request

@@ -67,6 +67,12 @@ else:
 halo = int(round(settings["macro_halo"] * dbu))
 band = int(round(settings["hold_band"] * dbu))
 soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+
+# Only cells on a row are judged against the halos, since global placement leaves cells off the rows.
+row_origins = {row.getOrigin()[1] for row in block.getRows()}
+legal_cells = [other for other in block.getInsts()
+               if not other.getMaster().isBlock() and other.isPlaced() and other.getLocation()[1] in row_origins]
+print(f"check_floorplan: note {len(legal_cells)} cells stand on rows")
 middle = (core.xMin() + core.xMax()) // 2
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -87,15 +93,29 @@ for inst in block.getInsts():
                   and blockage.yMin() <= box.yMin() and box.yMax() <= blockage.yMax()
                   for blockage in soft)
     check(covered, f"{inst.getName()} has a {settings['hold_band']} um hold-buffer band on its pin side")
+    rows_inside = [row.getName() for row in block.getRows()
+                   if row.getBBox().xMin() < box.xMax() + halo and box.xMin() - halo < row.getBBox().xMax()
+                   and row.getBBox().yMin() < box.yMax() + halo and box.yMin() - halo < row.getBBox().yMax()]
+    check(not rows_inside, f"{inst.getName()} has no row within its {settings['macro_halo']} um halo ({len(rows_inside)})")
     intruders = 0
-    for other in block.getInsts():
-        if other.getMaster().isBlock() or not other.isPlaced():
-            continue
+    for other in legal_cells:
         other_box = other.getBBox()
         if (other_box.xMin() < box.xMax() + halo and box.xMin() - halo < other_box.xMax()
                 and other_box.yMin() < box.yMax() + halo and box.yMin() - halo < other_box.yMax()):
             intruders += 1
-    check(intruders == 0, f"{inst.getName()} has no cell within its {settings['macro_halo']} um halo ({intruders})")
+    check(intruders == 0, f"{inst.getName()} has no legalized cell within its halo ({intruders})")
+
+# Check the fenced stall register
+if level == "zrop":
+    register = block.findInst(settings["middle_register"])
+    fence = register.getRegion() if register else None
+    inside = False
+    if fence is not None:
+        box = register.getBBox()
+        inside = any(edge.xMin() <= box.xMin() and box.xMax() <= edge.xMax()
+                     and edge.yMin() <= box.yMin() and box.yMax() <= edge.yMax()
+                     for edge in fence.getBoundaries())
+    check(inside, f"{settings['middle_register']} lies in its fence in the middle of the die")
 
 # Check pin sides and layers
 sides = {"stencil_pipe": [(r".*", "north")],
