@@ -15,7 +15,8 @@ clocking, and how it is verified. The interface document is the contract at
 the ports, written fully enough to verify from. The cache map locates every
 stencil sample in the macros, the protocol models document covers the
 model-checked cache and link protocol, and the design review keeps the faults
-found in the plan with their fixes.
+found in the plan with their fixes. The integration notes tell what the
+block expects from the chip around it.
 
 .. toctree::
    :maxdepth: 2
@@ -25,3 +26,4 @@ found in the plan with their fixes.
    cache_map
    protocol_models
    design_review
+   integration

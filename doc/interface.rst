@@ -294,8 +294,10 @@ Partition ports (``stencil_pipe``)
 ----------------------------------
 
 Every input is captured in a register inside the partition and every output
-comes from one. The top drives the inputs from its own registers and captures
-the outputs in registers.
+comes from one. The slot bits of ``q_data`` pass a one-hot decode ahead of
+their register, so that the tag lookup starts from decoded rows and columns.
+The top drives the inputs from its own registers and captures the outputs in
+registers.
 
 =================== ====== ===== =============================================
 port                dir    width description

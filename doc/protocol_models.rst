@@ -346,3 +346,23 @@ evict read of the same tile is in the pipe (rule E1), and evict words reach
 the L2 copy in the cycle they leave the ALU stage. It is checked at one bank
 with one word a tile, and at two banks with two words a tile with 1-bit data.
 Tiles of three words were not run. Liveness is checked only at one bank.
+
+How the RTL implements the rules
+--------------------------------
+
+The partition's RTL keeps to the rules' outcomes, with four differences of
+form that the models have not checked in that form:
+
+- T1 and T3. There are no per-slot counters. An evict waits until no queued
+  hit, no quad in flight and no buffered write names the slot, which is the
+  same zero test. A hit sets dirty one cycle after its lookup, at least two
+  cycles before the earliest reader of the bit.
+- S2 and S3. A read is refused when the entries held plus a write arriving in
+  this cycle would exceed ``WB_ENTRIES``, which is simpler than the model's
+  projection over five edges. The bank pattern 2 2 2 2 2 x 2 x 2 on one pipe
+  (x another bank) is refused at its ninth quad, where S3 says it must not be,
+  and that quad takes 12 cycles instead of 11. The interface counts a bank
+  conflict as contention, so the bound holds, but rule S3 is not met and stays
+  open.
+- T8. Quads held behind a flush look up one at a time as each reaches the
+  head, in the rule's order.

@@ -38,7 +38,7 @@ top port prefixes   ``qi_``, ``co_``,          quad input, coverage output, L2 l
 pipe port prefixes  ``q_``, ``c_``, ``tr_``,   quads and tokens in, coverage out, tile requests, fill
                     ``fd_``, ``ed_``,          data in, evict data out, scan
                     ``scan_``
-write buffer        ``WB_ENTRIES``             entries per bank, 2 planned, 1 to 3 allowed
+write buffer        ``WB_ENTRIES``             entries per bank, 3 (planned 2, 1 to 3 allowed)
 distributor         ``DIST_DEPTH``             queue entries per pipe, 8 (see `Queue model`_)
 =================== ========================== ==========================================================
 
@@ -589,7 +589,28 @@ partition, and the flow through global placement.
 Measured
 ~~~~~~~~
 
-The measured figures are to be filled from the first full run: sustained
-rate, uncontended and worst latency, cell counts, utilization, timing at both
-corners, IR drop and power. Until then every figure in this document comes
-from the queue model, the kit's views or the estimates marked as such.
+``WB_ENTRIES`` is set from the trial synthesis. The project's synthesis gives
+23,624, 25,220 and 25,922 cells a partition at 1, 2 and 3 entries, and the
+value nearest the planned 26,000 is 3. The rate is the same at all three.
+
+================================ ==================== =====================================
+figure                           value                source
+================================ ==================== =====================================
+sustained rate                   3.68 quads a cycle   bench run ``workload``
+uncontended latency              11 cycles            bench run ``latency`` (412 of 414 rows)
+largest latency, bound 12        12 cycles            rows presented in a ``co_stall`` cycle
+partition cells                  25,922 synthesized,  run r07
+                                 28,004 placed
+top cells                        40,851 synthesized,  run r08
+                                 47,609 placed
+partition outline                94.99 x 215.73 um    run r07, 54% utilization
+die                              490.27 x 306.45 um   run r08, channels 10.85 um
+SLVT share                       10.1% (partition),   runs r07 and r08
+                                 7.8% (top)
+setup at placement, SS           -1.9 ps (partition), runs r07 and r08
+                                 -12.2 ps (top)
+================================ ==================== =====================================
+
+Timing at the fast corner, hold with a built clock tree, IR drop and power
+are not measured yet, since no run has reached the clock tree. Every timing
+figure rests on the typical-only fakeram Liberty and is an estimate.
