@@ -593,6 +593,14 @@ Measured
 23,624, 25,220 and 25,922 cells a partition at 1, 2 and 3 entries, and the
 value nearest the planned 26,000 is 3. The rate is the same at all three.
 
+The top synthesizes to 40,851 cells against the requirements' estimate of
+14,000. A trial synthesis of the top alone, before its timing rework, showed
+where they go: the four distributor queues 16,564 (6,316 of them flops), the
+engine core 6,653, the collector 4,223, the four fill ports 2,748, the four
+evict ports 2,328, the register block 1,905, the pipe links 1,080, the west
+port register 784 and about 1,050 others. The distributor queues, which the
+estimate did not include, make up most of the difference.
+
 ================================ ==================== =====================================
 figure                           value                source
 ================================ ==================== =====================================
