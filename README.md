@@ -45,7 +45,11 @@ It runs `signoff` on the testbench, mutants and lock at both levels, takes the
 partition through global placement, runs `signoff --early` on the partition's
 placed database and on the top's synthesized netlist, and holds the floorplan,
 scan and withdrawn-shape rules with `scripts/check_floorplan.py` and
-`scripts/check_withdrawn.sh`.
+`scripts/check_withdrawn.sh`. Both own checks have been seen to fail on a bad
+input: `check_withdrawn.sh` on a netlist that names `fakeram_256x128` and on a
+folder with no netlist, and `check_floorplan.py` on the partition's database
+before macro placement (utilization 50.1%, macros facing outward, rows inside
+the halos).
 
 | command | what it does |
 |---|---|
