@@ -22,7 +22,7 @@ R1   high     The distributor moved one row at a    Each pipe has a queue in the
                                                     way.
 R2   high     ``co_stall`` held only the east       ``co_stall`` also stops the west      ``test=latency``
               register while rows kept arriving,    port, so the unit refuses as many
-              so after a 2-cycle stall under full   rows as the colour ROP stalled (its
+              so after a 2-cycle stall under full   rows as the color ROP stalled (its
               input every later row took 13         lag is set by S4 below).
               cycles.
 R3   high     A pipe stall in the cycle after a     A pipe stalls only at its schedule    ``test=collide``;

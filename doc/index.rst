@@ -4,7 +4,7 @@ Lapeer-ZROP
 Lapeer-ZROP is the stencil unit of a desktop GPU's memory-side ROP slice. It
 takes four quads a cycle from the depth unit, tests and updates their stencil
 samples in four identical ``stencil_pipe`` partitions, and returns the
-surviving coverage to the colour ROP in order, at least 3.2 quads a cycle on
+surviving coverage to the color ROP in order, at least 3.2 quads a cycle on
 the sustained workload and 11 cycles from port to port without contention.
 Stencil data for 256 tiles is cached in 32 ``fakeram_256x64`` macros, and a
 fill and evict engine serves the pipes over a 256-bit credit link to the L2.

@@ -27,7 +27,7 @@ neighbour       what the block expects
 =============== ===================================================================
 depth unit      holds a row while ``qi_stall`` is high; ``qi_stall`` rises one
                 cycle after every ``co_stall`` cycle and for one cycle per token
-colour ROP      samples ``co_valid`` and ``co_cov`` in every cycle with ``co_stall``
+color ROP      samples ``co_valid`` and ``co_cov`` in every cycle with ``co_stall``
                 low; matched to a latency of at most 12 cycles
 L2              grants request credits only while ``l2_link_up`` is high, keeps
                 requests to one address in order, drops its responses and clears

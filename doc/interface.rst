@@ -78,7 +78,7 @@ is ignored and produces no output row.
 - while the core is in reset, and in the cycles until every unit behind the
   west port is out of reset;
 - in every cycle that follows a cycle with ``co_stall`` high (one cycle of
-  lag, so the unit refuses exactly as many rows as the colour ROP stalled);
+  lag, so the unit refuses exactly as many rows as the color ROP stalled);
 - for one cycle for each state or flush token, which takes the row slot that
   this leaves empty;
 - while any distributor queue could not take the rows already on their way.
@@ -91,7 +91,7 @@ port           dir    width description
 ============== ====== ===== ==============================================
 ``co_valid``   out    4     lane valid of the returned row
 ``co_cov``     out    64    surviving coverage, 16 bits a lane
-``co_stall``   in     1     the colour ROP takes no row in this cycle
+``co_stall``   in     1     the color ROP takes no row in this cycle
 ============== ====== ===== ==============================================
 
 Every accepted row comes back once, in acceptance order, with the same lanes
@@ -99,7 +99,7 @@ valid and each lane's surviving coverage in the same lane position. Surviving
 coverage of a sample is ``cov & stencil_pass & zpass``.
 
 ``co_valid`` and ``co_cov`` come straight from the east port register. In a
-cycle with ``co_stall`` low, the colour ROP takes the row shown (if any lane is
+cycle with ``co_stall`` low, the color ROP takes the row shown (if any lane is
 valid) at the next edge. In a cycle with ``co_stall`` high the row is held and
 shown again in the next cycle. ``co_valid`` is low in reset.
 
@@ -114,7 +114,7 @@ meet on one pipe). A state token inserted in a row slot adds no latency to
 later rows. The one exception is a row presented on ``qi_`` in a cycle with
 ``co_stall`` high. It is accepted, because ``qi_stall`` follows ``co_stall``
 one cycle later, and it is in the east port register in cycle t+12 although
-no stall cycle finds it inside the unit. The bound that the colour ROP is
+no stall cycle finds it inside the unit. The bound that the color ROP is
 matched to is 12 cycles.
 
 L2 credit link, north edge

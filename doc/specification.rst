@@ -4,7 +4,7 @@ Stencil unit specification
 Lapeer-ZROP is the stencil unit of one memory-side ROP slice of a desktop GPU.
 Every cycle it can take a row of four quads from the depth unit on its west
 edge, test and update their stencil samples in four identical pipes, and
-return the surviving coverage to the colour ROP on its east edge in the order
+return the surviving coverage to the color ROP on its east edge in the order
 the rows arrived. Stencil data for 256 tiles is cached on chip in SRAM macros.
 A fill and evict engine moves tiles to and from the L2 over a 256-bit credit
 link on the north edge, and draw state is written through a register port on
@@ -81,7 +81,7 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 Without contention a row is in the east port register exactly 11 cycles after
-it was in the west port register. The bound that the colour ROP is matched to
+it was in the west port register. The bound that the color ROP is matched to
 is 12 cycles, so one cycle of the bound is left.
 
 ===== ============================== ==================================================
@@ -109,7 +109,7 @@ Stalls
 ~~~~~~
 
 ``co_stall`` does two things. At the east edge it holds the east port register
-and the collector's pop logic in the same cycle, so the unit and the colour ROP
+and the collector's pop logic in the same cycle, so the unit and the color ROP
 freeze together at their boundary. It is also captured by one register placed
 near the middle of the die, and the output of that register is ORed into
 ``qi_stall`` after the distributor's own stall register. The west port

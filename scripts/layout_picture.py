@@ -6,7 +6,7 @@ import zlib
 
 import odb
 
-# Colours by unit prefix, first match wins
+# Colors by unit prefix, first match wins
 UNITS = [
     ("u_tags", (214, 39, 40)),
     ("u_queue", (31, 119, 180)),
@@ -31,7 +31,7 @@ BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 
 
-def colour(inst):
+def color(inst):
     if inst.getMaster().isBlock():
         return MACRO
     name = inst.getName()
@@ -68,7 +68,7 @@ def main(database, picture, long_side):
         if not inst.isPlaced() or inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         box = inst.getBBox()
-        rgb = colour(inst)
+        rgb = color(inst)
         x0 = int((box.xMin() - die.xMin()) * scale)
         x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
         y0 = int((die.yMax() - box.yMax()) * scale)

@@ -4,7 +4,7 @@ Lapeer-ZROP is the stencil unit of one memory-side ROP slice of a desktop GPU,
 built in ASAP7 for 1.1 GHz (909 ps at SS, 0.63 V, 100 C). Each cycle it takes
 four quads from the depth unit on its west edge, tests and updates their
 stencil samples in four identical pipes, and returns the surviving coverage to
-the colour ROP on its east edge in arrival order. Each pipe caches 64 tiles of
+the color ROP on its east edge in arrival order. Each pipe caches 64 tiles of
 8 x 8 pixels at 4x MSAA in four banks of two `fakeram_256x64`. A fill and evict
 engine moves tiles to and from the L2 over a 256-bit credit link, through two
 `fakeram7_64x256` staging buffers, and draw state for eight slots is loaded
@@ -28,10 +28,11 @@ clock trees, routing, GDS and a full `signoff` run have not been done yet. See
 | top cells | about 14,000 estimated | 47,609 placed (40,851 after synthesis) | `runs/` |
 | SLVT share | at most 32% of cells | 10.1% (pipe), 7.8% (top) | `runs/` |
 | partition utilization | 53% | 54% of a 94.99 x 215.73 um partition | `runs/` |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 490.27 x 306.45 um (1.60:1), channels 10.85 um | run r08 floorplan |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 85% of 30, 70% of 20 in control | 25/30, 16/20 (pipe, 6664bfe, open); 28/30, 19/20 (top) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% / 99.5% (pipe); 99.9% / 99.6% (top) | `signoff --only coverage` |
-| hold, IR drop, DRC, LVS, top channels, routing layers | requirements' targets | not measured yet | needs routing |
+| coverage | 90% of lines and branches | 100% / 99.5% (pipe); 99.9% / 99.6% (top), before the partition's timing rework | `signoff --only coverage`, d029e6f |
+| hold, IR drop, DRC, LVS, routing layers | requirements' targets | not measured yet | needs routing |
 
 The run records are in `runs/`, with the table of every run in `runs/README.rst`.
 
