@@ -30,7 +30,7 @@ clock trees, routing, GDS and a full `signoff` run have not been done yet. See
 | partition utilization | 53% | 54% of a 94.99 x 215.73 um partition | `runs/` |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 490.27 x 306.45 um (1.60:1), channels 10.85 um | run r08 floorplan |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 25/30, 16/20 (pipe, 6664bfe, open); 28/30, 19/20 (top) | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 25/30, 16/20 (pipe, open); 28/30, 18/20 (top) | `signoff --only mutants`, 6664bfe |
 | coverage | 90% of lines and branches | 100% / 99.5% (pipe); 99.9% / 99.6% (top), before the partition's timing rework | `signoff --only coverage`, d029e6f |
 | hold, IR drop, DRC, LVS, routing layers | requirements' targets | not measured yet | needs routing |
 
