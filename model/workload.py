@@ -176,12 +176,12 @@ def layer_rows(layer, scene, rng):
     while any(cursors[lane] < len(streams[lane]) for lane in range(4)):
         lanes = [None] * 4
         taken = [0] * 4
-        helper = rng.randrange(4) if rng.random() < MEETING_SHARE else None
+        joining_lane = rng.randrange(4) if rng.random() < MEETING_SHARE else None
         for lane in range(4):
             source = lane
-            if lane == helper or cursors[lane] + taken[lane] >= len(streams[lane]):
+            if lane == joining_lane or cursors[lane] + taken[lane] >= len(streams[lane]):
                 left_over = [len(streams[other]) - cursors[other] - taken[other] for other in range(4)]
-                left_over[lane] = -1 if lane == helper else left_over[lane]
+                left_over[lane] = -1 if lane == joining_lane else left_over[lane]
                 source = max(range(4), key=lambda other: left_over[other])
                 if left_over[source] <= 0:
                     source = lane
