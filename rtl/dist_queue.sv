@@ -74,11 +74,14 @@ module dist_queue
   assign tail_next = tail + PTR_W'(take_count);
 
   always_comb begin
-    for (int c = 0; c < LANES; c++)
+    for (int c = 0; c < LANES; c++) begin
+      logic [LANES-1:0] lanes_for_column;
       for (int l = 0; l < LANES; l++)
-        column_select_next[c][l] = accept ?
+        lanes_for_column[l] = accept ?
           lane_hit[l] && tail_next[1:0] + hit_rank[l] == 2'(c) :
           l == 0 && token_stall && tail_next[1:0] == 2'(c);
+      column_select_next[c] = lanes_for_column;
+    end
 
     for (int e = 0; e < DEPTH; e++) begin
       logic [PTR_W-1:0] offset;
@@ -104,9 +107,12 @@ module dist_queue
 
   always_comb begin
     column_entry = '0;
-    for (int c = 0; c < LANES; c++)
+    for (int c = 0; c < LANES; c++) begin
+      logic [LANES-1:0] lanes_for_column;
+      lanes_for_column = column_select[c];
       for (int l = 0; l < LANES; l++)
-        column_entry[c] = column_entry[c] | (lane_entry[ENTRY_W*l +: ENTRY_W] & {ENTRY_W{column_select[c][l]}});
+        column_entry[c] = column_entry[c] | (lane_entry[ENTRY_W*l +: ENTRY_W] & {ENTRY_W{lanes_for_column[l]}});
+    end
   end
 
   // Storage, one clock gate per entry
@@ -155,8 +161,11 @@ module dist_queue
 
     always_comb begin
       slice = '0;
-      for (int e = 0; e < DEPTH; e++)
-        slice = slice | (entry[e][LOW +: WIDTH] & {WIDTH{head[e]}});
+      for (int e = 0; e < DEPTH; e++) begin
+        logic [ENTRY_W-1:0] held_entry;
+        held_entry = entry[e];
+        slice = slice | (held_entry[LOW +: WIDTH] & {WIDTH{head[e]}});
+      end
     end
 
     assign send_entry[LOW +: WIDTH] = slice;
