@@ -448,7 +448,12 @@ The core clock enters on the south edge. The top builds its own tree to the
 four pipe clock pins, its own registers and the staging buffers, balanced to
 the insertion delay that the pipe's timing view gives. Macro clock pins are
 on the same tree as the registers around them, to keep hold balanced. The
-register clock reaches only the register port in the south strip. SLVT cells
+mean insertion delay of each pipe's registers, and of each group of SRAM clock
+pins, must lie within 45 ps (5% of the period) of the mean of the top's own
+registers at every corner, so that a path across a boundary sees no more skew
+than sign-off allows at a port register. The project's clock skew script
+measures this on the flat design. The register clock reaches only the
+register port in the south strip. SLVT cells
 are at most 32% of all cells, and LVT is unrestricted.
 
 Scan is full scan with clock gating, 21 chains, each in one clock domain.

@@ -43,23 +43,79 @@ if level == "zrop":
 
 # Check utilization
 # Cells, taps and macros over the core. The pipe's core is sized at 53% of its scan netlist, and
-# repair at placement may add up to 5 points.
-macro_area = 0
-cell_area = 0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    area = master.getWidth() * master.getHeight()
-    if master.isBlock():
-        macro_area += area
-    elif not master.isFiller():
-        cell_area += area
-utilization = 100.0 * (cell_area + macro_area) / core.area()
+# repair at placement may add up to 5 points. The clock tree and hold repair add more after
+# placement, so a later database is held to the placed database's outline beside it and its
+# utilization is reported.
+import os
+
+import odb
+
+
+def utilization_of(check_block):
+    macro_area = 0
+    cell_area = 0
+    for inst in check_block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += area
+        elif not master.isFiller():
+            cell_area += area
+    return 100.0 * (cell_area + macro_area) / check_block.getCoreArea().area()
+
+
+utilization = utilization_of(block)
+placed_path = os.path.join(os.path.dirname(odb_path), "3_place.odb")
+later_stage = os.path.basename(odb_path) not in ("2_floorplan.odb", "3_1_global.odb", "3_2_chains.odb", "3_place.odb")
+if later_stage:
+    check(os.path.exists(placed_path), f"placed database {placed_path} exists beside {odb_path}")
+    placed_db = odb.dbDatabase.create()
+    odb.read_db(placed_db, placed_path)
+    placed_block = placed_db.getChip().getBlock()
+    placed_core = placed_block.getCoreArea()
+    check((placed_core.xMin(), placed_core.yMin(), placed_core.xMax(), placed_core.yMax())
+          == (core.xMin(), core.yMin(), core.xMax(), core.yMax()),
+          "core outline is the placed database's")
+    placed_utilization = utilization_of(placed_block)
+    print(f"check_floorplan: note utilization {utilization:.1f}% here, {placed_utilization:.1f}% at placement")
+else:
+    placed_utilization = utilization
 if level == "stencil_pipe":
     target = 100.0 * settings["core_utilization"]
-    check(target - 1.0 <= utilization <= target + 5.0,
-          f"utilization {utilization:.1f}% lies within {target - 1:.0f}% to {target + 5:.0f}%")
+    check(target - 1.0 <= placed_utilization <= target + 5.0,
+          f"utilization at placement {placed_utilization:.1f}% lies within {target - 1:.0f}% to {target + 5:.0f}%")
 else:
     print(f"check_floorplan: note utilization {utilization:.1f}% (no target at the top)")
+
+# Check the SLVT share
+# Cells without a signal pin (taps, fill, decap) are left out of the count, and so are macros.
+logic_cells = 0
+slvt_cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or all(term.getSigType() in ("POWER", "GROUND") for term in master.getMTerms()):
+        continue
+    logic_cells += 1
+    if master.getName().endswith("_ASAP7_75t_SL"):
+        slvt_cells += 1
+slvt_share = 100.0 * slvt_cells / logic_cells if logic_cells else 100.0
+check(logic_cells > 0 and slvt_share <= 32.0,
+      f"SLVT share {slvt_share:.1f}% ({slvt_cells} of {logic_cells} cells) is at most 32%")
+
+# Check the channels between the pipes
+# The pipes stand in one row, so each channel is the gap between neighbouring boxes.
+if level == "zrop":
+    pipes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "stencil_pipe"),
+                   key=lambda inst: inst.getBBox().xMin())
+    check(len(pipes) == 4, f"four stencil_pipe instances ({len(pipes)})")
+    for west, east in zip(pipes, pipes[1:]):
+        west_box = west.getBBox()
+        east_box = east.getBBox()
+        channel = (east_box.xMin() - west_box.xMax()) / dbu
+        check(0 < channel <= 12.0,
+              f"channel between {west.getName()} and {east.getName()} is {channel:.2f} um, at most 12 um")
+        check(west_box.yMin() == east_box.yMin() and west_box.yMax() == east_box.yMax(),
+              f"{west.getName()} and {east.getName()} stand in one row")
 
 # Check macro orientation and keep-outs
 # Every fakeram has its pins on its west edge in R0, so a macro west of the core's middle must be
@@ -217,6 +273,24 @@ for name, lengths in sorted(chain_lengths.items()):
     check(max(lengths) - min(lengths) <= 1 + max(lengths) // 10,
           f"chains on {name[len('scan_chains_'):]} are balanced ({min(lengths)} to {max(lengths)} flops)")
 if level == "zrop":
+
+    def drives(net, goal):
+        """Whether a net reaches the goal pin or port through buffers and inverters."""
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            if goal in list(current.getITerms()) + list(current.getBTerms()):
+                return True
+            for term in current.getITerms():
+                master = term.getInst().getMaster().getName()
+                if term.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
+                    pending.append(term.getInst().findITerm("Y").getNet())
+        return False
+
     for pipe in range(4):
         inst = block.findInst(f"u_pipe{pipe}")
         for chain in range(4):
@@ -225,9 +299,8 @@ if level == "zrop":
             pin_out = inst.findITerm(f"scan_out[{chain}]") if inst else None
             top_in = block.findBTerm(f"scan_in[{index}]")
             top_out = block.findBTerm(f"scan_out[{index}]")
-            joined = (pin_in is not None and pin_in.getNet() is not None and pin_out is not None
-                      and pin_out.getNet() is not None and top_in.getNet() == pin_in.getNet()
-                      and top_out.getNet() == pin_out.getNet())
+            joined = (pin_in is not None and pin_out is not None and top_in is not None and top_out is not None
+                      and drives(top_in.getNet(), pin_in) and drives(pin_out.getNet(), top_out))
             check(joined, f"chain {index} passes through u_pipe{pipe} chain {chain}")
 
 if failures:
