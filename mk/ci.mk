@@ -12,8 +12,8 @@ ci: ci-function ci-flow-checks
 # Check the bench, mutants and the lock at both levels
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/stencil_pipe.toml --only lock,design,bench,mutants --out $(CI_DIR)/pipe_function -j $(CI_JOBS)
-	signoff run signoff/zrop.toml --only lock,design,bench,mutants --out $(CI_DIR)/zrop_function -j $(CI_JOBS)
+	signoff run signoff/stencil_pipe.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/pipe_function -j $(CI_JOBS)
+	signoff run signoff/zrop.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/zrop_function -j $(CI_JOBS)
 
 # Place the partition, then check constraints, floorplan and the withdrawn shape
 ci-flow-checks: ci-flow $(FLOW_TOP)/1_synth.v

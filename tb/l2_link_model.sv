@@ -49,6 +49,7 @@ module l2_link_model
   int writes = 0;
   int responses = 0;
   int tile_reads [logic [23:0]];
+  int tile_writes [logic [23:0]];
 
   function automatic int draw(int range);
     random_state = next_random(random_state);
@@ -94,6 +95,10 @@ module l2_link_model
 
   function automatic int reads_of(logic [23:0] tile);
     return tile_reads.exists(tile) ? tile_reads[tile] : 0;
+  endfunction
+
+  function automatic int writes_of(logic [23:0] tile);
+    return tile_writes.exists(tile) ? tile_writes[tile] : 0;
   endfunction
 
   function automatic int outstanding();
@@ -148,6 +153,7 @@ module l2_link_model
             fail($sformatf("write to 0x%07h carries tag %0d", l2_req_addr, l2_req_tag));
           memory[l2_req_addr] = l2_req_data;
           writes++;
+          tile_writes[l2_req_addr[26:3]] = writes_of(l2_req_addr[26:3]) + 1;
         end else begin
           expected_tag = {l2_req_addr[15], l2_req_addr[3], l2_req_addr[2:0]};
           if (l2_req_tag != expected_tag)

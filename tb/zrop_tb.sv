@@ -137,6 +137,9 @@ module zrop_tb;
   // Fill reads that must precede a row
   read_expect_t read_expects [$];
 
+  // Write beats of a tile counted from a noted point
+  int noted_writes [logic [23:0]];
+
   // Latency
   int measured = 0;
   int measured_after_stall = 0;
@@ -522,6 +525,7 @@ module zrop_tb;
   task automatic run_commands();
     logic [COMMAND_W-1:0] command;
     logic [31:0] arg [4];
+    logic [23:0] tile;
     host_op_t op;
     int serial;
     for (int pc = 0; pc < MAX_COMMANDS; pc++) begin
@@ -603,6 +607,17 @@ module zrop_tb;
         OP_SPURIOUS: u_l2.inject(arg[0][4:0]);
         OP_EXPECT_READ:
           read_expects.push_back('{int'(arg[1]), arg[0][23:0], u_l2.reads_of(arg[0][23:0])});
+        OP_WRITES: begin
+          tile = arg[0][23:0];
+          if (arg[1] == 0)
+            noted_writes[tile] = u_l2.writes_of(tile);
+          else if (!noted_writes.exists(tile))
+            fail($sformatf("write beats of tile (%0d, %0d) checked but never noted", tile[11:0],
+                           tile[23:12]));
+          else if (u_l2.writes_of(tile) - noted_writes[tile] != int'(arg[2]))
+            fail($sformatf("L2 took %0d write beats of tile (%0d, %0d), expected %0d",
+                           u_l2.writes_of(tile) - noted_writes[tile], tile[11:0], tile[23:12], arg[2]));
+        end
         default: begin
           fail($sformatf("unknown command %0d at %0d", command[303:300], pc));
           finish_run();

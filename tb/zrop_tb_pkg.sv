@@ -27,6 +27,7 @@ package zrop_tb_pkg;
   localparam int OP_MEMORY_CHECK = 11;
   localparam int OP_SPURIOUS = 12;
   localparam int OP_EXPECT_READ = 13;
+  localparam int OP_WRITES = 14;
 
   // Register command flags
   localparam int REG_WRITE = 1;

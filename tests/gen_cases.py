@@ -33,6 +33,7 @@ OP_REG_RESET = 10
 OP_MEMORY_CHECK = 11
 OP_SPURIOUS = 12
 OP_EXPECT_READ = 13
+OP_WRITES = 14
 
 # Register command flags
 REG_WRITE = 1
@@ -192,6 +193,16 @@ class Case:
         """Fail if the row with this index comes out before the L2 takes a read of the tile."""
         self.command(OP_EXPECT_READ, tile_address[1] << 12 | tile_address[0], row)
 
+    def note_writes(self, tiles):
+        """Start counting the L2's write beats of each tile."""
+        for tile_address in tiles:
+            self.command(OP_WRITES, tile_address[1] << 12 | tile_address[0], 0, 0)
+
+    def expect_writes(self, tiles, beats):
+        """Fail unless the L2 took exactly this many write beats of each tile since it was noted."""
+        for tile_address in tiles:
+            self.command(OP_WRITES, tile_address[1] << 12 | tile_address[0], 1, beats)
+
     def memory_check(self):
         """Flush, wait for idle and compare every known tile with the L2."""
         self.flush()
@@ -285,6 +296,13 @@ def steady_row(case, tiles_by_pipe, bank, measure=True, slots=range(8), order=No
         address = case.rng.choice(tiles_by_pipe[pipe])
         lanes[lane] = case.random_quad(address, quad_in_bank(bank, case.rng), slots)
     case.row(lanes, measure)
+
+
+def pipe_rows(case, quads):
+    """Send quads of one pipe four to a row, in order."""
+    for start in range(0, len(quads), 4):
+        lanes = quads[start:start + 4]
+        case.row(lanes + [None] * (4 - len(lanes)))
 
 
 def resident_set(slots_per_pipe, tag=0):
@@ -556,6 +574,29 @@ def case_slots():
         lanes[rng.randrange(4)] = case.random_quad(address, None, range(4))
         case.row(lanes)
     case.memory_check()
+
+    # Miss on a dirty tile right behind seven quads of one bank
+    # The seven writes fill that bank's write buffer, so the evict's read of the bank is refused
+    # while the buffer drains.
+    resident = resident_set(4, 0x0B0)
+    warm(case, [t for pipe in range(4) for t in resident[pipe]])
+    for pipe in range(4):
+        victim = tile(pipe, 60, 0x0C0)
+        case.row([case.random_quad(victim, None, range(1), dense=True) if p == pipe else None
+                  for p in range(4)])
+        for bank in range(4):
+            case.drain(status=False)
+            burst = [case.random_quad(rng.choice(resident[pipe]), quad_in_bank(bank, rng), range(1))
+                     for _ in range(7)]
+            victim = tile(pipe, 60, 0x0C1 + bank)
+            pipe_rows(case, burst + [case.random_quad(victim, None, range(1), dense=True)])
+
+    # Replace a dirty tile in every slot of every pipe
+    for tag in (0x0A0, 0x0A1):
+        for slot in range(64):
+            case.row([case.random_quad(tile(pipe, slot, tag), None, range(1), dense=True)
+                      for pipe in range(4)])
+    case.memory_check()
     return case
 
 
@@ -667,6 +708,32 @@ def case_core_reset():
     case.set_face(0, 0, Face(ALWAYS, KEEP, INCR_WRAP, INCR_WRAP))
     case.set_face(0, 1, Face(LESS, DECR_WRAP, ZERO, INCR_WRAP, 0x80, 0xFF, 0xFF))
     sweep(0)
+    case.memory_check()
+
+    # Reset right after a COMMIT, then use the committed slot
+    # The state token is the last payload that each pipe schedules before the reset, and every slot
+    # must still come out of the reset with its reset state.
+    for slot in range(8):
+        for face in range(2):
+            case.set_face(slot, face, Face(NEVER, ZERO, ZERO, ZERO, 0x11, 0xFF, 0xFF), commit=False)
+        case.write(REG_COMMIT, slot)
+        case.idle(40)
+        case.core_reset(20)
+        case.row([Quad(*tile(pipe, 46, 0x0B0 + slot), rng.randrange(16), 0xFFFF, 0xFFFF,
+                       rng.randrange(2), slot) for pipe in range(4)])
+
+    # Reset at every cycle around the tile requests of two misses in each pipe
+    # Each reset comes well after the link is up, so l2_link_up never rises inside one.
+    case.l2(L2_LATENCY_MIN, 10)
+    case.l2(L2_LATENCY_MAX, 10)
+    for delay in range(80):
+        case.idle(20)
+        for slot in (47, 48):
+            case.row([case.random_quad(tile(pipe, slot, 0x0C0 + delay), None, range(1))
+                      for pipe in range(4)])
+        case.idle(delay)
+        case.core_reset(12)
+    case.row([case.random_quad(tile(pipe, 47, 0x120), None, range(1)) for pipe in range(4)])
     case.memory_check()
     return case
 
@@ -819,6 +886,51 @@ def case_flush():
     case.l2(L2_GRANT_CHANCE, 256)
     case.memory_check()
     case.read(REG_STATUS, STATUS_QUIET)
+
+    # Replace the flushed tiles, which are clean and must not be written back again
+    slots = list(range(0, 64, 4)) + list(range(1, 64, 8))
+    flushed = [address for pipe in range(4) for address in pool[pipe] + later[pipe]
+               if address in case.model.touched]
+    case.note_writes(flushed)
+    for slot in slots:
+        case.row([case.random_quad(tile(pipe, slot, 9), None, range(4)) for pipe in range(4)])
+    case.drain()
+    case.expect_writes(flushed, 0)
+
+    # Replace the new tiles, so that each dirty victim is written back exactly once
+    replaced = [tile(pipe, slot, 9) for pipe in range(4) for slot in slots]
+    case.note_writes(replaced)
+    for slot in slots:
+        case.row([case.random_quad(tile(pipe, slot, 10), None, range(4)) for pipe in range(4)])
+    case.drain()
+    case.expect_writes(replaced, 8)
+    case.memory_check()
+
+    # Queue FLUSH and COMMIT tokens behind a slow miss, then quads on dirty tiles
+    # The tokens land at every entry of the input queue in turn. The quads behind them must wait
+    # for the write-back and look up only at the head.
+    resident = {pipe: [tile(pipe, slot, 11) for slot in (2, 3, 6, 7)] for pipe in range(4)}
+    warm(case, [address for pipe in range(4) for address in resident[pipe]])
+    case.l2(L2_LATENCY_MIN, 200)
+    case.l2(L2_LATENCY_MAX, 200)
+    for pipe in range(4):
+        for shift in range(2):
+            for ahead in range(6):
+                lanes = [case.random_quad(tile(pipe, 20 + ahead, 12 + shift), None, range(4))]
+                lanes += [case.random_quad(rng.choice(resident[pipe]), None, range(4))
+                          for _ in range(ahead)]
+                pipe_rows(case, lanes)
+                case.flush()
+                case.write(REG_COMMIT, 7)
+                pipe_rows(case, [case.random_quad(rng.choice(resident[pipe]), None, range(4))
+                                 for _ in range(5 - ahead)])
+                case.drain(status=False)
+            pipe_rows(case, [case.random_quad(rng.choice(resident[pipe]), None, range(4))
+                             for _ in range(2)])
+            case.drain(status=False)
+    case.l2(L2_LATENCY_MIN, 6)
+    case.l2(L2_LATENCY_MAX, 6)
+    case.memory_check()
     return case
 
 
@@ -1027,6 +1139,22 @@ def case_protocol():
         case.row([update(tile(pipe, 50 + i % 3, 0x700 + i), rng.randrange(16)) for pipe in range(4)])
     case.memory_check()
     case.read(REG_STATUS, STATUS_QUIET)
+
+    # Measure one pipe whose bank takes 8 of every 17 quads, seven of them in a row (S3)
+    # The lone quad's write reaches an empty buffer while its bank is not read, and the three
+    # entries then hold the burst's writes. The bank has a free cycle a period, so the pipe keeps
+    # its peak of one quad a cycle.
+    fresh = resident_set(4, 0x510)
+    warm(case, [t for pipe in range(4) for t in fresh[pipe]])
+    for pipe in range(4):
+        for bank in range(4):
+            others = [(bank + 1 + k % 3) % 4 for k in range(9)]
+            banks = ([bank] + others[:4] + [bank] * 7 + others[4:]) * 8
+            case.drain(status=False)
+            case.mark(False)
+            pipe_rows(case, [update(rng.choice(fresh[pipe]), quad_in_bank(b, rng)) for b in banks])
+            case.require_rate(0.97 * len(banks) / (len(banks) + 12))
+    case.memory_check()
     return case
 
 
