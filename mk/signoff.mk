@@ -6,7 +6,7 @@ SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAT := FLAT_TOP=$(SIGNOFF_RUNS)/zrop FLAT_PIPE=$(SIGNOFF_RUNS)/stencil_pipe FLAT_THREADS=$(SIGNOFF_JOBS) FLAT_OUT=build/scripts_flat
 SIGNOFF_STA := sta -no_splash -exit
 
-SIGNOFF_STEPS := build_pipe signoff_stencil_pipe build_top signoff_zrop \
+SIGNOFF_STEPS := build_pipe signoff_stencil_pipe build_top bumps_current signoff_zrop \
   scan_shift_stencil_pipe scan_shift_zrop reset_four_state \
   flat_timing_func_SS flat_timing_func_FF flat_timing_shift_FF clock_skew_SS clock_skew_FF \
   floorplan_stencil_pipe floorplan_zrop withdrawn
@@ -60,6 +60,10 @@ signoff-build_top: signoff-build_pipe
 signoff-signoff_stencil_pipe: signoff-build_pipe
 	$(call signoff_step,signoff_stencil_pipe,signoff run signoff/stencil_pipe.toml -j $(SIGNOFF_JOBS))
 
+# Check that the committed bump feed points follow the top's grid
+signoff-bumps_current: signoff-build_top
+	$(call signoff_step,bumps_current,$(FLOW_PYTHON) scripts/bump_sources.py $(FLOW_TOP)/2_floorplan.odb $(SIGNOFF_LOGS)/zrop_bumps.toml && diff -q signoff/zrop_bumps.toml $(SIGNOFF_LOGS)/zrop_bumps.toml)
+
 signoff-signoff_zrop: signoff-build_top signoff-signoff_stencil_pipe
 	$(call signoff_step,signoff_zrop,signoff run signoff/zrop.toml -j $(SIGNOFF_JOBS))
 
@@ -100,3 +104,9 @@ signoff-floorplan_zrop: signoff-build_top
 # Look for the withdrawn shape in every netlist
 signoff-withdrawn: signoff-build_top
 	$(call signoff_step,withdrawn,scripts/check_withdrawn.sh build)
+
+# Bump feed points of the top
+# The committed file is regenerated from the top's grid, so that a change of the grid shows in git.
+.PHONY: bumps
+bumps: $(FLOW_TOP)/2_floorplan.odb
+	$(FLOW_PYTHON) scripts/bump_sources.py $(FLOW_TOP)/2_floorplan.odb signoff/zrop_bumps.toml

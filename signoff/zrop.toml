@@ -1,4 +1,4 @@
-include = "signoff/zrop.limits.toml"
+include = ["signoff/zrop.limits.toml", "signoff/zrop_bumps.toml"]
 design = "designs/zrop.json"
 
 [vars]
@@ -40,9 +40,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "stencil_pipe"
-lef = "$pipe/abstract/stencil_pipe.lef"
+lef = "$pipe/views/stencil_pipe.lef"
 gds = "$pipe/6_final.gds"
-lib = { slow = "$pipe/abstract/stencil_pipe_SS.lib", typical = "$pipe/abstract/stencil_pipe_TT.lib", fast = "$pipe/abstract/stencil_pipe_FF.lib" }
+lib = { slow = "$pipe/views/stencil_pipe_SS.lib", typical = "$pipe/views/stencil_pipe_TT.lib", fast = "$pipe/views/stencil_pipe_FF.lib" }
 
 # Scan
 [[inserted]]
