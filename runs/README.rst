@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, at 909 ps at SS with scan
-flops, clock gates, 5% OCV derates and placement parasitics. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet. Hold is
-with ideal clocks. Area is the cell area from ``report_design_area``, macros
-included.
+flops, clock gates and 5% OCV derates. Runs r01 to r08 are timed with
+placement parasitics and ideal clocks, r09 with extracted parasitics by
+``signoff``, and r10 with the clock tree built and placement parasitics. Hold
+is at FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -18,12 +18,17 @@ r05   stencil_pipe placement -28.0      -4.2       +12.6     n/a      n/a    29,
 r06   zrop         placement -87.4      -0.1       +12.1     n/a      n/a    47,854   d029e6f
 r07   stencil_pipe placement -1.9       -0.002     n/a       n/a      n/a    28,004   6664bfe
 r08   zrop         placement -12.2      -0.013     +12.0     n/a      n/a    47,609   6664bfe
+r09   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
+r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,101   302aaea
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
 utilization of a 94.99 x 215.73 um partition; r06 93,358 um2 and r08
 94,703 um2, both at 64% of a 490.27 x 306.45 um die with the four partitions
 counted as macros and 10.85 um channels between them.
+
+Cell area routed: r09 5,832 um2 of cells and 5,618 um2 of macros, 58.7%
+of the partition's core. At r10 the top's cells cover 11,121 um2.
 
 Records
 -------
@@ -33,6 +38,33 @@ Records
   -1.9 ps and the top to -87.4 ps.
 - ``r07_pipe_timing.rst``: the partition's timing rework and the choice of
   ``WB_ENTRIES``, and the top placed on it (r08).
+- ``r09_pipe_routed.rst``: the partition's clock tree, routing and ECO, and
+  its SIGNOFF PASS.
+- ``r10_top_overflow.rst``: the top on the routed partition's views, its
+  clock tree balanced to the partition's insertion, and the global route
+  overflow in the north strip.
+
+Mutant survivors
+----------------
+
+The r09 sign-off run left these mutants alive, each argued to change nothing
+at the ports. No equivalence proof has been run on them.
+
+- Partition 4 and 95, top 91: ``transfer_valid`` in the tag table forced on.
+  Its only use is ``!filling || (valid && dirty)``, and a slot's dirty bit is
+  set only while its valid bit is set, so ``valid && dirty`` equals ``dirty``.
+- Partition 28: an extra lookup of a quad that is not held, behind a barrier.
+  Its slot is already dirty (a hit) or already being replaced (a waiter), so
+  the lookup sets nothing new.
+- Partition 103: the head register loads when the head empties. Every use of
+  its data is qualified by ``head_valid`` or a later stage's valid bit.
+- Partition 100: ``tr_valid`` without its reset may pulse in the first reset
+  cycle, but the top is already two edges into reset and ``pipe_link`` clears
+  the request, so nothing reaches the top's ports.
+- Top 108: the changed link-up count still takes exactly eight steps.
+
+Scratch copies of the RTL with mutants 4, 95, 28, 103 and 100 written in
+passed all twelve runs, with the mutated conditions reached.
 
 Pictures
 --------
@@ -40,6 +72,9 @@ Pictures
 - ``pictures/stencil_pipe_place.png``: run r07. Macros are dark grey, the
   tag table red, the input queue blue, the write buffers orange, the ALU green,
   the tile transfer brown, other cells grey.
+- ``pictures/stencil_pipe_route.png``: run r09, routed, same colors.
+- ``pictures/zrop_cts.png``: run r10 after the clock tree, same colors as
+  below. The overflow lies in the north strip around the east staging buffer.
 - ``pictures/zrop_place.png``: run r08. The distributor is blue (west), the
   collector green (east), the engine brown (north, between the two staging
   buffers), the register port purple, and the pipe links pink.

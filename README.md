@@ -11,30 +11,40 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Placed top level](runs/pictures/zrop_place.png)
+![Routed partition](runs/pictures/stencil_pipe_route.png)
 
-The design is **not signed off**. Both levels are placed at full size at 909 ps;
-clock trees, routing, GDS and a full `signoff` run have not been done yet. See
-"Status" below.
+The routed `stencil_pipe` partition (run r09): eight `fakeram_256x64` in two
+columns with their pins facing inward, the input queue (blue) and tag table
+(red) north of them, the write buffers (orange) between the banks.
+
+The design is **not signed off**. The partition passes `signoff` in full
+(SIGNOFF PASS, run r09). The top is placed and has its clock tree, but its
+global route overflows in the north strip (run r10), so it has no routed
+database, GDS or full sign-off run yet. See "Status" below.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, 6664bfe |
-| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 6664bfe |
-| core clock | 909 ps at SS with OCV | -1.9 ps (pipe, run r07), -12.2 ps (top, run r08) at placement, ideal clocks | `runs/` |
-| partition cells | about 26,000 | 28,004 placed (25,922 after synthesis, `WB_ENTRIES` 3) | `runs/` |
-| top cells | about 14,000 estimated | 47,609 placed (40,851 after synthesis) | `runs/` |
-| SLVT share | at most 32% of cells | 10.1% (pipe), 7.8% (top) | `runs/` |
-| partition utilization | 53% | 54% of a 94.99 x 215.73 um partition | `runs/` |
-| top outline | rectangle about 1.6:1, channels at most 12 um | 490.27 x 306.45 um (1.60:1), channels 10.85 um | run r08 floorplan |
+| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload` in the r09 sign-off run, 29c784a |
+| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 29c784a |
+| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
+| top timing | 909 ps at SS with OCV, hold at FF | -151.2 ps setup, -53.0 ps hold after the clock tree (flow's estimate, not routed) | run r10 |
+| partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
+| top cells | about 14,000 estimated | 40,851 after synthesis, 63,101 after the clock tree | run r10 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, clock tree) | runs r09, r10 |
+| partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 490.27 x 306.45 um (1.60:1), channels 10.85 um | run r10 floorplan |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top | run r09 (top not routed) |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition | run r09 (top not routed) |
+| DRC, LVS | no class of error beyond a stock block's | partition passes both | run r09 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 25/30, 16/20 (pipe, open); 28/30, 18/20 (top) | `signoff --only mutants`, 6664bfe |
-| coverage | 90% of lines and branches | 100% / 99.5% (pipe); 99.9% / 99.6% (top), before the partition's timing rework | `signoff --only coverage`, d029e6f |
-| hold, IR drop, DRC, LVS, routing layers | requirements' targets | not measured yet | needs routing |
+| mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition); 30/30, 18/20 (top) | `signoff --only mutants`, 8b8b6a2 |
+| coverage | 90% of lines and branches | 99.7% / 99.2% (partition); 99.8% / 99.4% (top) | `signoff --only coverage`, 8b8b6a2 |
 
-The run records are in `runs/`, with the table of every run in `runs/README.rst`.
+Timing through the memories rests on their typical-only Liberty, so those
+figures are estimates. The run records are in `runs/`, with the table of every
+run in `runs/README.rst`.
 
 ## Using the repository
 
@@ -42,31 +52,50 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the testbench, mutants and lock at both levels, takes the
-partition through global placement, runs `signoff --early` on the partition's
-placed database and on the top's synthesized netlist, and holds the floorplan,
-scan and withdrawn-shape rules with `scripts/check_floorplan.py` and
-`scripts/check_withdrawn.sh`. Both own checks have been seen to fail on a bad
-input: `check_withdrawn.sh` on a netlist that names `fakeram_256x128` and on a
-folder with no netlist, and `check_floorplan.py` on the partition's database
-before macro placement (utilization 50.1%, macros facing outward, rows inside
-the halos).
+It runs `signoff` on the testbench, mutants, coverage and lock at both
+levels, takes the partition through global placement, runs `signoff --early`
+on the partition's placed database and on the top's synthesized netlist, and
+holds the floorplan, scan and withdrawn-shape rules with
+`scripts/check_floorplan.py` and `scripts/check_withdrawn.sh`.
 
 | command | what it does |
 |---|---|
-| `make pipe` | partition: platform copy, synthesis, floorplan, scan swap, grid, placement, abstract |
-| `make top` | top level on the partition's abstract, to placement |
+| `make pipe` | partition: platform copy, synthesis, floorplan, scan swap, grid, placement, clock tree, routing, ECO, GDS and its hand-off views (LEF, Liberty at SS, TT and FF) |
+| `make top` | top level on the partition's views, to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the project's own scripts below; hours, not in CI |
 | `make bench` | every testbench run in Verilator, outside `signoff` |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make model` | the two Murphi protocol models (needs `rumur`; not in CI) |
 | `make early-pipe`, `make early-top` | `signoff --early` on each placed database |
+| `make bumps` | regenerate the top's bump feed points, `signoff/zrop_bumps.toml` |
+
+The project's own checks, which `make signoff` runs after `signoff`:
+
+| script | what it checks |
+|---|---|
+| `scripts/scan_shift.py LEVEL` | shifts a pattern through every scan chain of the level's netlist in Verilator, with cells from the kit's Liberty and, at the top, each pipe as its own netlist |
+| `scripts/reset_four_state.py` | both levels in Icarus with every input low, through the power-on reset and each reset alone; no control output may be X or Z afterwards |
+| `scripts/flat_timing.tcl` | the top with its four pipes flat in `sta`, on the sign-off runs' netlists and parasitics; setup at SS and hold at FF |
+| `scripts/clock_skew.tcl` | mean insertion delay of each pipe's registers and each group of memory clock pins against the top's registers, 45 ps at most |
+| `scripts/check_floorplan.py LEVEL ODB` | utilization, SLVT share, channels, pin sides, macro orientation and keep-outs, routing layers, scan chains |
+| `scripts/check_withdrawn.sh` | no netlist or view names `fakeram_256x128` |
+
+Each of these has been seen to fail on a bad input: `scan_shift.py` on a
+partition whose last flop of chain 2 had its scan enable tied low,
+`reset_four_state.py` on a copy of the RTL in which `c_valid` had lost its
+reset, `flat_timing.tcl` and `clock_skew.tcl` on placed databases without a
+clock tree and on a missing netlist, `check_floorplan.py` on a top with
+`u_pipe3` moved 5 um east, on a partition with 40% of its LVT cells swapped to
+SLVT and on a clock-tree database beside another level's placed one, and
+`check_withdrawn.sh` on a netlist that names `fakeram_256x128`.
 
 Tools the project needs: the `signoff` command (the project's sign-off, used
 as installed), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator,
-Icarus Verilog, Python 3, GNU make, and `rumur` for `make model`. The flow
-reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7` and works on a copy
-from which every view of the withdrawn `fakeram_256x128` is removed.
-`build/` holds every result and is not committed.
+Icarus Verilog, KLayout with its Python module, Python 3, GNU make, and
+`rumur` for `make model`. The flow reads the ASAP7 platform from
+`$FLOW_HOME/platforms/asap7` and works on a copy from which every view of the
+withdrawn `fakeram_256x128` is removed. `build/` holds every result and is not
+committed.
 
 ## Documents
 
@@ -80,27 +109,32 @@ from which every view of the withdrawn `fakeram_256x128` is removed.
 
 ## Status
 
-Closed at this commit: the specification, interface, cache map, review
-table and protocol models; the full RTL of both levels; the self-checking
-testbench with its reference model, twelve runs passing at both levels with
-the sustained rate and latency goals met; both levels synthesized and placed
-at full size at 909 ps with scan flops, clock gates and OCV; `signoff --early`
-passing at both levels; and CI.
+Closed: the specification, interface, cache map, review table and protocol
+models; the full RTL of both levels; the self-checking testbench, twelve runs
+passing at both levels with the rate and latency goals met; mutants (both
+levels above the bars) and coverage (above 99% at both levels) in CI; the
+partition routed, with its views, and signed off in full in both modes
+(SIGNOFF PASS, run r09); the scan shift simulation on the final partition
+(four chains, no bit wrong); the four-state reset simulation at both levels;
+and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition's mutant score fell to 25 of 30 (bar 85%) after its timing
-  rework; the survivors need better tests.
-- Both levels miss setup at placement by a few picoseconds (-1.9 ps in the
-  partition, -12.2 ps at the top on a scan output), within the 45 ps allowed
-  at this stage but not yet met.
+- The top's global route overflows (52,090, most of it in the north strip
+  around the fill and evict engine, run r10), so the top has no detailed
+  route, GDS, sign-off run, flat timing or skew measurement. After its clock
+  tree it misses setup by 151.2 ps and hold by 53.0 ps.
+- The top's scan chains have been flushed only on its placed database.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
   the ports: one bank pattern is refused a read that S3 allows, which costs a
   cycle of contention.
-- Nothing has reached the clock tree, routing, GDS, the hand-off views, or a
-  full `signoff` run, so hold, IR drop, power, DRC, LVS and flat timing are not
-  measured. The scan shift simulation, the four-state reset script, the flat
-  timing script and the skew script do not exist yet.
+- The bench's check of `l2_link_up` is stricter than the interface document:
+  a core reset that falls just before link-up is due lets `l2_link_up` rise
+  for one cycle two edges after the fall, which the interface allows and the
+  bench flags. The reset sweep waits 20 cycles before each reset to avoid it.
+- Five mutants survive at the partition and two control mutants at the top;
+  each is argued to change nothing at the ports (the arguments are under
+  "Mutant survivors" in `runs/README.rst`), which no proof has confirmed.
 - Timing figures rest on the typical-only fakeram Liberty and are estimates.
 
-The RTL is not frozen.
+The RTL is not frozen: the top's timing may still call for RTL changes.
