@@ -12,9 +12,16 @@ FLOW_OPENROAD := openroad -no_splash -exit
 FLOW_PYTHON := openroad -python -exit
 FLOW_SIGNOFF := signoff
 
+# Thread count of the stages from the clock tree on
+# Repair and detailed routing repeat exactly only at the same count. The partition's signed-off
+# run used 4 threads, so that the top could run beside it, and the top uses 8.
+FLOW_THREADS_stencil_pipe := 4
+FLOW_THREADS_zrop := 8
+
 FLOW_PIPE := build/stencil_pipe
 FLOW_TOP := build/zrop
-FLOW_ABSTRACT := $(FLOW_PIPE)/abstract
+FLOW_VIEWS := $(FLOW_PIPE)/views
+FLOW_VIEW_FILES := $(FLOW_VIEWS)/stencil_pipe.lef $(FLOW_VIEWS)/stencil_pipe_SS.lib $(FLOW_VIEWS)/stencil_pipe_TT.lib $(FLOW_VIEWS)/stencil_pipe_FF.lib
 FLOW_PLATFORM_READY := $(PLATFORM_DIR)/.ready
 FLOW_COMMON := flow/platform.tcl flow/settings.py flow/pins.py
 
@@ -23,7 +30,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 FLOW_PIPE_RTL := $(call design_files,stencil_pipe)
 FLOW_TOP_RTL := $(call design_files,zrop)
 
-.PHONY: all platform pipe top abstract ci-flow check-withdrawn check-floorplan-pipe check-floorplan-top early-pipe early-top clean-flow FORCE
+.PHONY: all platform pipe top views ci-flow check-withdrawn check-floorplan-pipe check-floorplan-top early-pipe early-top clean-flow FORCE
 FORCE:
 
 # Stage stamp: LEVEL STAGE INPUTS
@@ -39,7 +46,7 @@ define run
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "make: $(1) $(2)"
 	@set -o pipefail; start=$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc $(3) 2>&1 \
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc FLOW_THREADS=$(FLOW_THREADS_$(1)) $(3) 2>&1 \
 	  | tee build/$(1)/logs/$(2).log | awk '/^[a-z_]+: /{print; fflush()}' \
 	  || { tail -30 build/$(1)/logs/$(2).log; echo "make: $(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -69,18 +76,19 @@ $(FLOW_PIPE)/2_floorplan.odb: $(FLOW_PIPE)/stamps/2_floorplan.sha
 	$(call run,stencil_pipe,2_4_pdn,$(FLOW_OPENROAD) flow/pdn_pipe.tcl)
 
 # Top synthesis
-# The pipe is a black box here and enters the floorplan as its placed abstract.
+# The pipe is a black box here and enters the floorplan with the views of the routed pipe.
 $(eval $(call stamp_rule,zrop,1_synth,$(FLOW_PLATFORM_READY) $(FLOW_TOP_RTL) flow/synth.tcl flow/config_zrop.tcl $(FLOW_COMMON)))
 $(FLOW_TOP)/1_synth.v: $(FLOW_TOP)/stamps/1_synth.sha
 	$(call run,zrop,1_synth,RTL_FILES="$(FLOW_TOP_RTL)" $(FLOW_YOSYS) -c flow/synth.tcl)
 
 # Top floorplan, scan swap, taps and grid
-$(eval $(call stamp_rule,zrop,2_floorplan,$(FLOW_TOP)/1_synth.v $(FLOW_ABSTRACT)/stencil_pipe.lef $(FLOW_ABSTRACT)/stencil_pipe_SS.lib constraints/zrop.sdc flow/floorplan_top.tcl flow/floorplan_top.py flow/scan_swap.py flow/pdn_top.tcl flow/config_zrop.tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,zrop,2_floorplan,$(FLOW_TOP)/1_synth.v $(FLOW_VIEW_FILES) constraints/zrop.sdc flow/floorplan_top.tcl flow/floorplan_top.py flow/scan_swap.py flow/pdn_top.tcl flow/config_zrop.tcl $(FLOW_COMMON)))
 $(FLOW_TOP)/2_floorplan.odb: $(FLOW_TOP)/stamps/2_floorplan.sha
 	$(call run,zrop,2_1_floorplan,$(FLOW_OPENROAD) flow/floorplan_top.tcl)
 	$(call run,zrop,2_2_macros,$(FLOW_PYTHON) flow/floorplan_top.py $(FLOW_TOP)/2_1_init.odb $(FLOW_TOP)/2_2_macros.odb)
 	$(call run,zrop,2_3_scan_swap,$(FLOW_PYTHON) flow/scan_swap.py $(FLOW_TOP)/2_2_macros.odb $(FLOW_TOP)/2_3_scan.odb)
 	$(call run,zrop,2_4_pdn,$(FLOW_OPENROAD) flow/pdn_top.tcl)
+	$(call run,zrop,2_5_bumps,$(FLOW_PYTHON) flow/bump_grid.py $(FLOW_TOP)/2_floorplan.odb $(FLOW_TOP)/reports/bump_grid.txt)
 
 # Placement at either level
 define place_rules
@@ -99,17 +107,54 @@ endef
 $(eval $(call place_rules,stencil_pipe))
 $(eval $(call place_rules,zrop))
 
-# Pipe abstract, one corner a session
-# Several corners in one session would give every view the slow clock-to-output.
-$(eval $(call stamp_rule,stencil_pipe,abstract,$(FLOW_PIPE)/3_place.odb constraints/stencil_pipe.sdc flow/abstract.tcl $(FLOW_COMMON)))
-$(FLOW_ABSTRACT)/stencil_pipe.lef $(FLOW_ABSTRACT)/stencil_pipe_SS.lib $(FLOW_ABSTRACT)/stencil_pipe_TT.lib $(FLOW_ABSTRACT)/stencil_pipe_FF.lib &: $(FLOW_PIPE)/stamps/abstract.sha
-	$(call run,stencil_pipe,4_abstract_SS,CORNER=SS $(FLOW_OPENROAD) flow/abstract.tcl)
-	$(call run,stencil_pipe,4_abstract_TT,CORNER=TT $(FLOW_OPENROAD) flow/abstract.tcl)
-	$(call run,stencil_pipe,4_abstract_FF,CORNER=FF $(FLOW_OPENROAD) flow/abstract.tcl)
+# Clock tree, routing and final stages at either level
+# The ECO stage repairs what routing left, then fills, and writes the final database.
+define route_rules
+$(eval $(call stamp_rule,$(1),4_cts,build/$(1)/3_place.odb flow/cts.tcl $(wildcard flow/cts_$(1).tcl) flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.sha
+	$$(call run,$(1),4_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
-pipe: $(FLOW_PIPE)/3_place.odb $(FLOW_ABSTRACT)/stencil_pipe.lef
-abstract: $(FLOW_ABSTRACT)/stencil_pipe.lef
-top: $(FLOW_TOP)/3_place.odb
+$(eval $(call stamp_rule,$(1),5_1_grt,build/$(1)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/5_1_grt.odb: build/$(1)/stamps/5_1_grt.sha
+	$$(call run,$(1),5_1_grt,$(FLOW_OPENROAD) flow/global_route.tcl)
+
+$(eval $(call stamp_rule,$(1),5_2_route,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/5_2_route.odb build/$(1)/5_2_route.def &: build/$(1)/stamps/5_2_route.sha
+	$$(call run,$(1),5_2_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
+
+$(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/stamps/5_3_eco.sha
+	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) flow/eco.tcl)
+
+$(eval $(call stamp_rule,$(1),6_final,build/$(1)/6_final.odb flow/final.tcl scripts/layout_picture.py flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/6_final.spef build/$(1)/reports/final_summary.txt &: build/$(1)/stamps/6_final.sha
+	$$(call run,$(1),6_1_report,$(FLOW_OPENROAD) flow/final.tcl)
+	$$(call run,$(1),6_2_picture,$(FLOW_PYTHON) scripts/layout_picture.py build/$(1)/6_final.odb build/$(1)/reports/$(1)_route.png 1000)
+endef
+$(eval $(call route_rules,stencil_pipe))
+$(eval $(call route_rules,zrop))
+
+# GDS, merged with the cell and macro layouts
+# The layer file names its LEFs relative to the DEF's folder, or the merged layout loses its vias.
+define gds_rules
+$(eval $(call stamp_rule,$(1),6_gds,build/$(1)/6_final.def flow/gds.sh $(2)))
+build/$(1)/6_final.gds: build/$(1)/stamps/6_gds.sha
+	$$(call run,$(1),6_3_gds,flow/gds.sh $(1) $(2))
+endef
+$(eval $(call gds_rules,stencil_pipe,))
+$(eval $(call gds_rules,zrop,$(FLOW_PIPE)/6_final.gds))
+
+# Pipe views, one corner a session
+# Several corners in one session would give every view the slow clock-to-output.
+$(eval $(call stamp_rule,stencil_pipe,views,$(FLOW_PIPE)/6_final.odb $(FLOW_PIPE)/6_final.spef constraints/stencil_pipe.sdc flow/views.tcl $(FLOW_COMMON)))
+$(FLOW_VIEW_FILES) &: $(FLOW_PIPE)/stamps/views.sha
+	$(call run,stencil_pipe,7_views_SS,CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
+	$(call run,stencil_pipe,7_views_TT,CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)
+	$(call run,stencil_pipe,7_views_FF,CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
+
+pipe: $(FLOW_PIPE)/6_final.gds $(FLOW_PIPE)/reports/final_summary.txt $(FLOW_VIEW_FILES)
+views: $(FLOW_VIEW_FILES)
+top: $(FLOW_TOP)/6_final.gds $(FLOW_TOP)/reports/final_summary.txt
 
 # Flow check for continuous integration
 # The pipe is taken through global placement and scan stitching, then held to its constraints,

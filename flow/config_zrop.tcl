@@ -1,11 +1,18 @@
 # Stencil unit top settings
 
 # Views
-# The placed pipe enters as a hard macro, with its abstract and one Liberty view for each corner.
-set extra_lefs {build/stencil_pipe/abstract/stencil_pipe.lef}
-set extra_libs(SS) build/stencil_pipe/abstract/stencil_pipe_SS.lib
-set extra_libs(TT) build/stencil_pipe/abstract/stencil_pipe_TT.lib
-set extra_libs(FF) build/stencil_pipe/abstract/stencil_pipe_FF.lib
+# The routed pipe enters as a hard macro, with its abstract and one Liberty view for each corner.
+set extra_lefs {build/stencil_pipe/views/stencil_pipe.lef}
+set extra_libs(SS) build/stencil_pipe/views/stencil_pipe_SS.lib
+set extra_libs(TT) build/stencil_pipe/views/stencil_pipe_TT.lib
+set extra_libs(FF) build/stencil_pipe/views/stencil_pipe_FF.lib
+
+# Clock tree
+# The pipes' clock pins are taken off the tree builder with the memories' and tapped from the built
+# tree where the arrival plus a pipe's own insertion delay meets the top's registers. Left on it,
+# they went onto the tree of the clock gates, and the builder balanced their 330 ps of insertion
+# with a chain of 14 delay buffers at the head of the register tree, shared with no other branch.
+lappend macro_names stencil_pipe
 
 # Synthesis
 set clock_period 909
@@ -21,12 +28,18 @@ set pipe_channel 10.8
 set west_column 48.6
 set east_column 27.0
 set south_strip 23.76
-set engine_gap 21.6
 set middle_register co_stall_held_reg
 set core_margin_x 1.08
 set core_margin_y 2.16
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# Staging buffers and L2 pins
+# The staging buffers stand 10.8 um apart, room for the evict buffer's pin access and hold band,
+# and the L2 pins every 10 M5 tracks (0.48 um) over about 270 um of the north edge, so that they
+# do not crowd above the engine.
+set engine_gap 10.8
+set north_pin_tracks 10
 
 # Macro keep-outs
 set macro_halo 1.08
@@ -35,6 +48,16 @@ set hold_band 2.16
 # Placement
 set place_density 0.45
 set max_fanout 24
+
+# Timing repair
+# After the tree, setup is repaired at the worst tenth of the failing endpoints. The clock gates'
+# enables and the gated distributor queues fail in their thousands once the tree is built, and
+# repairing a fifth of 2,600 of them took 16 minutes.
+set setup_repair_share 10
+
+# Global route
+# Each rip-up round of the top's global route takes about 90 seconds.
+set congestion_iterations 10
 
 # Scan
 # Chains 0 to 15 pass through the pipes. The top's own flops take 16 to 19 on clk and 20 on reg_clk.

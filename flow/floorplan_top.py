@@ -46,12 +46,24 @@ for inst in pipes:
     print(f"floorplan_top: {inst.getName()} at ({x / dbu:.3f}, {y / dbu:.3f})")
     x += pitch
 print(f"floorplan_top: channels {(pitch - pipe_width) / dbu:.3f} um")
+
+# Keep logic out of the channels
+# The channels carry the top's straps and the clock and reset routes. Logic that global placement
+# spilled into them (4,200 cells beside the first pipe) could reach the west column only across the
+# pipes, where no horizontal layer is free, and the first global route overflowed there. The
+# blockages are soft, so clock and repair buffers may still stand in a channel.
+for west, east in zip(pipes, pipes[1:]):
+    blockage = odb.dbBlockage_create(block, west.getBBox().xMax(), west.getBBox().yMin(),
+                                     east.getBBox().xMin(), west.getBBox().yMax())
+    blockage.setSoft()
 if x - pitch + pipe_width > core.xMax() - to_dbu(settings["east_column"]) + to_dbu(0.432):
     sys.exit("floorplan_top: the pipe row overruns the east column")
 
 # Place the staging buffers
-# Both stand at the north edge in the middle of the die, the fill buffer mirrored west of the
-# engine and the evict buffer east of it, so that their pins face the engine between them.
+# Both stand R0 at the east end of the north strip, the evict buffer flush with the core and the
+# fill buffer one engine gap west of it, so that their pins face west toward the engine. In the
+# middle of the strip they blocked M1 to M4 under the pipe buses, and the global route overflowed
+# by 52,000 there. The east end carries only the coverage returns.
 buffers = {}
 for inst in block.getInsts():
     if inst.getMaster().getName() == "fakeram7_64x256":
@@ -63,13 +75,15 @@ if sorted(buffers) != ["evict", "fill"]:
     sys.exit(f"floorplan_top: expected a fill and an evict staging buffer, found {sorted(buffers)}")
 width = buffers["fill"].getMaster().getWidth()
 height = buffers["fill"].getMaster().getHeight()
-centre = (core.xMin() + core.xMax()) // 2
-gap = to_dbu(settings["engine_gap"])
 top = (core.yMax() - height) // to_dbu(2.16) * to_dbu(2.16)
-buffers["fill"].setOrient("MY")
-buffers["fill"].setLocation(centre - gap // 2 - width, top)
+step = to_dbu(0.432)
+east = (core.xMax() - width) // step * step
 buffers["evict"].setOrient("R0")
-buffers["evict"].setLocation(centre + gap // 2, top)
+buffers["evict"].setLocation(east, top)
+west = (east - to_dbu(settings["engine_gap"]) - width) // step * step
+buffers["fill"].setOrient("R0")
+buffers["fill"].setLocation(west, top)
+centre = (core.xMin() + core.xMax()) // 2
 for role, inst in sorted(buffers.items()):
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
@@ -83,12 +97,8 @@ halo = to_dbu(settings["macro_halo"])
 band = to_dbu(settings["hold_band"])
 for role, inst in buffers.items():
     box = inst.getBBox()
-    if role == "fill":
-        blockage = odb.dbBlockage_create(block, box.xMax() + halo, box.yMin(),
-                                         box.xMax() + halo + band, box.yMax())
-    else:
-        blockage = odb.dbBlockage_create(block, box.xMin() - halo - band, box.yMin(),
-                                         box.xMin() - halo, box.yMax())
+    blockage = odb.dbBlockage_create(block, box.xMin() - halo - band, box.yMin(),
+                                     box.xMin() - halo, box.yMax())
     blockage.setSoft()
 
 # Hold the stall register in the middle
@@ -129,7 +139,8 @@ for edge, (layer, groups) in edges.items():
         span = (core.xMin(), core.xMax())
     else:
         span = (core.yMin(), core.yMax())
-    pitch = place_edge(block, layer, edge, ordered, span, pin_length)
+    tracks = int(settings["north_pin_tracks"]) if edge == "north" else 3
+    pitch = place_edge(block, layer, edge, ordered, span, pin_length, max_tracks=tracks)
     count = sum(len(members) for members in ordered)
     placed.update(bterm.getName() for members in ordered for bterm in members)
     print(f"floorplan_top: {count} pins on the {edge} edge, every {pitch} {layer.getName()} tracks")

@@ -24,14 +24,17 @@ set_voltage_domain -power VDD -ground VSS
 # Rails and M5 and M6 straps serve the top's own cells as in the pipe. M7 straps join them to an
 # M8 and M9 mesh, which carries power only. The via arrays between M6 and M7 and between M8 and
 # M9 are spread, because pdngen's default cut spacing breaks the via spacing rules there.
+# Each rail has an M8 and an M9 strap every 25 um, and the two rails stand half a pitch (12.5 um)
+# apart, so that a 16 um bump pad centred on an M9 strap of its rail covers no strap of the other.
+# The straps run the whole core, and a 50 um bump grid per rail lands on every second strap.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
