@@ -49,13 +49,31 @@ engine between the two buffers, where the four partitions' north-edge buses
 (about 560 pins each), the engine's logic and the staging buffers' pins all
 meet in a strip about 60 um high (``pictures/zrop_cts.png``).
 
-Diagnosis and next step
------------------------
+Diagnosis and fix
+-----------------
 
-The north strip is too short for the engine's logic and the partition buses
-together. The plan's track count (about 1,100 east-west wires against 2,900
-tracks) left the engine's own wiring out. The next run must give the north
-strip more height, or spread the engine along it, and repair the input
-paths without a shared delay cell, before detailed routing is tried.
+The staging buffers stood in the middle of the north strip and blocked M1 to
+M4 under the partitions' buses, which have to cross the strip east to west.
+The plan's track count (about 1,100 east-west wires against 2,900 tracks)
+left both the buffers' blockage and the engine's own wiring out. The staging
+buffers now stand together at the east end of the north strip, 10.8 um
+apart, and the L2 pins are spread over about 270 um of the north edge. A
+placement-only test of that floorplan, global-routed without the clock tree,
+left 5,865 of overflow and a clear north strip. What remained lay over
+partitions 0 and 1, from long-wire repeaters that repair had put in the
+channels, which have only soft blockages.
+
+Before that, the partitions' clock pins had been left on the tree builder.
+It read their insertion from the views (``max_clock_tree_path``) and
+balanced them within -33 to +26 ps, but by a chain of 14 ``BUFx8`` at the
+head of the register tree, which took the top's latency to about 745 ps at
+SS. The tree stage now feeds each partition from the earliest free clock net
+through ``BUFx12f`` repeaters at most 80 um apart, as recorded above.
+
+Also found: with the partition's 450 ps output budget and the top's own
+450 ps on ``scan_out`` in the functional mode, the scan outputs that a
+partition drives straight to a top port have no time left for the wire. That
+budget is the project's own choice (the specification budgets only the four
+interfaces) and must be revised before the top can close.
 
 Not run: detailed routing, ECO, GDS, sign-off and flat timing of the top.
