@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, at 909 ps at SS with scan
 flops, clock gates and 5% OCV derates. Runs r01 to r08 are timed with
 placement parasitics and ideal clocks, r09 with extracted parasitics by
-``signoff``, and r10 with the clock tree built and placement parasitics. Hold
+``signoff``, and r10 and r11 with the clock tree built and placement parasitics. Hold
 is at FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -20,6 +20,7 @@ r07   stencil_pipe placement -1.9       -0.002     n/a       n/a      n/a    28,
 r08   zrop         placement -12.2      -0.013     +12.0     n/a      n/a    47,609   6664bfe
 r09   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
 r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,101   302aaea
+r11   zrop         grt fail  -198.8     -13.418    -205.4    9,635    n/a    63,019   17ba43e
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -43,6 +44,9 @@ Records
 - ``r10_top_overflow.rst``: the top on the routed partition's views, its
   clock tree balanced to the partition's insertion, and the global route
   overflow in the north strip.
+- ``r11_top_east_buffers.rst``: the staging buffers at the east end, the
+  overflow down to 9,635 and left over partition 0, and the top's timing
+  after the tree.
 
 Mutant survivors
 ----------------
@@ -75,6 +79,8 @@ Pictures
 - ``pictures/stencil_pipe_route.png``: run r09, routed, same colors.
 - ``pictures/zrop_cts.png``: run r10 after the clock tree, same colors as
   below. The overflow lies in the north strip around the east staging buffer.
+- ``pictures/zrop_place_r11.png``: run r11 placed, with the staging
+  buffers at the east end of the north strip.
 - ``pictures/zrop_place.png``: run r08. The distributor is blue (west), the
   collector green (east), the engine brown (north, between the two staging
   buffers), the register port purple, and the pipe links pink.
