@@ -110,7 +110,7 @@ $(eval $(call place_rules,zrop))
 # Clock tree, routing and final stages at either level
 # The ECO stage repairs what routing left, then fills, and writes the final database.
 define route_rules
-$(eval $(call stamp_rule,$(1),4_cts,build/$(1)/3_place.odb flow/cts.tcl $(wildcard flow/cts_$(1).tcl) flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,$(1),4_cts,build/$(1)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(wildcard flow/cts_$(1).tcl) flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.sha
 	$$(call run,$(1),4_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 

@@ -66,7 +66,9 @@ set_output_delay {*}$port -max 2000 $register_outputs
 set_output_delay {*}$port -min 0 $register_outputs
 
 # Scan ports
-# Chain 20 runs through the register port's flops, so its scan pins are timed on reg_clk.
+# Chain 20 runs through the register port's flops, so its scan pins are timed on reg_clk. Scan
+# outputs keep 200 ps outside, because chains 0 to 15 leave a pipe as late as its own 450 ps output
+# budget allows and then cross the die to the south edge.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -75,11 +77,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set_input_delay {*}$core -max 450 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -max 200 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$port -max 450 [get_ports {scan_in[20]}]
 set_input_delay {*}$port -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$port -max 450 [get_ports {scan_out[20]}]
+set_output_delay {*}$port -max 200 [get_ports {scan_out[20]}]
 set_output_delay {*}$port -min 0 [get_ports {scan_out[20]}]
 
 # Scan inputs are shifted at 10 ns only

@@ -441,8 +441,8 @@ every macro's M4 supply pins, and the partition's supply pins are on M6. The
 top adds M7 straps and a mesh on M8 and M9, joined down to the partition pins.
 The supply enters at bump pads on M9, 16 um pads on a 50 um pitch for each
 rail, and each pad is modelled as its footprint on the M9 straps. On the
-470 by 300 um die this gives 9 by 6 pads per rail, and every point of the die
-is within 45 um of a pad of each rail.
+528 by 330 um die this gives 66 pads of VDD and 60 of VSS, whose feed points
+``scripts/bump_sources.py`` writes from the top's grid.
 
 The core clock enters on the south edge. The top builds its own tree to the
 four pipe clock pins, its own registers and the staging buffers, balanced to
@@ -503,32 +503,45 @@ Top
 ================ ======================================================== ===========
 region           contents                                                 size (um)
 ================ ======================================================== ===========
-west column      quad pins, west port register, distributor queues        30 wide
-north strip      send and return registers, fill and evict engine,        66 high
+west column      quad pins, west port register, distributor queues        86.4 wide
+north strip      send and return registers, fill and evict engine,        86.1 high
                  staging buffers, L2 pins
-pipes            four ``stencil_pipe``, north edges facing the strip      4 x 92
-channels         plain channels between pipes                             3 x 10
-east column      collector, order queue, east port register, ``co_`` pins 24 wide
-south strip      register port, reset synchronizers, clock and scan pins  16 high
+pipes            four ``stencil_pipe``, north edges facing the strip      4 x 95.0
+channels         plain channels between pipes                             3 x 10.9
+east column      collector, order queue, east port register, ``co_`` pins 27.0 wide
+south strip      register port, reset synchronizers, clock and scan pins  23.8 high
 ================ ======================================================== ===========
 
-The width is 5 + 30 + 4 + 368 + 30 + 4 + 24 + 5 = 470 um and the height is
-5 + 16 + 204 + 4 + 66 + 5 = 300 um, so the die is 1.57:1 long east-west. The
-channels are 10 um, below the 12 um limit, and carry only top power straps
-and the clock and reset routes from the south strip.
+The pipes stand at a pitch of 105.84 um, a multiple of 0.432 um so that
+their rows and pins fall on the top's grid. The width is 1.08 + 86.4 +
+3 x 105.84 + 94.99 + 27.0 + 1.08 = 528.07 um, and the height follows from the
+1.6:1 aspect as 329.94 um, which leaves the north strip 86.1 um above the
+pipes.
 
-The north strip's worst cut lies at the west side of the engine, which sits
-in the middle of the strip below the L2 pins. It crosses the quad buses of
-pipes 2 and 3 (394 wires), the coverage returns of pipes 0 and 1 (36) and the
-tile, fill and evict buses of pipes 0 and 1 (644), about 1,100 wires. The
-strip's 66 um give 1,375 M4 and 1,031 M6 tracks, so the cut uses 45% of them.
-The staging buffers block M1 to M4, and the wires that pass over them run on
-M6, where the cut is about 430 wires. The top routes to M7, and M8 and M9
-carry power only.
+The west column was first 48.6 um wide. The west port register and the
+distributor did not fit in it, and global placement spread half of the queues
+over the north strip above the first two pipes, where the buses to the other
+pipes run (runs r10 and r11). The column is now 86.4 um wide, and the west port
+register and the distributor are fenced into it.
 
-The west edge carries 777 pins and the north edge about 560, both well
-within their tracks. The ``co_stall`` register sits near the middle of the
-die in the north strip, as described in `Stalls`_.
+Over a pipe the top has only M7, which runs north-south, so no horizontal
+wire can cross a pipe. The channels therefore hold no cells: they have hard
+placement blockages and no rows, taps or end caps, and carry only the top's
+straps and vertical wires. Every east-west wire runs in the north or the
+south strip. Repair may still put a long-wire buffer over a pipe, and
+legalization then moves it out to a strip.
+
+The north strip's busiest cut lies at the east edge of the west column. It
+crosses the quad buses of pipes 1 to 3 (about 600 wires) and the coverage
+returns, tile requests and fill and evict buses of pipe 0, about 1,100 wires
+in all. The strip's 86 um give 1,794 M4 and 1,345 M6 tracks. The staging
+buffers stand at the east end of the strip, where only the coverage returns
+pass, because in the middle of the strip they blocked M1 to M4 under the pipe
+buses (run r10). The top routes to M7, and M8 and M9 carry power only.
+
+The west edge carries 777 pins and the north edge 555, both well within
+their tracks. The ``co_stall`` register sits near the middle of the die in
+the south strip, as described in `Stalls`_.
 
 Verification
 ------------

@@ -14,6 +14,13 @@ set extra_libs(FF) build/stencil_pipe/views/stencil_pipe_FF.lib
 # with a chain of 14 delay buffers at the head of the register tree, shared with no other branch.
 lappend macro_names stencil_pipe
 
+# Leaf balancing
+# The tree builder left the top's flops spread from 500 to 750 ps at SS, mostly between the
+# subtrees of different clock gates in one area, and hold repair then ran out of buffers on scan
+# paths (run r11). Early subtrees are delayed toward the 99th percentile of the sinks' arrivals,
+# which put 96% of the sinks within 24 ps in run r12 (470 delay buffers).
+set clock_balance_percentile 99
+
 # Synthesis
 set clock_period 909
 set synth_blackboxes {stencil_pipe}
@@ -25,10 +32,15 @@ set synth_blackboxes {stencil_pipe}
 # buses, the fill and evict engine and both staging buffers.
 set die_aspect 1.6
 set pipe_channel 10.8
-set west_column 48.6
+set west_column 86.4
 set east_column 27.0
 set south_strip 23.76
 set middle_register co_stall_held_reg
+
+# West column fence
+# The west port register (lane_quad) and the distributor are fenced in the west column. At 48.6 um
+# wide it held half of them, and the rest spread over the north strip above the first two pipes.
+set west_cells {^u_distributor\. ^u_west\. ^lane_quad}
 set core_margin_x 1.08
 set core_margin_y 2.16
 set routing_layers {M2 M7}
@@ -46,7 +58,10 @@ set macro_halo 1.08
 set hold_band 2.16
 
 # Placement
+# Repair puts long-wire buffers on the straight line between a net's pins, which can cross a pipe or
+# a blocked channel. Legalizing may move them up to 2,000 sites and 500 rows, out to a strip.
 set place_density 0.45
+set legalize_displacement {2000 500}
 set max_fanout 24
 
 # Timing repair

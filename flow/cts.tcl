@@ -127,12 +127,19 @@ foreach iterm $memory_pins {
 
 # Place the tree buffers
 global_connect
-detailed_placement
-
+legalize
 # Source the constraints with the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Balance the leaves
+# A level may delay the early subtrees of the built tree toward a percentile of its sinks' arrivals
+# (clock_balance_percentile).
+if {[info exists clock_balance_percentile]} {
+  source flow/clock_balance.tcl
+  balance_clock_leaves clk $clock_balance_percentile
+}
 
 # Run the level's own clock steps
 if {[file exists flow/cts_$::env(LEVEL).tcl]} {
@@ -154,7 +161,7 @@ repair_hold $hold_margin
 
 # Legalize
 global_connect
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

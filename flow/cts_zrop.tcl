@@ -60,7 +60,17 @@ puts [format "cts: %d free clock nets, top registers at %.1f ps, pipe insertion 
 # Build a branch to each pipe
 # Each pipe's buffer is fed from the earliest free clock net through BUFx12f repeaters at most 80 um
 # apart, which climb to the pipe row in the nearest channel. A tap deep in the built tree gave
-# 180 ps from the tap to the pin, most of it in one long wire.
+# 180 ps from the tap to the pin, most of it in one long wire. No cell may stand in a channel, so
+# a repeater that falls there moves to the nearer end of the channel, and the climb past the pipes
+# is one wire.
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row [expr {round(0.27 * $dbu)}]
 set root [lindex [lsort -real -index 1 $taps] 0]
 set root_net [lindex $root 0]
 foreach iterm [$root_net getITerms] {
@@ -95,6 +105,7 @@ foreach pin [get_pins u_pipe*/clk] {
   }
   set count [expr {int(ceil(double($length) / $step)) - 1}]
   set net $root_net
+  unset -nocomplain last_at
   for {set repeat 1} {$repeat <= $count} {incr repeat} {
     set remaining [expr {$length * $repeat / ($count + 1)}]
     foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
@@ -107,6 +118,16 @@ foreach pin [get_pins u_pipe*/clk] {
       }
       set remaining [expr {$remaining - $span}]
     }
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {$at_x >= $x0 && $at_x <= $x1 && $at_y > $y0 - $row && $at_y < $y1 + $row} {
+        set at_y [expr {$at_y - $y0 < $y1 - $at_y ? $y0 - $row : $y1 + $row}]
+      }
+    }
+    if {[info exists last_at] && $last_at eq [list $at_x $at_y]} {
+      continue
+    }
+    set last_at [list $at_x $at_y]
     set stage [odb::dbInst_create $block $repeater clkbuf_pipe_${index}_$repeat]
     set stage_net [odb::dbNet_create $block clknet_pipe_${index}_$repeat]
     $stage_net setSigType CLOCK
@@ -123,7 +144,7 @@ foreach pin [get_pins u_pipe*/clk] {
   incr index
 }
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Pad early pipes
@@ -146,7 +167,7 @@ foreach pin [get_pins u_pipe*/clk] {
   incr index
 }
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Compare each pipe with the top's registers

@@ -55,7 +55,7 @@ if {$setup < 0 || $hold < 0 || $slew_violations > 0 || $cap_violations > 0} {
     }
   }
   global_connect
-  detailed_placement
+  legalize
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -1,5 +1,6 @@
 # Stencil unit top macros and pins
 
+import re
 import sys
 
 import odb
@@ -47,15 +48,14 @@ for inst in pipes:
     x += pitch
 print(f"floorplan_top: channels {(pitch - pipe_width) / dbu:.3f} um")
 
-# Keep logic out of the channels
-# The channels carry the top's straps and the clock and reset routes. Logic that global placement
-# spilled into them (4,200 cells beside the first pipe) could reach the west column only across the
-# pipes, where no horizontal layer is free, and the first global route overflowed there. The
-# blockages are soft, so clock and repair buffers may still stand in a channel.
+# Keep cells out of the channels
+# Over a pipe the top has only M7, which runs north-south, so a net with a cell in a channel must
+# cross a pipe where no horizontal track is free. With soft blockages, repair put long-wire
+# repeaters in the channels, and global route overflowed by 9,600 over the first pipe. The clock
+# tree builder keeps its buffers off hard blockages too.
 for west, east in zip(pipes, pipes[1:]):
-    blockage = odb.dbBlockage_create(block, west.getBBox().xMax(), west.getBBox().yMin(),
-                                     east.getBBox().xMin(), west.getBBox().yMax())
-    blockage.setSoft()
+    odb.dbBlockage_create(block, west.getBBox().xMax(), west.getBBox().yMin(),
+                          east.getBBox().xMin(), west.getBBox().yMax())
 if x - pitch + pipe_width > core.xMax() - to_dbu(settings["east_column"]) + to_dbu(0.432):
     sys.exit("floorplan_top: the pipe row overruns the east column")
 
@@ -114,6 +114,22 @@ bottom = core.yMin() + to_dbu(2.16)
 odb.dbBox_create(fence, centre - half_width, bottom, centre + half_width, bottom + to_dbu(5.4))
 fence.addInst(register)
 print(f"floorplan_top: {register.getName()} fenced at ({centre / dbu:.3f}, {bottom / dbu:.3f})")
+
+# Hold the quad input logic in the west column
+# The west port register and the distributor's queues are fenced between the west edge and the
+# first pipe. Left free, global placement spread half of the queues over the north strip above the
+# first two pipes, where the buses to the other pipes run.
+west_fence = odb.dbRegion_create(block, "west_column")
+west_fence.setRegionType("INCLUSIVE")
+odb.dbBox_create(west_fence, core.xMin(), core.yMin(),
+                 pipes[0].getBBox().xMin() - to_dbu(settings["macro_halo"]), core.yMax())
+patterns = [re.compile(pattern) for pattern in settings["west_cells"]]
+fenced = [inst for inst in block.getInsts() if any(pattern.match(inst.getName()) for pattern in patterns)]
+for inst in fenced:
+    west_fence.addInst(inst)
+print(f"floorplan_top: {len(fenced)} cells fenced in the west column")
+if not fenced:
+    sys.exit("floorplan_top: no cells to fence in the west column")
 
 # Place the pins by edge
 # Quad input on the west edge, coverage and stall on the east, the L2 link on the north, and the

@@ -36,7 +36,7 @@ puts "global_route: before repair, setup [format %.1f [sta::time_sta_ui [sta::wo
 # Repair slew, capacitance and fanout on routed estimates
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # Repair setup, then hold
@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin 5 -repair_tns $setup_repair_share
 repair_hold $hold_margin
 global_route -start_incremental
 global_connect
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 

@@ -14,6 +14,44 @@ tapcell -distance 25 \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Take the rows out of the channels
+# No cell may stand between two pipes (see the floorplan's hard blockages), so the channels keep no
+# rows, taps or end caps. An end cap left on a blocked row fails the placement check.
+set block [ord::get_db_block]
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend channels [$blockage getBBox]
+  }
+}
+proc inside_channel {box channels} {
+  foreach channel $channels {
+    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax]
+        && [$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_channel [$row getBBox] $channels]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [inside_channel [$inst getBBox] $channels]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+puts "pdn: $removed_rows rows and $removed_cells taps and end caps taken out of [llength $channels] channels"
+if {$removed_rows == 0} {
+  error "pdn: no rows found in the channels"
+}
+
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

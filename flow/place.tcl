@@ -33,7 +33,7 @@ global_connect
 
 # Legalize
 puts "place: detailed placement"
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

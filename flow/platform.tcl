@@ -84,6 +84,17 @@ proc load_stage {odb corner} {
   set_dont_use [get_lib_cells */*_ASAP7_75t_R]
 }
 
+# Legalize placement
+# A level may let cells move further than the placer's default of 500 sites and 100 rows
+# (legalize_displacement), where repair puts buffers over a macro or in a blocked channel.
+proc legalize {} {
+  if {[info exists ::legalize_displacement]} {
+    detailed_placement -max_displacement $::legalize_displacement
+  } else {
+    detailed_placement
+  }
+}
+
 # Read constraints, refusing any that match nothing
 proc read_constraints {sdc} {
   sta::redirect_string_begin

@@ -19,13 +19,14 @@ name = "shift"
 sdc = ["constraints/zrop_shift.sdc"]
 
 # Scan, clock and reset ports in functional mode
-# The specification budgets only the four interfaces. Scan ports keep half a core cycle so that
-# the flow times shift paths at speed, and every input is driven as the others are.
+# The specification budgets only the four interfaces. Scan inputs keep half a core cycle outside,
+# and scan outputs 200 ps, since chains 0 to 15 leave a pipe whose own budget takes 450 ps and then
+# cross the die. Every input is driven as the others are.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
