@@ -29,22 +29,26 @@ set synth_blackboxes {stencil_pipe}
 # The die is 1.6 times as wide as it is high. Its width is the pipe row (four pipes and their
 # channels) with the west column for the port register and distributor and the east column for the
 # collector. The pipe row stands on the south strip, and the north strip above it carries the pipe
-# buses, the fill and evict engine and both staging buffers.
+# buses, the fill and evict engine and both staging buffers. At 48.6 um the west column held half
+# of the west port register and distributor, and the rest spread over the north strip above the
+# first two pipes (runs r10 and r11). At 86.4 um placement keeps all but 73 of their 7,356 cells in
+# it (run r12).
 set die_aspect 1.6
 set pipe_channel 10.8
 set west_column 86.4
 set east_column 27.0
 set south_strip 23.76
 set middle_register co_stall_held_reg
-
-# West column fence
-# The west port register (lane_quad) and the distributor are fenced in the west column. At 48.6 um
-# wide it held half of them, and the rest spread over the north strip above the first two pipes.
-set west_cells {^u_distributor\. ^u_west\. ^lane_quad}
 set core_margin_x 1.08
 set core_margin_y 2.16
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# Pipe links and pin registers
+# Each pipe's link registers are fenced in a band this high above the pipe, and link_up_reg, which
+# drives l2_link_up, beside its pin.
+set link_band 16.2
+set pin_registers {link_up_reg l2_link_up}
 
 # Staging buffers and L2 pins
 # The staging buffers stand 10.8 um apart, room for the evict buffer's pin access and hold band,
@@ -71,8 +75,11 @@ set max_fanout 24
 set setup_repair_share 10
 
 # Global route
-# Each rip-up round of the top's global route takes about 90 seconds.
+# Each rip-up round of the top's global route takes about 90 seconds. Setup repair on the global
+# route had not finished its first pass after 30 minutes (run r12), so the top repairs setup on
+# extracted parasitics in the ECO stage.
 set congestion_iterations 10
+set grt_setup_repair 0
 
 # Scan
 # Chains 0 to 15 pass through the pipes. The top's own flops take 16 to 19 on clk and 20 on reg_clk.

@@ -1,6 +1,5 @@
 # Stencil unit top macros and pins
 
-import re
 import sys
 
 import odb
@@ -100,36 +99,6 @@ for role, inst in buffers.items():
     blockage = odb.dbBlockage_create(block, box.xMin() - halo - band, box.yMin(),
                                      box.xMin() - halo, box.yMax())
     blockage.setSoft()
-
-# Hold the stall register in the middle
-# co_stall is registered once and ORed into qi_stall. A fence in the middle of the south strip holds
-# that register halfway between the east port, where co_stall enters, and the west port.
-register = block.findInst(settings["middle_register"])
-if register is None:
-    sys.exit(f"floorplan_top: no register {settings['middle_register']}")
-fence = odb.dbRegion_create(block, "stall_middle")
-fence.setRegionType("INCLUSIVE")
-half_width = to_dbu(5.4)
-bottom = core.yMin() + to_dbu(2.16)
-odb.dbBox_create(fence, centre - half_width, bottom, centre + half_width, bottom + to_dbu(5.4))
-fence.addInst(register)
-print(f"floorplan_top: {register.getName()} fenced at ({centre / dbu:.3f}, {bottom / dbu:.3f})")
-
-# Hold the quad input logic in the west column
-# The west port register and the distributor's queues are fenced between the west edge and the
-# first pipe. Left free, global placement spread half of the queues over the north strip above the
-# first two pipes, where the buses to the other pipes run.
-west_fence = odb.dbRegion_create(block, "west_column")
-west_fence.setRegionType("INCLUSIVE")
-odb.dbBox_create(west_fence, core.xMin(), core.yMin(),
-                 pipes[0].getBBox().xMin() - to_dbu(settings["macro_halo"]), core.yMax())
-patterns = [re.compile(pattern) for pattern in settings["west_cells"]]
-fenced = [inst for inst in block.getInsts() if any(pattern.match(inst.getName()) for pattern in patterns)]
-for inst in fenced:
-    west_fence.addInst(inst)
-print(f"floorplan_top: {len(fenced)} cells fenced in the west column")
-if not fenced:
-    sys.exit("floorplan_top: no cells to fence in the west column")
 
 # Place the pins by edge
 # Quad input on the west edge, coverage and stall on the east, the L2 link on the north, and the

@@ -11,6 +11,43 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 puts "global_place: placing [llength [get_cells *]] instances at a density of $place_density"
 global_placement -timing_driven -density $place_density
 
+# Pull each pipe's link over its pipe
+# The send and return registers of pipe p (g_link[p]) belong in a band of the north strip right
+# above that pipe, because the wire from a send register to the pipe's pins has only what the
+# pipe's 450 ps input budget leaves, while the wire back to the distributor has a whole cycle. Left
+# free, the send registers of pipes 2 and 3 were placed next to the west column (run r12), and a
+# region for each band made global placement diverge (GPL-0305). The link's cells are mapped, in
+# their order, from their own span onto the pipe's width and into the band, and legalized later.
+if {[info exists link_band]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set band [expr {round($link_band * $dbu)}]
+  set links [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_link\\?\[(\d+)\\?\]\.} [$inst getName] -> index]} {
+      dict lappend links $index $inst
+    }
+  }
+  foreach index [lsort -integer [dict keys $links]] {
+    set pipe [$block findInst u_pipe$index]
+    set box [$pipe getBBox]
+    set members [dict get $links $index]
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - $low, 1)}]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {[$box xMin] + round(double($x - $low) / $span * ([$box getDX] - $width))}]
+      set new_y [expr {min(max($y, [$box yMax] + $halo), [$box yMax] + $halo + $band - $height)}]
+      $inst setLocation $new_x $new_y
+    }
+    puts "global_place: [llength $members] cells of g_link\[$index\] pulled over u_pipe$index"
+  }
+}
+
 # Connect supplies of new buffers
 global_connect
 

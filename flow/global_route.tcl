@@ -41,12 +41,15 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 
 # Repair setup, then hold
 # A level may repair setup at only the worst share of its failing endpoints (setup_repair_share, in
-# percent), where repairing them all would take hours.
+# percent), where repairing them all would take hours, or leave setup to the ECO stage
+# (grt_setup_repair 0).
 if {![info exists setup_repair_share]} {
   set setup_repair_share 100
 }
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns $setup_repair_share
+if {![info exists grt_setup_repair] || $grt_setup_repair} {
+  repair_timing -setup -setup_margin 5 -repair_tns $setup_repair_share
+}
 repair_hold $hold_margin
 global_route -start_incremental
 global_connect

@@ -52,6 +52,75 @@ if {$removed_rows == 0} {
   error "pdn: no rows found in the channels"
 }
 
+# Fix registers at their points
+# The co_stall register stands in the middle of the south strip, halfway between the east port,
+# where co_stall enters, and the west port, where it is ORed into qi_stall. Each register named in
+# pin_registers stands inside the edge at its port's pin, so that the output path is one short
+# wire. A one-cell region made global placement diverge (GPL-0304), so each register is fixed on
+# the first free site at its point instead.
+proc fix_register {name x y} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "pdn: no register $name"
+  }
+  set width [[$inst getMaster] getWidth]
+  set chosen ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] && [$other getPlacementStatus] ne "NONE"
+          && [$other getPlacementStatus] ne "UNPLACED" && $other ne $inst} {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    set start [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    for {set step 0} {$step < 400 && $chosen eq ""} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set chosen [list $candidate [$box yMin] [$row getOrient]]
+          break
+        }
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "pdn: no free site for $name near ($x, $y)"
+  }
+  lassign $chosen at_x at_y orient
+  $inst setOrient $orient
+  $inst setLocation $at_x $at_y
+  $inst setPlacementStatus FIRM
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "pdn: %s fixed at (%.3f, %.3f)" $name [expr {double($at_x) / $dbu}] [expr {double($at_y) / $dbu}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+fix_register $middle_register [expr {([$core xMin] + [$core xMax]) / 2}] [expr {[$core yMin] + round(2.16 * $dbu)}]
+foreach {register port} $pin_registers {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - round(1.08 * $dbu))}]
+  fix_register $register $x $y
+}
+
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

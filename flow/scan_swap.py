@@ -38,6 +38,7 @@ for inst in list(block.getInsts()):
     location = inst.getLocation()
     status = inst.getPlacementStatus()
     fence = inst.getRegion()
+    group = inst.getGroup()
     nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
     odb.dbInst_destroy(inst)
     scan_flop = odb.dbInst_create(block, twin, name)
@@ -49,6 +50,8 @@ for inst in list(block.getInsts()):
     scan_flop.findITerm("SE").connect(enable_net)
     if fence is not None:
         fence.addInst(scan_flop)
+    if group is not None:
+        group.addInst(scan_flop)
     swapped += 1
 
 print(f"scan_swap: {swapped} flops swapped, {kept} clock gates and reset synchronizer flops kept")

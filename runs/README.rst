@@ -4,8 +4,10 @@ Runs
 Every run of the flow that decided something, at 909 ps at SS with scan
 flops, clock gates and 5% OCV derates. Runs r01 to r08 are timed with
 placement parasitics and ideal clocks, r09 with extracted parasitics by
-``signoff``, and r10 and r11 with the clock tree built and placement parasitics. Hold
-is at FF. Overflow is global route's total, DRC the router's count.
+``signoff``, r10 and r11 with the clock tree built and placement parasitics,
+and r12 on global-route parasitics after setup repair (hold before hold
+repair). Hold is at FF. Overflow is global route's total, DRC the router's
+count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -21,6 +23,7 @@ r08   zrop         placement -12.2      -0.013     +12.0     n/a      n/a    47,
 r09   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
 r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,101   302aaea
 r11   zrop         grt fail  -198.8     -13.418    -205.4    9,635    n/a    63,019   17ba43e
+r12   zrop         grt stop  -239.0     -95.064    -106.2    0        n/a    64,298   f9a39da
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -47,6 +50,10 @@ Records
 - ``r11_top_east_buffers.rst``: the staging buffers at the east end, the
   overflow down to 9,635 and left over partition 0, and the top's timing
   after the tree.
+- ``r12_top_west_column.rst``: the cause of the r11 overflow (cells and
+  repair buffers in the channels, where every net must cross a pipe), the
+  wider west column, blocked channels and balanced clock leaves, global route
+  with no overflow, and the misplaced send registers that stopped the run.
 
 Mutant survivors
 ----------------

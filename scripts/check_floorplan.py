@@ -161,17 +161,46 @@ for inst in block.getInsts():
             intruders += 1
     check(intruders == 0, f"{inst.getName()} has no legalized cell within its halo ({intruders})")
 
-# Check the fenced stall register
+# Check the fixed registers and the pipe links
 if level == "zrop":
+    core = block.getCoreArea()
+
+    def centre_of(box):
+        return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
     register = block.findInst(settings["middle_register"])
-    fence = register.getRegion() if register else None
-    inside = False
-    if fence is not None:
-        box = register.getBBox()
-        inside = any(edge.xMin() <= box.xMin() and box.xMax() <= edge.xMax()
-                     and edge.yMin() <= box.yMin() and box.yMax() <= edge.yMax()
-                     for edge in fence.getBoundaries())
-    check(inside, f"{settings['middle_register']} lies in its fence in the middle of the die")
+    placed = register is not None and register.getPlacementStatus() == "FIRM"
+    if placed:
+        x, y = centre_of(register.getBBox())
+        placed = abs(x - (core.xMin() + core.xMax()) / 2) <= 10 * dbu and y <= core.yMin() + 10 * dbu
+    check(placed, f"{settings['middle_register']} is fixed within 10 um of the middle of the south edge")
+    names = settings["pin_registers"]
+    for register_name, port_name in zip(names[0::2], names[1::2]):
+        register = block.findInst(register_name)
+        port = block.findBTerm(port_name)
+        near = register is not None and port is not None and register.getPlacementStatus() == "FIRM"
+        if near:
+            x, y = centre_of(register.getBBox())
+            pin_x, pin_y = centre_of(port.getBPins()[0].getBBox())
+            near = abs(x - pin_x) + abs(y - pin_y) <= 10 * dbu
+        check(near, f"{register_name} is fixed within 10 um of pin {port_name}")
+    # Legalization may push a link cell a few sites past its band.
+    slack = 5.4 * dbu
+    reach = settings["macro_halo"] * dbu + settings["link_band"] * dbu + slack
+    for index in range(4):
+        pipe = block.findInst(f"u_pipe{index}")
+        pipe_box = pipe.getBBox()
+        members = [inst for inst in block.getInsts()
+                   if inst.getName().replace("\\", "").startswith(f"g_link[{index}].")]
+        outside = 0
+        for inst in members:
+            box = inst.getBBox()
+            if not (pipe_box.xMin() - slack <= box.xMin() and box.xMax() <= pipe_box.xMax() + slack
+                    and pipe_box.yMax() <= box.yMin() and box.yMax() <= pipe_box.yMax() + reach):
+                outside += 1
+        check(members and outside == 0,
+              f"{len(members)} cells of g_link[{index}] lie within 5.4 um of u_pipe{index}'s width and "
+              f"{reach / dbu:.1f} um of its north edge ({outside} outside)")
 
 # Check pin sides and layers
 sides = {"stencil_pipe": [(r".*", "north")],

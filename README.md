@@ -85,7 +85,7 @@ partition whose last flop of chain 2 had its scan enable tied low,
 `reset_four_state.py` on a copy of the RTL in which `c_valid` had lost its
 reset, `flat_timing.tcl` and `clock_skew.tcl` on placed databases without a
 clock tree and on a missing netlist, `check_floorplan.py` on a top with
-`u_pipe3` moved 5 um east, on a partition with 40% of its LVT cells swapped to
+`u_pipe3` moved 5 um east, on a top with one send register of `g_link[2]` moved off its pipe, on a partition with 40% of its LVT cells swapped to
 SLVT and on a clock-tree database beside another level's placed one, and
 `check_withdrawn.sh` on a netlist that names `fakeram_256x128`.
 
