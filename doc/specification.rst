@@ -525,12 +525,13 @@ pipes run (runs r10 and r11). At 86.4 um wide the column holds all but 73 of
 their 7,356 cells (run r12).
 
 Each pipe's link registers (``g_link[p]``: the send and return registers and
-the pipe's reset copy) are fenced in a 16.2 um band of the north strip right
-above that pipe. The wire from a send register to the pipe's pins has only
+the pipe's reset copy) are moved after global placement into a 16.2 um band
+of the north strip right above that pipe. The wire from a send register to the pipe's pins has only
 what the pipe's 450 ps input budget leaves, while the wire back to the
 distributor has a whole cycle. Left free, the send registers of pipes 2 and 3
 were placed next to the west column, 250 um from their pipes (run r12). The
-register that drives ``l2_link_up`` is fenced beside its pin.
+register that drives ``l2_link_up`` is fixed beside its pin, and the
+``co_stall`` register in the middle of the south strip.
 
 Over a pipe the top has only M7, which runs north-south, so no horizontal
 wire can cross a pipe. The channels therefore hold no cells: they have hard
