@@ -18,6 +18,11 @@ FLOW_SIGNOFF := signoff
 FLOW_THREADS_stencil_pipe := 4
 FLOW_THREADS_zrop := 8
 
+# The top's detailed routing runs alone, so its routing stages take 14 threads. A stage's own
+# count (FLOW_THREADS_LEVEL_STAGE) wins over the level's.
+FLOW_THREADS_zrop_5_2_route := 14
+FLOW_THREADS_zrop_5_3_eco := 14
+
 FLOW_PIPE := build/stencil_pipe
 FLOW_TOP := build/zrop
 FLOW_VIEWS := $(FLOW_PIPE)/views
@@ -46,7 +51,7 @@ define run
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "make: $(1) $(2)"
 	@set -o pipefail; start=$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc FLOW_THREADS=$(FLOW_THREADS_$(1)) $(3) 2>&1 \
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc FLOW_THREADS=$(or $(FLOW_THREADS_$(1)_$(2)),$(FLOW_THREADS_$(1))) $(3) 2>&1 \
 	  | tee build/$(1)/logs/$(2).log | awk '/^[a-z_]+: /{print; fflush()}' \
 	  || { tail -30 build/$(1)/logs/$(2).log; echo "make: $(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \

@@ -75,10 +75,12 @@ set max_fanout 24
 set setup_repair_share 10
 
 # Global route
-# Each rip-up round of the top's global route takes about 90 seconds. Setup repair on the global
+# Each rip-up round of the top's global route takes about 90 seconds. Ten rounds left 38 edges over
+# at the north-east corner of the west column, where the distributor's buses enter the north strip
+# (run r13), so the top takes up to 30. Setup repair on the global
 # route had not finished its first pass after 30 minutes (run r12), so the top repairs setup on
 # extracted parasitics in the ECO stage.
-set congestion_iterations 10
+set congestion_iterations 30
 set grt_setup_repair 0
 
 # Scan

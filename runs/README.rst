@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every run of the flow that decided something, at 909 ps at SS with scan
-flops, clock gates and 5% OCV derates. Runs r01 to r08 are timed with
-placement parasitics and ideal clocks, r09 with extracted parasitics by
-``signoff``, r10 and r11 with the clock tree built and placement parasitics,
-and r12 on global-route parasitics after setup repair (hold before hold
-repair). Hold is at FF. Overflow is global route's total, DRC the router's
-count.
+Every run of the flow that decided something, at 909 ps at SS with scan flops,
+clock gates and 5% OCV derates. Runs r01 to r08 are timed with placement
+parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
+and r11 with the clock tree built and placement parasitics, r12 on global-
+route parasitics after setup repair (hold before hold repair), and r13 after
+the clock tree with its global route overflow. Hold is at FF. Overflow is
+global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -24,6 +24,7 @@ r09   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,
 r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,101   302aaea
 r11   zrop         grt fail  -198.8     -13.418    -205.4    9,635    n/a    63,019   17ba43e
 r12   zrop         grt stop  -239.0     -95.064    -106.2    0        n/a    64,298   f9a39da
+r13   zrop         cts       -130.4     -36.009    -35.1     38       n/a    65,781   9ed27f1
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -54,6 +55,10 @@ Records
   repair buffers in the channels, where every net must cross a pipe), the
   wider west column, blocked channels and balanced clock leaves, global route
   with no overflow, and the misplaced send registers that stopped the run.
+- ``r13_top_links.rst``: each pipe's link moved over its pipe, the
+  ``l2_link_up`` and ``co_stall`` registers fixed at their points, setup
+  repair moved to the ECO, and 38 edges of overflow left at the corner where
+  the distributor's buses leave the west column.
 
 Mutant survivors
 ----------------

@@ -18,9 +18,9 @@ columns with their pins facing inward, the input queue (blue) and tag table
 (red) north of them, the write buffers (orange) between the banks.
 
 The design is **not signed off**. The partition passes `signoff` in full
-(SIGNOFF PASS, run r09). The top is placed and has its clock tree, but its
-global route still overflows (9,635 in run r11, down from 52,090 in r10), so
-it has no routed database, GDS or full sign-off run yet. See "Status" below.
+(SIGNOFF PASS, run r09). The top has its clock tree and reaches global route
+(runs r12 and r13), but it has no routed database, GDS or full sign-off run
+yet. See "Status" below.
 
 ## Targets and measured results
 
@@ -29,12 +29,12 @@ it has no routed database, GDS or full sign-off run yet. See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload` in the r09 sign-off run, 29c784a |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 29c784a |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
-| top timing | 909 ps at SS with OCV, hold at FF | -198.8 ps setup, -205.4 ps hold after the clock tree (flow's estimate, not routed) | run r11 |
+| top timing | 909 ps at SS with OCV, hold at FF | -130.4 ps setup (TNS -36.0 ns), -35.1 ps hold after the clock tree (flow's estimate, not routed) | run r13 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 40,851 after synthesis, 63,019 after the clock tree | run r11 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.4% (top, clock tree) | runs r09, r11 |
+| top cells | about 14,000 estimated | 40,851 after synthesis, 65,781 after the clock tree | run r13 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.0% (top, clock tree) | runs r09, r13 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
-| top outline | rectangle about 1.6:1, channels at most 12 um | 490.27 x 306.45 um (1.60:1), channels 10.85 um | run r11 floorplan |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | runs r12 and r13 floorplan |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top | run r09 (top not routed) |
 | static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition | run r09 (top not routed) |
 | DRC, LVS | no class of error beyond a stock block's | partition passes both | run r09 |
@@ -120,19 +120,28 @@ and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's global route overflows (9,635 in run r11, nearly all over
-  partition 0, where the distributor's buses to the other partitions cross),
-  so the top has no detailed route, GDS, sign-off run, flat timing or skew
-  measurement. After its clock tree it misses setup by 198.8 ps (the
-  `l2_link_up` output and the quad inputs into the distributor) and hold by
-  205.4 ps (scan paths between distributor queues), with repair stopped at
-  its limits.
-- The top's functional `scan_out` budget (450 ps, the project's own choice,
-  as the specification budgets only the four interfaces) leaves no time for
-  a chain that leaves a partition straight to a top port, and must be revised.
+- The top has no detailed route, GDS, sign-off run, flat timing or skew
+  measurement. Its floorplan was reworked (runs r12 and r13): a wider west
+  column, channels with no rows or cells, each pipe's link registers over
+  their pipe and the `l2_link_up` and `co_stall` registers fixed at their
+  points. The clock tree is balanced after it is built (96% of the sinks
+  within 24 ps). Global route closed with no overflow in r12, and left 38
+  edges over after ten rounds in r13, at the north-east corner of the west
+  column, where the distributor's buses enter the north strip; a run with up
+  to 30 rounds was under way when this was written.
+- After its clock tree the top misses setup by 130.4 ps (TNS -36.0 ns) and
+  hold by 35.1 ps (run r13, flow estimate). The worst paths call for RTL
+  changes: `co_stall` reaches the east port's clock gate, an
+  `ICGx1_ASAP7_75t_R` with 95 ps of setup at SS, in the same cycle; one
+  register (`fill_read_pending`) selects all 256 bits of the fill data; and
+  synthesis merged the `l2_link_up` pin register with `link_up` despite its
+  keep attribute.
+- The top's functional `scan_out` budget is 200 ps outside (the project's own
+  choice, as the specification budgets only the four interfaces), so that a
+  chain leaving a partition can cross the die.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
   clock-gate groups.
-- The top's scan chains have been flushed only on its placed database.
+- The top's scan chains have been flushed only on databases before routing.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
   the ports: one bank pattern is refused a read that S3 allows, which costs a
   cycle of contention.
@@ -145,4 +154,4 @@ Open, each with its figure in `signoff/pending`:
   "Mutant survivors" in `runs/README.rst`), which no proof has confirmed.
 - Timing figures rest on the typical-only fakeram Liberty and are estimates.
 
-The RTL is not frozen: the top's timing may still call for RTL changes.
+The RTL is not frozen: the top's timing calls for the RTL changes above.
