@@ -4,8 +4,8 @@ Runs
 Every run of the flow that decided something, at 909 ps at SS with scan flops,
 clock gates and 5% OCV derates. Runs r01 to r08 are timed with placement
 parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
-and r11 with the clock tree built and placement parasitics, r12 on global-
-route parasitics after setup repair (hold before hold repair), and r13 after
+and r11 with the clock tree built and placement parasitics, r12 on global route
+parasitics after setup repair (hold before hold repair), and r13 after
 the clock tree with its global route overflow. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
