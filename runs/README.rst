@@ -5,8 +5,8 @@ Every run of the flow that decided something, at 909 ps at SS with scan flops,
 clock gates and 5% OCV derates. Runs r01 to r08 are timed with placement
 parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
 and r11 with the clock tree built and placement parasitics, r12 on global route
-parasitics after setup repair (hold before hold repair), and r13 after
-the clock tree with its global route overflow. Hold is at FF. Overflow is
+parasitics after setup repair (hold before hold repair), and r13 on global
+route parasitics before any repair (cells after the tree). Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -24,7 +24,7 @@ r09   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,
 r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,101   302aaea
 r11   zrop         grt fail  -198.8     -13.418    -205.4    9,635    n/a    63,019   17ba43e
 r12   zrop         grt stop  -239.0     -95.064    -106.2    0        n/a    64,298   f9a39da
-r13   zrop         cts       -130.4     -36.009    -35.1     38       n/a    65,781   9ed27f1
+r13   zrop         grt       -601.7     n/a        -178.6    0        n/a    65,781   9ed27f1
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -57,8 +57,8 @@ Records
   with no overflow, and the misplaced send registers that stopped the run.
 - ``r13_top_links.rst``: each pipe's link moved over its pipe, the
   ``l2_link_up`` and ``co_stall`` registers fixed at their points, setup
-  repair moved to the ECO, and 38 edges of overflow left at the corner where
-  the distributor's buses leave the west column.
+  repair moved to the ECO, and a global route that needed 17 extra rounds to
+  clear the corner where the distributor's buses leave the west column.
 
 Mutant survivors
 ----------------
@@ -91,6 +91,9 @@ Pictures
 - ``pictures/stencil_pipe_route.png``: run r09, routed, same colors.
 - ``pictures/zrop_cts.png``: run r10 after the clock tree, same colors as
   below. The overflow lies in the north strip around the east staging buffer.
+- ``pictures/zrop_place_r12.png`` and ``pictures/zrop_place_r13.png``: runs
+  r12 and r13 placed on the wider west column, same colors as r11; in r13
+  the pipe links (pink) stand over their pipes.
 - ``pictures/zrop_place_r11.png``: run r11 placed, with the staging
   buffers at the east end of the north strip.
 - ``pictures/zrop_place.png``: run r08. The distributor is blue (west), the

@@ -54,4 +54,36 @@ strip:
 
 Demand rose from 16.4% (r12) to 23.0%, since the buses from the distributor
 now run the length of the north strip to the links. The top now takes up to
-30 rounds.
+30 rounds, and the rerun from the tree's database closed after 17 extra
+rounds (26.6 minutes):
+
+.. code-block:: text
+
+   M2             1652822        523533           31.68%             0 /  0 /  0
+   M4             2442339        733750           30.04%             0 /  0 /  0
+   M6             1558690        344549           22.11%             0 /  0 /  0
+   Total         12767521       2861438           22.41%             0 /  0 /  0
+   global_route: before repair, setup -601.7 ps, hold -178.6 ps
+
+On the routed estimates setup is far worse than after the tree. Setup is
+left to the ECO stage, and hold is repaired here.
+
+Scan
+----
+
+The scan shift simulation flushed all 21 chains of the top's clock-tree
+database, with each pipe as its own routed netlist:
+
+.. code-block:: text
+
+   scan_shift: 497 s in all
+   scan_shift: PASS, 21 chains of zrop flushed
+
+Not run
+-------
+
+The run was stopped while global route's slew and capacitance repair was
+under way, so hold repair on the global route, detailed routing, the ECO,
+GDS, sign-off and flat timing of the top were not run. Setup of -601.7 ps on
+the routed estimates, against -130.4 ps after the tree, has not been traced
+to its paths.

@@ -125,10 +125,10 @@ Open, each with its figure in `signoff/pending`:
   column, channels with no rows or cells, each pipe's link registers over
   their pipe and the `l2_link_up` and `co_stall` registers fixed at their
   points. The clock tree is balanced after it is built (96% of the sinks
-  within 24 ps). Global route closed with no overflow in r12, and left 38
-  edges over after ten rounds in r13, at the north-east corner of the west
-  column, where the distributor's buses enter the north strip; a run with up
-  to 30 rounds was under way when this was written.
+  within 24 ps). Global route closed with no overflow in r12, and in r13
+  after 17 extra rounds that cleared the corner where the distributor's buses
+  leave the west column. On r13's global route setup reads -601.7 ps before
+  repair, which has not been traced yet.
 - After its clock tree the top misses setup by 130.4 ps (TNS -36.0 ns) and
   hold by 35.1 ps (run r13, flow estimate). The worst paths call for RTL
   changes: `co_stall` reaches the east port's clock gate, an
