@@ -135,7 +135,10 @@ Open, each with its figure in `signoff/pending`:
   `ICGx1_ASAP7_75t_R` with 95 ps of setup at SS, in the same cycle; one
   register (`fill_read_pending`) selects all 256 bits of the fill data; and
   synthesis merged the `l2_link_up` pin register with `link_up` despite its
-  keep attribute.
+  keep attribute. A trial synthesis with the attribute on the declaration
+  instead only renamed the merged register to `link_up_out_reg`. With the
+  register fixed beside its pin (run r13) the output path no longer fails,
+  but its other loads now reach across the die.
 - The top's functional `scan_out` budget is 200 ps outside (the project's own
   choice, as the specification budgets only the four interfaces), so that a
   chain leaving a partition can cross the die.
