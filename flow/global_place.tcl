@@ -45,6 +45,55 @@ if {[info exists link_band]} {
       $inst setLocation $new_x $new_y
     }
     puts "global_place: [llength $members] cells of g_link\[$index\] pulled over u_pipe$index"
+
+    # Move the link's gates at the pipe pins to their pins
+    # Synthesis leaves an inverter or buffer between some link registers and the pipe pins, named
+    # outside g_link. Left where global placement put them, next to the distributor, each of these
+    # nets crossed the die twice (run r13). A cell whose nets reach only this link and this pipe
+    # goes to its pin in the band.
+    set linked [dict create]
+    foreach inst $members {
+      dict set linked [$inst getName] 1
+    }
+    set gates 0
+    foreach pin [$pipe getITerms] {
+      set net [$pin getNet]
+      if {$net == "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst == $pipe || [dict exists $linked [$inst getName]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set inside 1
+        foreach term [$inst getITerms] {
+          set cell_net [$term getNet]
+          if {$cell_net == "NULL" || [$cell_net isSpecial]} {
+            continue
+          }
+          if {[llength [$cell_net getBTerms]] > 0} {
+            set inside 0
+          }
+          foreach reach [$cell_net getITerms] {
+            set reached [$reach getInst]
+            if {$reached != $inst && $reached != $pipe && ![dict exists $linked [$reached getName]]} {
+              set inside 0
+            }
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set width [[$inst getMaster] getWidth]
+        set new_x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        $inst setLocation $new_x [expr {[$box yMax] + $halo + $band / 2}]
+        dict set linked [$inst getName] 1
+        incr gates
+      }
+    }
+    puts "global_place: $gates gates between g_link\[$index\] and u_pipe$index moved to their pins"
   }
 }
 

@@ -31,6 +31,7 @@ if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congest
   error "global_route: overflow left after $congestion_iterations rounds, see $reports/grt_congestion.rpt"
 }
 estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/grt_setup_before_repair.txt
 puts "global_route: before repair, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Repair slew, capacitance and fanout on routed estimates

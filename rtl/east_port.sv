@@ -5,7 +5,6 @@ module east_port
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
   input  logic                     row_ready,
   input  logic [LANES-1:0]         row_valid,
   input  logic [LANES*SAMPLES-1:0] row_cover,
@@ -16,7 +15,6 @@ module east_port
 );
 
   logic [LANES-1:0] east_valid;
-  logic             cover_clk;
 
   // Copy the core reset next to the east edge
   logic east_rst_n;
@@ -34,15 +32,12 @@ module east_port
       east_valid <= row_valid;
   end
 
-  clock_gate u_gate (
-    .clk(clk),
-    .enable(row_ready && !co_stall),
-    .test_enable(scan_en),
-    .gated_clk(cover_clk)
-  );
-
-  always_ff @(posedge cover_clk) begin
-    co_cov <= row_cover;
+  // Load the coverage only for a new row
+  // A clock gate here took co_stall against its early clock and missed setup by 130 ps (run r13),
+  // so the register holds its value through its input mux instead.
+  always_ff @(posedge clk) begin
+    if (row_ready && !co_stall)
+      co_cov <= row_cover;
   end
 
   assign co_valid = east_rst_n ? east_valid : '0;

@@ -310,7 +310,28 @@ module fill_evict_engine
   );
 
   // Load a fill beat into its pipe port
-  assign fill_bus = fill_read_pending ? fill_stage_data : rsp_data;
+  // Each slice of the fill bus has its own copy of the staged-read flag, because one register
+  // selecting all 256 bits missed setup by 122 ps (run r13). The copies are kept, or synthesis
+  // merges them into one.
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE_W = BEAT_W / SELECT_COPIES;
+
+  for (genvar s = 0; s < SELECT_COPIES; s++) begin : g_fill_select
+    logic staged;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        staged <= 1'b0;
+      else
+        staged <= fill_read;
+    end
+
+    assign fill_bus[SLICE_W*s +: SLICE_W] = staged
+      ? fill_stage_data[SLICE_W*s +: SLICE_W]
+      : rsp_data[SLICE_W*s +: SLICE_W];
+  end
+
   assign load_beat = fill_read_pending ? fill_read_beat : rsp_beat;
 
   // Pick one request for the link

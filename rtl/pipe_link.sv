@@ -42,7 +42,6 @@ module pipe_link
   output logic                   flush_done
 );
 
-  logic quad_clk;
   logic request_clk;
 
   // Drive the pipe reset from a register of its own
@@ -54,15 +53,12 @@ module pipe_link
   end
 
   // Wire stage towards the pipe
-  clock_gate u_quad_gate (
-    .clk(clk),
-    .enable(send_valid),
-    .test_enable(scan_en),
-    .gated_clk(quad_clk)
-  );
-
-  always_ff @(posedge quad_clk) begin
-    {q_kind, q_data} <= send_entry;
+  // send_valid comes from the distributor at the west edge. Into a clock gate here it missed
+  // setup by 111 ps against the gate's early clock (run r13), so the register holds its value
+  // through its input mux instead.
+  always_ff @(posedge clk) begin
+    if (send_valid)
+      {q_kind, q_data} <= send_entry;
   end
 
   // Capture the pipe outputs

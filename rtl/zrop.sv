@@ -364,7 +364,6 @@ module zrop
   east_port u_east (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .row_ready(row_ready),
     .row_valid(row_valid),
     .row_cover(row_cover),
