@@ -7,6 +7,104 @@ set out_dir $::env(BUILD_DIR)
 load_stage $out_dir/2_floorplan.odb SS
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
+# Buffers and inverters between a pipe pin and its link register
+# The walk follows single-input gates from the pin, backwards from an input pin and forwards from
+# an output pin, and returns them only if it ends on a cell of the link.
+proc link_chain {pin linked} {
+  set chain {}
+  set net [$pin getNet]
+  for {set step 0} {$step < 8 && $net != "NULL"} {incr step} {
+    set next {}
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst == [$pin getInst]} {
+        continue
+      }
+      if {[$pin isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
+        lappend next $other
+      }
+    }
+    if {[llength $next] != 1 || [llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[dict exists $linked [$inst getName]]} {
+      return $chain
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      return {}
+    }
+    set inputs {}
+    set outputs {}
+    foreach term [$inst getITerms] {
+      if {[$term getNet] == "NULL" || [[$term getNet] isSpecial]} {
+        continue
+      }
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      } elseif {[$term isOutputSignal]} {
+        lappend outputs $term
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+      return {}
+    }
+    lappend chain $inst
+    set net [[lindex [expr {[$pin isInputSignal] ? $inputs : $outputs}] 0] getNet]
+  }
+  return {}
+}
+
+# Cells whose loads are all in the link and which take an input from it
+proc link_fed_gates {block linked} {
+  set found [dict create]
+  dict for {name flag} $linked {
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net == "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[dict exists $linked [$inst getName]] || [$master isBlock] || [$master isSequential]
+            || [$inst getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set load_x {}
+        set load_y {}
+        set outside 0
+        foreach out [$inst getITerms] {
+          set out_net [$out getNet]
+          if {![$out isOutputSignal] || $out_net == "NULL"} {
+            continue
+          }
+          if {[llength [$out_net getBTerms]] > 0} {
+            set outside 1
+          }
+          foreach load [$out_net getITerms] {
+            if {[$load getInst] == $inst} {
+              continue
+            }
+            if {![dict exists $linked [[$load getInst] getName]]} {
+              set outside 1
+            }
+            lassign [$load getAvgXY] ok x y
+            lappend load_x $x
+            lappend load_y $y
+          }
+        }
+        if {!$outside && [llength $load_x] > 0} {
+          set count [llength $load_x]
+          dict set found [$inst getName] [list $inst [expr {round([tcl::mathop::+ {*}$load_x] / $count)}] \
+            [expr {round([tcl::mathop::+ {*}$load_y] / $count)}]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # Place globally, timing driven
 puts "global_place: placing [llength [get_cells *]] instances at a density of $place_density"
 global_placement -timing_driven -density $place_density
@@ -46,54 +144,45 @@ if {[info exists link_band]} {
     }
     puts "global_place: [llength $members] cells of g_link\[$index\] pulled over u_pipe$index"
 
-    # Move the link's gates at the pipe pins to their pins
-    # Synthesis leaves an inverter or buffer between some link registers and the pipe pins, named
-    # outside g_link. Left where global placement put them, next to the distributor, each of these
-    # nets crossed the die twice (run r13). A cell whose nets reach only this link and this pipe
-    # goes to its pin in the band.
+    # Move the link's own gates next to it
+    # Synthesis leaves an inverter after each link register, named outside g_link, which drives
+    # the pipe pin and the register's hold mux. Left where global placement put them, next to the
+    # distributor, these nets crossed the die twice (runs r13 and r14). A gate that drives a pipe
+    # pin from the link alone goes to its pin, and then a gate that feeds only the link and is fed
+    # by it goes to its loads.
     set linked [dict create]
     foreach inst $members {
       dict set linked [$inst getName] 1
     }
+    dict set linked [$pipe getName] 1
+    set moves {}
     set gates 0
     foreach pin [$pipe getITerms] {
-      set net [$pin getNet]
-      if {$net == "NULL" || [$net isSpecial]} {
+      if {[$pin getNet] == "NULL" || [[$pin getNet] isSpecial]} {
         continue
       }
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {$inst == $pipe || [dict exists $linked [$inst getName]] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        set inside 1
-        foreach term [$inst getITerms] {
-          set cell_net [$term getNet]
-          if {$cell_net == "NULL" || [$cell_net isSpecial]} {
-            continue
-          }
-          if {[llength [$cell_net getBTerms]] > 0} {
-            set inside 0
-          }
-          foreach reach [$cell_net getITerms] {
-            set reached [$reach getInst]
-            if {$reached != $inst && $reached != $pipe && ![dict exists $linked [$reached getName]]} {
-              set inside 0
-            }
-          }
-        }
-        if {!$inside} {
-          continue
-        }
-        lassign [$pin getAvgXY] found pin_x pin_y
-        set width [[$inst getMaster] getWidth]
-        set new_x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
-        $inst setLocation $new_x [expr {[$box yMax] + $halo + $band / 2}]
+      lassign [$pin getAvgXY] ok pin_x pin_y
+      foreach inst [link_chain $pin $linked] {
+        lappend moves [list $inst $pin_x $pin_y]
         dict set linked [$inst getName] 1
-        incr gates
       }
     }
-    puts "global_place: $gates gates between g_link\[$index\] and u_pipe$index moved to their pins"
+    for {set round 0} {$round < 2} {incr round} {
+      foreach move [link_fed_gates $block $linked] {
+        lappend moves $move
+        dict set linked [[lindex $move 0] getName] 1
+      }
+    }
+    foreach move $moves {
+      lassign $move inst target_x target_y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {min(max($target_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+      set new_y [expr {min(max($target_y, [$box yMax] + $halo), [$box yMax] + $halo + $band - $height)}]
+      $inst setLocation $new_x $new_y
+      incr gates
+    }
+    puts "global_place: $gates gates of g_link\[$index\] moved next to it"
   }
 }
 
