@@ -38,7 +38,6 @@ set pipe_channel 10.8
 set west_column 86.4
 set east_column 27.0
 set south_strip 23.76
-set middle_register co_stall_held_reg
 set core_margin_x 1.08
 set core_margin_y 2.16
 set routing_layers {M2 M7}
@@ -49,6 +48,12 @@ set clock_layers {M4 M7}
 # drives l2_link_up, beside its pin.
 set link_band 16.2
 set pin_registers {link_up_reg l2_link_up}
+
+# The co_stall register stands halfway along the wire from the co_stall pin to the qi_stall pin,
+# just north of the link bands. In the middle of the south strip (runs r13 and r14) it lay 411 um
+# from the co_stall pin and 543 um from the qi_stall pin, which sits at the north end of the west
+# edge, and the input path missed by 86 ps on a 239 ps wire (run r14).
+set middle_register {co_stall_held_reg co_stall qi_stall}
 
 # Staging buffers and L2 pins
 # The staging buffers stand 10.8 um apart, room for the evict buffer's pin access and hold band,

@@ -53,10 +53,8 @@ if {$removed_rows == 0} {
 }
 
 # Fix registers at their points
-# The co_stall register stands in the middle of the south strip, halfway between the east port,
-# where co_stall enters, and the west port, where it is ORed into qi_stall. Each register named in
-# pin_registers stands inside the edge at its port's pin, so that the output path is one short
-# wire. A one-cell region made global placement diverge (GPL-0304), so each register is fixed on
+# Each register named in pin_registers stands inside the edge at its port's pin, so that the output
+# path is one short wire. A one-cell region made global placement diverge (GPL-0304), so each register is fixed on
 # the first free site at its point instead.
 proc fix_register {name x y} {
   set block [ord::get_db_block]
@@ -111,9 +109,31 @@ proc fix_register {name x y} {
   puts [format "pdn: %s fixed at (%.3f, %.3f)" $name [expr {double($at_x) / $dbu}] [expr {double($at_y) / $dbu}]]
 }
 
+proc pin_centre {block port} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-fix_register $middle_register [expr {([$core xMin] + [$core xMax]) / 2}] [expr {[$core yMin] + round(2.16 * $dbu)}]
+
+# Fix the co_stall register halfway between its pins
+# It stands one row north of the link bands, at the x where its wires from both pins are equally
+# long.
+lassign $middle_register register from_port to_port
+lassign [pin_centre $block $from_port] from_x from_y
+lassign [pin_centre $block $to_port] to_x to_y
+set pipe_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stencil_pipe"} {
+    set pipe_top [expr {max($pipe_top, [[$inst getBBox] yMax])}]
+  }
+}
+set middle_y [expr {$pipe_top + round(($macro_halo + $link_band + 2.16) * $dbu)}]
+set middle_x [expr {($from_x + $to_x + abs($from_y - $middle_y) - abs($to_y - $middle_y)) / 2}]
+fix_register $register $middle_x $middle_y
+
+# Fix each pin register at its pin
 foreach {register port} $pin_registers {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

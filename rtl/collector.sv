@@ -70,6 +70,16 @@ module collector
 
   end
 
+  // Prepare the order count for both outcomes of pop
+  // co_stall arrives late from the pin, and in a single sum synthesis put it behind the adder
+  // (run r14), so it selects between two finished counts.
+  logic [ORDER_COUNT_W-1:0] kept_order_count;
+  (* keep *)
+  logic [ORDER_COUNT_W-1:0] ready_order_count;
+
+  assign kept_order_count = order_count + ORDER_COUNT_W'(order_middle_valid);
+  assign ready_order_count = row_ready ? kept_order_count - ORDER_COUNT_W'(1) : kept_order_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_tail <= '0;
@@ -80,7 +90,7 @@ module collector
         order_tail <= order_tail + ORDER_PTR_W'(1);
       if (pop)
         order_head <= {order_head[ORDER_DEPTH-2:0], order_head[ORDER_DEPTH-1]};
-      order_count <= order_count + ORDER_COUNT_W'(order_middle_valid) - ORDER_COUNT_W'(pop);
+      order_count <= co_stall ? kept_order_count : ready_order_count;
     end
   end
 

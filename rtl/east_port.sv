@@ -34,10 +34,16 @@ module east_port
 
   // Load the coverage only for a new row
   // A clock gate here took co_stall against its early clock and missed setup by 130 ps (run r13),
-  // so the register holds its value through its input mux instead.
+  // so the register holds its value through its input mux instead. co_stall arrives late from the
+  // pin, and with a plain enable synthesis buried it ten gates deep (run r14), so it selects
+  // between the kept value and a finished next value.
+  (* keep *)
+  logic [LANES*SAMPLES-1:0] ready_cov;
+
+  assign ready_cov = row_ready ? row_cover : co_cov;
+
   always_ff @(posedge clk) begin
-    if (row_ready && !co_stall)
-      co_cov <= row_cover;
+    co_cov <= co_stall ? co_cov : ready_cov;
   end
 
   assign co_valid = east_rst_n ? east_valid : '0;

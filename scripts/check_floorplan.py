@@ -168,12 +168,18 @@ if level == "zrop":
     def centre_of(box):
         return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
-    register = block.findInst(settings["middle_register"])
+    register_name, from_port, to_port = settings["middle_register"]
+    register = block.findInst(register_name)
     placed = register is not None and register.getPlacementStatus() == "FIRM"
     if placed:
         x, y = centre_of(register.getBBox())
-        placed = abs(x - (core.xMin() + core.xMax()) / 2) <= 10 * dbu and y <= core.yMin() + 10 * dbu
-    check(placed, f"{settings['middle_register']} is fixed within 10 um of the middle of the south edge")
+        from_x, from_y = centre_of(block.findBTerm(from_port).getBPins()[0].getBBox())
+        to_x, to_y = centre_of(block.findBTerm(to_port).getBPins()[0].getBBox())
+        to_from = abs(x - from_x) + abs(y - from_y)
+        to_to = abs(x - to_x) + abs(y - to_y)
+        direct = abs(from_x - to_x) + abs(from_y - to_y)
+        placed = abs(to_from - to_to) <= 20 * dbu and to_from + to_to <= direct + 40 * dbu
+    check(placed, f"{register_name} is fixed halfway between pins {from_port} and {to_port}, within 20 um")
     names = settings["pin_registers"]
     for register_name, port_name in zip(names[0::2], names[1::2]):
         register = block.findInst(register_name)
