@@ -289,7 +289,9 @@ The held address and data registers have no reset.
 
 Each reset input passes a ``reset_sync`` module, two flops with asynchronous
 assertion followed by two plain flops, so both assertion and release reach
-the logic aligned to its clock. Every other flop has a synchronous reset or
+the logic aligned to its clock. The last flop of the core reset is copied
+once for each region of the die (west column, east column, engine, register
+block and each pipe link), and all copies load on the same edge. Every other flop has a synchronous reset or
 none, because the ASAP7 scan flops have no reset pin. Only the synchronizer
 cells take the reset asynchronously, and they stay out of the scan chains.
 The pipes get the core reset from a top register, one edge later than the

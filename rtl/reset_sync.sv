@@ -1,9 +1,11 @@
 // Reset synchronizer
 
-module reset_sync (
-  input  logic clk,
-  input  logic async_rst_n,
-  output logic sync_rst_n
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              async_rst_n,
+  output logic [COPIES-1:0] sync_rst_n
 );
 
   logic first_qn;
@@ -32,7 +34,17 @@ module reset_sync (
   // Two plain flops keep the asynchronous edge of the synchronizer away from every synchronous reset and held output.
   always_ff @(posedge clk) begin
     aligned_rst_n <= second_qn;
-    sync_rst_n <= aligned_rst_n;
+  end
+
+  // Copy the last stage for each region
+  // One register for the whole die reached the far corners only through 600 ps of buffer tree
+  // (run r15 trial placement). Each copy is loaded in the same cycle, so every region leaves
+  // reset on the same edge.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sync_rst_n[c] <= aligned_rst_n;
+    end
   end
 
 endmodule

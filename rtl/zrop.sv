@@ -57,10 +57,19 @@ module zrop
   localparam int TOKEN_W = T_BACK_LSB + FACE_W;
 
   // Reset synchronizers
-  logic core_rst_n;
-  logic port_rst_n;
+  // The core reset has a copy for each region of the die, the pipe links one each.
+  localparam int RESET_WEST = 0;
+  localparam int RESET_EAST = 1;
+  localparam int RESET_ENGINE = 2;
+  localparam int RESET_REG = 3;
+  localparam int RESET_LINK = 4;
 
-  reset_sync u_core_reset (
+  logic [RESET_LINK+PIPES-1:0] core_rst_n;
+  logic                        port_rst_n;
+
+  reset_sync #(
+    .COPIES(RESET_LINK + PIPES)
+  ) u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .sync_rst_n(core_rst_n)
@@ -79,7 +88,7 @@ module zrop
 
   west_port u_west (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_WEST]),
     .scan_en(scan_en),
     .accept(accept),
     .qi_valid(qi_valid),
@@ -119,7 +128,7 @@ module zrop
     .DIST_DEPTH(DIST_DEPTH)
   ) u_distributor (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_WEST]),
     .scan_en(scan_en),
     .qi_valid(qi_valid),
     .qi_pipe(qi_pipe),
@@ -181,7 +190,7 @@ module zrop
       .ENTRY_W(ENTRY_W)
     ) u_link (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n[RESET_LINK + p]),
       .scan_en(scan_en),
       .pipe_rst_n(pipe_rst_n[p]),
       .send_valid(send_valid[p]),
@@ -346,7 +355,7 @@ module zrop
 
   collector u_collector (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_EAST]),
     .scan_en(scan_en),
     .coverage_valid(coverage_valid),
     .coverage(coverage),
@@ -363,7 +372,7 @@ module zrop
 
   east_port u_east (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_EAST]),
     .row_ready(row_ready),
     .row_valid(row_valid),
     .row_cover(row_cover),
@@ -381,7 +390,7 @@ module zrop
 
   fill_evict_engine u_engine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_ENGINE]),
     .scan_en(scan_en),
     .request_valid(request_valid),
     .request_evict(request_evict),
@@ -449,7 +458,7 @@ module zrop
 
   reg_block u_reg_block (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_REG]),
     .scan_en(scan_en),
     .request(request),
     .request_phase(request_phase),
