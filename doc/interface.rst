@@ -101,7 +101,8 @@ coverage of a sample is ``cov & stencil_pass & zpass``.
 ``co_valid`` and ``co_cov`` come straight from the east port register. In a
 cycle with ``co_stall`` low, the color ROP takes the row shown (if any lane is
 valid) at the next edge. In a cycle with ``co_stall`` high the row is held and
-shown again in the next cycle. ``co_valid`` is low in reset.
+shown again in the next cycle. ``co_valid`` is low in reset. The coverage
+of a lane whose ``co_valid`` bit is low carries no meaning and can change.
 
 Latency. A row that is in the west port register in cycle t and meets no
 contention is in the east port register in cycle t+11, so it is presented on

@@ -78,6 +78,11 @@ at the ports. No equivalence proof has been run on them.
   cycle, but the top is already two edges into reset and ``pipe_link`` clears
   the request, so nothing reaches the top's ports.
 - Top 108: the changed link-up count still takes exactly eight steps.
+- Top 20 (from commit f2e6079 on): one bit of ``co_cov`` inverted on the
+  east port's hold path, taken only in a cycle with no row ready and
+  ``co_stall`` low. The east port's valid bits are then loaded low, and the
+  interface document gives no meaning to the coverage of a lane that is not
+  valid.
 
 Scratch copies of the RTL with mutants 4, 95, 28, 103 and 100 written in
 passed all twelve runs, with the mutated conditions reached.
