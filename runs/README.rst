@@ -6,7 +6,8 @@ clock gates and 5% OCV derates. Runs r01 to r08 are timed with placement
 parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
 and r11 with the clock tree built and placement parasitics, r12 on global route
 parasitics after setup repair (hold before hold repair), and r13 on global
-route parasitics before any repair (cells after the tree). Hold is at FF. Overflow is
+route parasitics before any repair (cells after the tree), and r14 to r16
+again with placement parasitics and ideal clocks. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -25,6 +26,9 @@ r10   zrop         grt fail  -151.2     -6.641     -53.0     52,090   n/a    63,
 r11   zrop         grt fail  -198.8     -13.418    -205.4    9,635    n/a    63,019   17ba43e
 r12   zrop         grt stop  -239.0     -95.064    -106.2    0        n/a    64,298   f9a39da
 r13   zrop         grt       -601.7     n/a        -178.6    0        n/a    65,781   9ed27f1
+r14   zrop         placement -227.5     n/a        n/a       n/a      n/a    n/a      99fcb6e
+r15   zrop         placement -101.2     n/a        n/a       n/a      n/a    n/a      f2e6079
+r16   zrop         placement -33.1      -1.123     n/a       n/a      n/a    53,823   8a3bc3c
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -59,6 +63,14 @@ Records
   ``l2_link_up`` and ``co_stall`` registers fixed at their points, setup
   repair moved to the ECO, and a global route that needed 17 extra rounds to
   clear the corner where the distributor's buses leave the west column.
+- ``r14_top_link_gates.rst``: the cause of r13's -601.7 ps (inverters after
+  the link registers left in the west column), the clock gates of the east
+  port and the link replaced by hold muxes, and a rule that moves the link's
+  gates to its pipe pins.
+- ``r15_top_reset_copies.rst``: runs r15 and r16, placement trials on early
+  partition views; ``co_stall`` as the last select, its register halfway
+  between its pins, and a core reset copy for each region, which took the
+  top from -227.5 ps to -33.1 ps at placement.
 
 Mutant survivors
 ----------------
