@@ -72,9 +72,8 @@ module collector
 
   // Prepare the order count for both outcomes of pop
   // co_stall arrives late from the pin, and in a single sum synthesis put it behind the adder
-  // (run r14), so it selects between two finished counts.
+  // (run r14), so it selects last, between two finished counts.
   logic [ORDER_COUNT_W-1:0] kept_order_count;
-  (* keep *)
   logic [ORDER_COUNT_W-1:0] ready_order_count;
 
   assign kept_order_count = order_count + ORDER_COUNT_W'(order_middle_valid);

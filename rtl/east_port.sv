@@ -35,9 +35,9 @@ module east_port
   // Load the coverage only for a new row
   // A clock gate here took co_stall against its early clock and missed setup by 130 ps (run r13),
   // so the register holds its value through its input mux instead. co_stall arrives late from the
-  // pin, and with a plain enable synthesis buried it ten gates deep (run r14), so it selects
-  // between the kept value and a finished next value.
-  (* keep *)
+  // pin, so it selects last, between the held value and the next one. A keep attribute on the next
+  // value cut synthesis from eight gates after co_stall to four, but left an unused copy of the
+  // cone, so it is not set.
   logic [LANES*SAMPLES-1:0] ready_cov;
 
   assign ready_cov = row_ready ? row_cover : co_cov;
