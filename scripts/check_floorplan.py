@@ -177,9 +177,12 @@ if level == "zrop":
         to_x, to_y = centre_of(block.findBTerm(to_port).getBPins()[0].getBBox())
         to_from = abs(x - from_x) + abs(y - from_y)
         to_to = abs(x - to_x) + abs(y - to_y)
-        direct = abs(from_x - to_x) + abs(from_y - to_y)
-        placed = abs(to_from - to_to) <= 20 * dbu and to_from + to_to <= direct + 40 * dbu
-    check(placed, f"{register_name} is fixed halfway between pins {from_port} and {to_port}, within 20 um")
+        pipe_top = max(inst.getBBox().yMax() for inst in block.getInsts()
+                       if inst.getMaster().getName() == "stencil_pipe")
+        band_top = pipe_top + (settings["macro_halo"] + settings["link_band"]) * dbu
+        placed = abs(to_from - to_to) <= 20 * dbu and band_top <= y <= band_top + 10 * dbu
+    check(placed, f"{register_name} is fixed halfway between pins {from_port} and {to_port}, "
+          "within 20 um, and within 10 um north of the link bands")
     names = settings["pin_registers"]
     for register_name, port_name in zip(names[0::2], names[1::2]):
         register = block.findInst(register_name)

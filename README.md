@@ -18,29 +18,30 @@ columns with their pins facing inward, the input queue (blue) and tag table
 (red) north of them, the write buffers (orange) between the banks.
 
 The design is **not signed off**. The partition passes `signoff` in full
-(SIGNOFF PASS, run r09). The top has its clock tree and reaches global route
-(runs r12 and r13), but it has no routed database, GDS or full sign-off run
+(SIGNOFF PASS, run r09, rebuilt from a clean build on 2026-12-21 with the same
+figures). The top has its clock tree and reaches global route with no
+overflow (run r17), but it has no routed database, GDS or full sign-off run
 yet. See "Status" below.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload` in the r09 sign-off run, 29c784a |
-| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 29c784a |
+| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `signoff --only bench`, 55b481d |
+| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 55b481d |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
-| top timing | 909 ps at SS with OCV, hold at FF | -130.4 ps setup (TNS -36.0 ns), -35.1 ps hold after the clock tree (flow's estimate, not routed) | run r13 |
+| top timing | 909 ps at SS with OCV, hold at FF | +2.4 ps setup, -51.3 ps hold after the clock tree; -435.5 ps setup and -120.8 ps hold on the global route before repair (flow's estimates, not routed) | run r17, 8a3bc3c |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 40,851 after synthesis, 65,781 after the clock tree | run r13 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.0% (top, clock tree) | runs r09, r13 |
+| top cells | about 14,000 estimated | 42,609 after synthesis and 69,138 after the clock tree (run r17, 8a3bc3c); 41,369 after synthesis at 55b481d | run r17 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.3% (top, clock tree) | runs r09, r17 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
-| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | runs r12 and r13 floorplan |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top | run r09 (top not routed) |
 | static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition | run r09 (top not routed) |
 | DRC, LVS | no class of error beyond a stock block's | partition passes both | run r09 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
-| mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition); 30/30, 18/20 (top) | `signoff --only mutants`, 8b8b6a2 |
-| coverage | 90% of lines and branches | 99.7% / 99.2% (partition); 99.8% / 99.4% (top) | `signoff --only coverage`, 8b8b6a2 |
+| mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 55b481d) | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 55b481d) | `signoff --only coverage` |
 
 Timing through the memories rests on their typical-only Liberty, so those
 figures are estimates. The run records are in `runs/`, with the table of every
@@ -85,7 +86,8 @@ partition whose last flop of chain 2 had its scan enable tied low,
 `reset_four_state.py` on a copy of the RTL in which `c_valid` had lost its
 reset, `flat_timing.tcl` and `clock_skew.tcl` on placed databases without a
 clock tree and on a missing netlist, `check_floorplan.py` on a top with
-`u_pipe3` moved 5 um east, on a top with one send register of `g_link[2]` moved off its pipe, on a partition with 40% of its LVT cells swapped to
+`u_pipe3` moved 5 um east, on a top with one send register of `g_link[2]` moved off its pipe,
+on a placed top with `co_stall_held_reg` moved 40 um east (run r17's database), on a partition with 40% of its LVT cells swapped to
 SLVT and on a clock-tree database beside another level's placed one, and
 `check_withdrawn.sh` on a netlist that names `fakeram_256x128`.
 
@@ -114,37 +116,37 @@ models; the full RTL of both levels; the self-checking testbench, twelve runs
 passing at both levels with the rate and latency goals met; mutants (both
 levels above the bars) and coverage (above 99% at both levels) in CI; the
 partition routed, with its views, and signed off in full in both modes
-(SIGNOFF PASS, run r09); the scan shift simulation on the final partition
-(four chains, no bit wrong); the four-state reset simulation at both levels;
-and CI.
+(SIGNOFF PASS, run r09, and again on a rebuild from an empty build folder on
+2026-12-21 with the same figures); the scan shift simulation and the
+floorplan check on the final partition (four chains, no bit wrong, both
+again on the rebuild); the four-state reset simulation at both levels; and
+CI.
 
 Open, each with its figure in `signoff/pending`:
 
 - The top has no detailed route, GDS, sign-off run, flat timing or skew
-  measurement. Its floorplan was reworked (runs r12 and r13): a wider west
-  column, channels with no rows or cells, each pipe's link registers over
-  their pipe and the `l2_link_up` and `co_stall` registers fixed at their
-  points. The clock tree is balanced after it is built (96% of the sinks
-  within 24 ps). Global route closed with no overflow in r12, and in r13
-  after 17 extra rounds that cleared the corner where the distributor's buses
-  leave the west column. On r13's global route setup reads -601.7 ps before
-  repair, which has not been traced yet.
-- After its clock tree the top misses setup by 130.4 ps (TNS -36.0 ns) and
-  hold by 35.1 ps (run r13, flow estimate). The worst paths call for RTL
-  changes: `co_stall` reaches the east port's clock gate, an
-  `ICGx1_ASAP7_75t_R` with 95 ps of setup at SS, in the same cycle; one
-  register (`fill_read_pending`) selects all 256 bits of the fill data; and
-  synthesis merged the `l2_link_up` pin register with `link_up` despite its
-  keep attribute. A trial synthesis with the attribute on the declaration
-  instead only renamed the merged register to `link_up_out_reg`. With the
-  register fixed beside its pin (run r13) the output path no longer fails,
-  but its other loads now reach across the die.
+  measurement. Run r17 (commit 8a3bc3c) took it on the rebuilt partition's
+  views through the clock tree with setup met (+2.4 ps) and hold at
+  -51.3 ps, and global route closed with no overflow in its first pass
+  (20.5% of the resources). On the routed estimates setup read -435.5 ps
+  before repair, from 896 slew violations that repair then buffered, and
+  hold repair started from -162 ps with -107 ns of total hold slack, most of
+  it on scan paths between the distributor's queue entries. The session
+  ended before detailed routing; see `runs/r17_top_global_route.rst`.
+- The commit after r17 (55b481d) drops a keep attribute that left 130 cells
+  driving nothing in r17's netlist. The top has not been routed at that
+  commit, and `co_stall` now passes eight gates to its registers instead of
+  four.
+- Synthesis merges the `l2_link_up` pin register with `link_up` despite its
+  keep attribute. With the register fixed beside its pin the output path
+  does not fail, but its other loads reach across the die.
 - The top's functional `scan_out` budget is 200 ps outside (the project's own
   choice, as the specification budgets only the four interfaces), so that a
   chain leaving a partition can cross the die.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
   clock-gate groups.
-- The top's scan chains have been flushed only on databases before routing.
+- The top's scan chains have been flushed only on a clock-tree database
+  (run r13), not on a final top.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
   the ports: one bank pattern is refused a read that S3 allows, which costs a
   cycle of contention.
@@ -152,9 +154,11 @@ Open, each with its figure in `signoff/pending`:
   a core reset that falls just before link-up is due lets `l2_link_up` rise
   for one cycle two edges after the fall, which the interface allows and the
   bench flags. The reset sweep waits 20 cycles before each reset to avoid it.
-- Five mutants survive at the partition and two control mutants at the top;
-  each is argued to change nothing at the ports (the arguments are under
-  "Mutant survivors" in `runs/README.rst`), which no proof has confirmed.
+- Five mutants survive at the partition, and one mutant and two control
+  mutants at the top; each is argued to change nothing at the ports (the
+  arguments are under "Mutant survivors" in `runs/README.rst`), which no
+  proof has confirmed.
 - Timing figures rest on the typical-only fakeram Liberty and are estimates.
 
-The RTL is not frozen: the top's timing calls for the RTL changes above.
+The RTL is not frozen: the top has not been routed, and its routed timing
+may still call for RTL changes.
