@@ -6,8 +6,9 @@ clock gates and 5% OCV derates. Runs r01 to r08 are timed with placement
 parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
 and r11 with the clock tree built and placement parasitics, r12 on global route
 parasitics after setup repair (hold before hold repair), and r13 on global
-route parasitics before any repair (cells after the tree), and r14 to r16
-again with placement parasitics and ideal clocks. Hold is at FF. Overflow is
+route parasitics before any repair (cells after the tree), r14 to r16 and
+r18 again with placement parasitics and ideal clocks, and r17's top like
+r13. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -29,6 +30,9 @@ r13   zrop         grt       -601.7     n/a        -178.6    0        n/a    65,
 r14   zrop         placement -227.5     n/a        n/a       n/a      n/a    n/a      99fcb6e
 r15   zrop         placement -101.2     n/a        n/a       n/a      n/a    n/a      f2e6079
 r16   zrop         placement -33.1      -1.123     n/a       n/a      n/a    53,823   8a3bc3c
+r17   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
+r17   zrop         grt stop  -435.5     n/a        -120.8    0        n/a    69,138   8a3bc3c
+r18   zrop         placement -42.3      -1.483     n/a       n/a      n/a    52,155   55b481d
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -71,6 +75,10 @@ Records
   partition views; ``co_stall`` as the last select, its register halfway
   between its pins, and a core reset copy for each region, which took the
   top from -227.5 ps to -33.1 ps at placement.
+- ``r17_top_global_route.rst``: runs r17 and r18; the partition rebuilt and
+  signed off again, the top's setup met after the tree, a global route with
+  no overflow in one pass, slew on its estimates, the hold repair, and a
+  keep attribute that left a dead cone.
 
 Mutant survivors
 ----------------
@@ -111,6 +119,8 @@ Pictures
 - ``pictures/zrop_place_r12.png`` and ``pictures/zrop_place_r13.png``: runs
   r12 and r13 placed on the wider west column, same colors as r11; in r13
   the pipe links (pink) stand over their pipes.
+- ``pictures/zrop_cts_r17.png``: run r17 after the clock tree, same colors
+  as r11.
 - ``pictures/zrop_place_r11.png``: run r11 placed, with the staging
   buffers at the east end of the north strip.
 - ``pictures/zrop_place.png``: run r08. The distributor is blue (west), the
