@@ -63,6 +63,11 @@ then started from 5,418 endpoints:
 
 Most are scan paths between the distributor's queue entries, where the
 ``SI`` pin of one entry's flop takes the previous entry's output directly.
+The worst hold slack went from -51.3 ps after the tree to -120.8 ps on the
+routed estimates and -162.3 ps after the slew repair. Its cause has not been
+traced yet, and the clock arrivals on the routed estimates were not
+reported. Hold repair printed no further progress line in the 45 minutes
+before the run was stopped.
 
 A dead cone
 -----------
@@ -102,7 +107,7 @@ setup TNS at placement (ns)     -1.265    -1.483
 Not run
 -------
 
-Hold repair on r17's global route was still under way when the session
-ended, so the top's detailed route, ECO, GDS, sign-off run, flat timing,
+The run was stopped during hold repair on the global route, so that the
+session could end between runs. The top's detailed route, ECO, GDS, sign-off run, flat timing,
 skew script and scan shift on a final top were not run. r18 was not taken
 past placement.

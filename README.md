@@ -131,8 +131,9 @@ Open, each with its figure in `signoff/pending`:
   (20.5% of the resources). On the routed estimates setup read -435.5 ps
   before repair, from 896 slew violations that repair then buffered, and
   hold repair started from -162 ps with -107 ns of total hold slack, most of
-  it on scan paths between the distributor's queue entries. The session
-  ended before detailed routing; see `runs/r17_top_global_route.rst`.
+  it on scan paths between the distributor's queue entries. Hold repair
+  had printed no progress line after 45 minutes when the run was stopped,
+  before detailed routing; see `runs/r17_top_global_route.rst`.
 - The commit after r17 (55b481d) drops a keep attribute that left 130 cells
   driving nothing in r17's netlist. The top has not been routed at that
   commit, and `co_stall` now passes eight gates to its registers instead of
