@@ -462,7 +462,12 @@ Scan is full scan with clock gating, 21 chains, each in one clock domain.
 Chains 0 to 15 run through the pipes (chain 4p+c is chain c of pipe p), chains
 16 to 19 through the top's ``clk`` registers and chain 20 through the
 ``reg_clk`` registers. The reset synchronizer cells are left out of the
-chains, because the kit's asynchronous flop has no scan input.
+chains, because the kit's asynchronous flop has no scan input. Chains are
+stitched by location after placement. At the top, once the clock tree is
+built, each chain keeps its first and last flop and its members and is
+reordered between them so that a shift path runs between flops whose clock
+paths part low in the tree, which keeps the clock skew on shift paths small
+and saves hold buffers.
 
 Floorplan
 ---------
