@@ -88,6 +88,13 @@ set setup_repair_share 10
 set congestion_iterations 30
 set grt_setup_repair 0
 
+# Hold repair on the global route re-routes the new buffer's nets and updates the detailed router's
+# pin access after every buffer (FlexPA::updateDirtyInsts under RepairHold::makeHoldDelay, seen in
+# a stack of run r19). The partition's 261 endpoints took minutes; the top's 2,147 printed no
+# progress line in 10 minutes (r19) and its 5,418 none in 45 (r17). The top repairs hold in the ECO
+# stage on extracted parasitics, as it does setup.
+set grt_hold_repair 0
+
 # Scan
 # Chains 0 to 15 pass through the pipes. The top's own flops take 16 to 19 on clk and 20 on reg_clk.
 set scan_chains_clk {16 17 18 19}

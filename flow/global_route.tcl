@@ -51,7 +51,11 @@ estimate_parasitics -global_routing
 if {![info exists grt_setup_repair] || $grt_setup_repair} {
   repair_timing -setup -setup_margin 5 -repair_tns $setup_repair_share
 }
-repair_hold $hold_margin
+# A level may leave hold to the ECO stage too (grt_hold_repair 0), where each hold buffer on the
+# routed estimates would cost a pin access update of its own.
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  repair_hold $hold_margin
+}
 global_route -start_incremental
 global_connect
 legalize
