@@ -7,8 +7,9 @@ parasitics and ideal clocks, r09 with extracted parasitics by ``signoff``, r10
 and r11 with the clock tree built and placement parasitics, r12 on global route
 parasitics after setup repair (hold before hold repair), and r13 on global
 route parasitics before any repair (cells after the tree), r14 to r16 and
-r18 again with placement parasitics and ideal clocks, and r17's top like
-r13. Hold is at FF. Overflow is
+r18 again with placement parasitics and ideal clocks, r17's top like
+r13, and r19's top after the tree with placement parasitics and on the
+global route like r13. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -33,6 +34,8 @@ r16   zrop         placement -33.1      -1.123     n/a       n/a      n/a    53,
 r17   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
 r17   zrop         grt stop  -435.5     n/a        -120.8    0        n/a    69,138   8a3bc3c
 r18   zrop         placement -42.3      -1.483     n/a       n/a      n/a    52,155   55b481d
+r19   zrop         cts       -72.7      -6.039     -57.7     n/a      n/a    60,919   55b481d
+r19   zrop         grt stop  -413.7     n/a        -103.9    0        n/a    60,919   55b481d
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -79,6 +82,12 @@ Records
   signed off again, the top's setup met after the tree, a global route with
   no overflow in one pass, slew on its estimates, the hold repair, and a
   keep attribute that left a dead cone.
+- ``r19_top_clock_skew.rst``: why r17 lost hold on the global route (leaf
+  clock nets routed round the congestion, shift paths across the tree), leaf
+  buffers moved to their flops and scan chains reordered by clock skew
+  (hold buffers after the tree from 6,352 to 177), the partitions' taps early
+  on the global route, and hold repair on the global route moved to the ECO
+  stage.
 
 Mutant survivors
 ----------------
