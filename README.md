@@ -20,8 +20,8 @@ columns with their pins facing inward, the input queue (blue) and tag table
 The design is **not signed off**. The partition passes `signoff` in full
 (SIGNOFF PASS, run r09, rebuilt from a clean build on 2026-12-21 with the same
 figures). The top has its clock tree and reaches global route with no
-overflow (run r17), but it has no routed database, GDS or full sign-off run
-yet. See "Status" below.
+overflow (runs r17 and r19), but it misses timing there by far and has no
+routed database, GDS or full sign-off run yet. See "Status" below.
 
 ## Targets and measured results
 
@@ -30,10 +30,10 @@ yet. See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `signoff --only bench`, 55b481d |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 55b481d |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
-| top timing | 909 ps at SS with OCV, hold at FF | +2.4 ps setup, -51.3 ps hold after the clock tree; -435.5 ps setup and -120.8 ps hold on the global route before repair (flow's estimates, not routed) | run r17, 8a3bc3c |
+| top timing | 909 ps at SS with OCV, hold at FF | -72.7 ps setup, -57.7 ps hold after the clock tree; -582.6 ps setup (TNS -201 ns) and -141.1 ps hold (TNS -34.0 ns) on the global route after slew repair, hold repair left to the ECO stage (flow's estimates, not routed) | run r19, 55b481d RTL, flow abaa52a |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 42,609 after synthesis and 69,138 after the clock tree (run r17, 8a3bc3c); 41,369 after synthesis at 55b481d | run r17 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.3% (top, clock tree) | runs r09, r17 |
+| top cells | about 14,000 estimated | 41,369 after synthesis, 60,919 after the clock tree, 62,495 on the global route | run r19, 55b481d |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, global route) | runs r09, r19 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top | run r09 (top not routed) |
@@ -125,19 +125,22 @@ CI.
 Open, each with its figure in `signoff/pending`:
 
 - The top has no detailed route, GDS, sign-off run, flat timing or skew
-  measurement. Run r17 (commit 8a3bc3c) took it on the rebuilt partition's
-  views through the clock tree with setup met (+2.4 ps) and hold at
-  -51.3 ps, and global route closed with no overflow in its first pass
-  (20.5% of the resources). On the routed estimates setup read -435.5 ps
-  before repair, from 896 slew violations that repair then buffered, and
-  hold repair started from -162 ps with -107 ns of total hold slack, most of
-  it on scan paths between the distributor's queue entries. Hold repair
-  had printed no progress line after 45 minutes when the run was stopped,
-  before detailed routing; see `runs/r17_top_global_route.rst`.
-- The commit after r17 (55b481d) drops a keep attribute that left 130 cells
-  driving nothing in r17's netlist. The top has not been routed at that
-  commit, and `co_stall` now passes eight gates to its registers instead of
-  four.
+  measurement. Run r19 (RTL 55b481d, flow abaa52a) moved leaf clock buffers
+  to their flops and reordered the scan chains by clock skew, which cut the
+  hold buffers after the tree from 6,352 (r17) to 177 and the cells from
+  69,138 to 60,919. Global route closed with no overflow (20.5%), but on its
+  estimates setup misses by 582.6 ps (TNS -201 ns) and hold by 141.1 ps
+  (2,147 endpoints): the top's register tree arrives about 86 ps later than
+  on placement estimates while the partitions' clock taps do not move, and
+  the distributor queues' wide leaf nets detour round the congestion north
+  of the west column, so that the latest 1% of the flops, nearly all in
+those queues, arrive 77 to 148 ps after the median at FF. Hold
+  repair on the global route updates pin access after every buffer and did
+  not finish; it now runs in the ECO stage. Detailed routing was not started
+  with timing this far off. See `runs/r19_top_clock_skew.rst`.
+- At 55b481d (which drops a keep attribute that left 130 cells driving
+  nothing) `co_stall` passes eight gates to its registers instead of four,
+  and misses setup by 72.7 ps after the tree (r19).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
   keep attribute. With the register fixed beside its pin the output path
   does not fail, but its other loads reach across the die.
