@@ -130,6 +130,10 @@ Pictures
   the pipe links (pink) stand over their pipes.
 - ``pictures/zrop_cts_r17.png``: run r17 after the clock tree, same colors
   as r11.
+- ``pictures/zrop_grt_r19.png``: run r19 on the global route, same colors as
+  r11. The distributor (blue) fills the west column and the corner above
+  partition 0, where its queue leaf nets detour; most of the north strip
+  between the engine and the west column holds few cells.
 - ``pictures/zrop_place_r11.png``: run r11 placed, with the staging
   buffers at the east end of the north strip.
 - ``pictures/zrop_place.png``: run r08. The distributor is blue (west), the
