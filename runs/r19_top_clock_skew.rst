@@ -159,11 +159,47 @@ the top's thousands do not finish. The run was stopped, and commit abaa52a
 moves the top's hold repair to the ECO stage, on extracted parasitics, where
 its setup repair already is. The partition's flow is unchanged.
 
+A trial: balancing the tree on the global route
+-----------------------------------------------
+
+A trial in a session of its own took the clock tree of this run before
+repair (rebuilt by the stage's own steps from the same placement), routed it
+globally, and ran the flow's leaf balancing (two passes toward the 99th
+percentile at SS) on the routed estimates, routing each pass's delay buffers
+incrementally. The partitions' pins were left out of the balancing and not
+padded. Figures on the routed estimates:
+
+================================ ============ ============ ============ ============
+top registers at SS (ps)         p1           p5           p50          p95
+================================ ============ ============ ============ ============
+placement estimates              629.8        634.4        647.0        659.3
+global route                     724.3        737.5        807.7        839.4
+after pass 1 (728 buffers)       846.5        868.5        898.1        913.4
+after pass 2 (400 more)          887.3        907.6        921.5        936.1
+================================ ============ ============ ============ ============
+
+The partitions' pins stayed at 307 to 353 ps at SS (297 to 313 ps on
+placement estimates). On this tree the registers moved 161 ps later at SS
+from placement to global-route estimates (the repaired tree of the run, in
+its own session, 86 ps at FF). Balancing on the route tightened the
+registers from 102 ps (5% to 95%) to 29 ps, for 1,128 delay buffers and
+114 ps more insertion, and with the partitions' taps still where placement
+estimates put them, hold fell to -293.6 ps and setup stayed at -475.5 ps.
+The trial shows that the tree's wires run far longer on the route than on
+the placement estimate, for the trunk as well as the leaves: the pipes block
+M1 to M6, so every east-west clock wire runs through the north strip or the
+south margin, and
+balancing on the route would have to pad the partitions' taps by the same
+amount. It was not taken into the flow.
+
 Open after r19
 --------------
 
 - The partitions' clock taps are balanced on placement estimates, and the
-  top's register tree arrives about 86 ps later on the global route.
+  top's register tree arrives later on the global route (median 86 ps at
+  FF on the repaired tree, 161 ps at SS on the trial's tree). The
+  tree, its balancing and the taps need to be judged on routed estimates,
+  and the tree's east-west wires need room in the north strip.
 - The distributor queues' leaf nets are wide and detour in the congestion
   north of the west column.
 - ``co_stall`` into ``co_cov`` misses setup after the tree at 55b481d.
