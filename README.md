@@ -148,7 +148,9 @@ those queues, arrive 77 to 148 ps after the median at FF. Hold
   choice, as the specification budgets only the four interfaces), so that a
   chain leaving a partition can cross the die.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
-  clock-gate groups.
+  clock-gate groups. The reorder of the scan chains by clock skew that cut
+  the top's hold buffers (run r19) has not been applied to the partition,
+  whose flow is kept as signed off.
 - The top's scan chains have been flushed only on a clock-tree database
   (run r13), not on a final top.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
