@@ -32,7 +32,7 @@ routed database, GDS or full sign-off run yet. See "Status" below.
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
 | top timing | 909 ps at SS with OCV, hold at FF | -72.7 ps setup, -57.7 ps hold after the clock tree; -582.6 ps setup (TNS -201 ns) and -141.1 ps hold (TNS -34.0 ns) on the global route after slew repair, hold repair left to the ECO stage (flow's estimates, not routed) | run r19, 55b481d RTL, flow abaa52a |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 41,369 after synthesis, 60,919 after the clock tree, 62,495 on the global route | run r19, 55b481d |
+| top cells | about 14,000 estimated | 41,369 after synthesis (`signoff --only size` passes), 60,919 after the clock tree, 62,495 on the global route | run r19, 55b481d |
 | SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, global route) | runs r09, r19 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
