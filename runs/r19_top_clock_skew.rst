@@ -157,7 +157,28 @@ Every hold buffer re-routes its nets and updates the detailed router's pin
 access before the next. The partition's 261 endpoints take minutes this way;
 the top's thousands do not finish. The run was stopped, and commit abaa52a
 moves the top's hold repair to the ECO stage, on extracted parasitics, where
-its setup repair already is. The partition's flow is unchanged.
+its setup repair already is. The partition's flow is unchanged: ``make pipe``
+at abaa52a re-ran the partition's global route (1,218 s), whose database came
+out byte for byte as before (the same SHA-256 as the route stage's stamp),
+so make found every later partition stage up to date.
+
+The top's global route stage was then run again from abaa52a on the same
+tree database, with the command that make uses (the tree stage's inputs
+changed only by the new variable, which nothing before the global route
+reads):
+
+.. code-block:: text
+
+   global_route: before repair, setup -413.7 ps, hold -103.9 ps
+   [INFO RSZ-0038] Inserted 1576 buffers in 765 nets.
+   grt_summary: stage 5_1_grt, setup_wns_ps -582.6, setup_tns_ps -201012.3, hold_wns_ps -141.1, hold_tns_ps -34010.5, cells 62495, cell_area_um2 11495.4, slvt_pct 5.3
+
+The worst setup path runs from a distributor queue's head register, clocked
+at 891.3 ps, to the send registers of the link over partition 3, clocked at
+678.8 ps: 212 ps of skew, a head register driving 26 fF with a 338 ps slew
+into two ``BUFx2`` fanout buffers (55 fF), and four wire buffers of 60 to
+110 ps each across the north strip. Detailed routing was not started with
+setup and hold this far off.
 
 A trial: balancing the tree on the global route
 -----------------------------------------------
@@ -190,7 +211,22 @@ the placement estimate, for the trunk as well as the leaves: the pipes block
 M1 to M6, so every east-west clock wire runs through the north strip or the
 south margin, and
 balancing on the route would have to pad the partitions' taps by the same
-amount. It was not taken into the flow.
+amount. A second session repeated the trial and then padded each
+partition's pin with a chain of ``BUFx4`` (12 to 14 each, counted at 20 ps a
+buffer) toward the registers' median less the partition's insertion:
+
+.. code-block:: text
+
+   proto taps u_pipe0/clk SS 649.6 FF 407.5
+   proto taps u_pipe1/clk SS 702.7 FF 442.9
+   proto taps hold wns -132.2 tns -115160.7 endpoints 4066
+   proto taps setup wns -473.8 tns -293586.3 endpoints 2771
+
+The pads overshot (the pins landed 55 to 107 ps past the target, a pad
+costing more than 20 ps on the route), and setup stayed at -473.8 ps: the
+worst setup paths on the routed estimates are long data paths from the
+distributor to the links, not skew alone. Balancing on the route was not
+taken into the flow.
 
 Open after r19
 --------------
@@ -203,3 +239,7 @@ Open after r19
 - The distributor queues' leaf nets are wide and detour in the congestion
   north of the west column.
 - ``co_stall`` into ``co_cov`` misses setup after the tree at 55b481d.
+- The distributor-to-link data paths miss setup by over 400 ps on the
+  routed estimates even with the tree balanced there: their wires cross the
+  north strip through wire buffers of 60 to 110 ps each, behind a queue
+  head register that drives two weak fanout buffers.
