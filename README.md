@@ -137,7 +137,10 @@ Open, each with its figure in `signoff/pending`:
 those queues, arrive 77 to 148 ps after the median at FF. Hold
   repair on the global route updates pin access after every buffer and did
   not finish; it now runs in the ECO stage. Detailed routing was not started
-  with timing this far off. See `runs/r19_top_clock_skew.rst`.
+  with timing this far off. A trial that balanced the tree and padded the
+  partitions' taps on the routed estimates left setup at -473.8 ps: the
+  distributor-to-link data paths across the north strip miss on their own.
+  See `runs/r19_top_clock_skew.rst`.
 - At 55b481d (which drops a keep attribute that left 130 cells driving
   nothing) `co_stall` passes eight gates to its registers instead of four,
   and misses setup by 72.7 ps after the tree (r19).
