@@ -88,6 +88,12 @@ set setup_repair_share 10
 set congestion_iterations 30
 set grt_setup_repair 0
 
+# Layer assignment on the stock cost put the distributor-to-link nets mostly on M2 and M3 (46 and
+# 36 ohm/um) rather than M6 and M7 (12 ohm/um), and their wire buffers took 60 to 110 ps each
+# (run r20). Weighing resistance took setup before repair on the global route from -413.7 ps to
+# -76.8 ps and hold from -103.9 ps to -69.5 ps on the same tree, still with no overflow (run r21).
+set grt_resistance_aware 1
+
 # Hold repair on the global route re-routes the new buffer's nets and updates the detailed router's
 # pin access after every buffer (FlexPA::updateDirtyInsts under RepairHold::makeHoldDelay, seen in
 # a stack of run r19). The partition's 261 endpoints took minutes; the top's 2,147 printed no

@@ -21,11 +21,17 @@ set_global_routing_layer_adjustment M2 0.50
 if {![info exists congestion_iterations]} {
   set congestion_iterations 50
 }
+# A level may have the router weigh wire resistance in layer assignment (grt_resistance_aware), so
+# that its long critical nets are lifted to the upper layers.
+set route_options {}
+if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+  lappend route_options -resistance_aware
+}
 puts "global_route: routing [llength [get_nets *]] nets"
 pin_access
 file delete -force $reports/grt_congestion.rpt
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/grt_congestion.rpt -verbose
+  -congestion_report_file $reports/grt_congestion.rpt -verbose {*}$route_options
 if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congestion.rpt] > 0} {
   write_db $out_dir/5_1_grt_overflow.odb
   error "global_route: overflow left after $congestion_iterations rounds, see $reports/grt_congestion.rpt"
