@@ -30,6 +30,17 @@ output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Register port bits above the widest field
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has a field above bit 23, and unused bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 23, and unused bits are ignored on writes"
+
 # Macros
 [[macro]]
 name = "fakeram_256x64"
@@ -64,6 +75,15 @@ scheme = "static"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "the shift mode holds both resets inactive"
+
+# Scan inputs into the pipes
+# The functional SDC cuts setup from scan_in, which makes it asynchronous in that mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_pipe*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan inputs, which scan_en holds off in the functional mode, and shifts only in the shift mode"
 
 # Register port request
 [[crossing]]
