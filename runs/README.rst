@@ -9,7 +9,9 @@ parasitics after setup repair (hold before hold repair), and r13 on global
 route parasitics before any repair (cells after the tree), r14 to r16 and
 r18 again with placement parasitics and ideal clocks, r17's top like
 r13, and r19's top after the tree with placement parasitics and on the
-global route like r13. Hold is at FF. Overflow is
+global route like r13, r20's top by ``signoff`` on its routed database
+without the ECO round, and r21's top on the global route after slew
+repair. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -36,6 +38,9 @@ r17   zrop         grt stop  -435.5     n/a        -120.8    0        n/a    69,
 r18   zrop         placement -42.3      -1.483     n/a       n/a      n/a    52,155   55b481d
 r19   zrop         cts       -72.7      -6.039     -57.7     n/a      n/a    60,919   55b481d
 r19   zrop         grt stop  -413.7     n/a        -103.9    0        n/a    60,919   55b481d
+r20   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
+r20   zrop         signoff   -627.0     -231.4     -227.7    0        0      62,495   55b481d
+r21   zrop         grt       -304.1     -75.2      -82.7     0        n/a    62,244   55b481d
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -88,6 +93,12 @@ Records
   (hold buffers after the tree from 6,352 to 177), the partitions' taps early
   on the global route, and hold repair on the global route moved to the ECO
   stage.
+- ``r20_top_routed.rst``: runs r20 and r21; both levels rebuilt from an
+  empty build folder, the top detailed-routed with no violation, its ECO
+  round stopped in the incremental global route, the first full sign-off
+  run of the top on its routed database, the project's scripts on it, and
+  the resistance-aware global route that took setup before repair from
+  -413.7 ps to -76.8 ps.
 
 Mutant survivors
 ----------------
@@ -129,6 +140,8 @@ Pictures
   r12 and r13 placed on the wider west column, same colors as r11; in r13
   the pipe links (pink) stand over their pipes.
 - ``pictures/zrop_cts_r17.png``: run r17 after the clock tree, same colors
+  as r11.
+- ``pictures/zrop_route_r20.png``: run r20 routed and filled, same colors
   as r11.
 - ``pictures/zrop_grt_r19.png``: run r19 on the global route, same colors as
   r11. The distributor (blue) fills the west column and the corner above

@@ -18,10 +18,11 @@ columns with their pins facing inward, the input queue (blue) and tag table
 (red) north of them, the write buffers (orange) between the banks.
 
 The design is **not signed off**. The partition passes `signoff` in full
-(SIGNOFF PASS, run r09, rebuilt from a clean build on 2026-12-21 with the same
-figures). The top has its clock tree and reaches global route with no
-overflow (runs r17 and r19), but it misses timing there by far and has no
-routed database, GDS or full sign-off run yet. See "Status" below.
+(SIGNOFF PASS, run r09, rebuilt from an empty build folder twice since with
+the same figures, last in run r20). The top has been detailed-routed with no
+router violation and run through `signoff` and the project's scripts once
+(run r20), on its routed database without the ECO round, and misses setup
+by 627 ps and hold by 228 ps. See "Status" below.
 
 ## Targets and measured results
 
@@ -30,15 +31,15 @@ routed database, GDS or full sign-off run yet. See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `signoff --only bench`, 55b481d |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 55b481d |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, run r09 |
-| top timing | 909 ps at SS with OCV, hold at FF | -72.7 ps setup, -57.7 ps hold after the clock tree; -582.6 ps setup (TNS -201 ns) and -141.1 ps hold (TNS -34.0 ns) on the global route after slew repair, hold repair left to the ECO stage (flow's estimates, not routed) | run r19, 55b481d RTL, flow abaa52a |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, without the ECO round: setup -627.0 ps (TNS -231.4 ns), hold -227.7 ps (`signoff`), flat -627.0 ps and -251.9 ps; with the resistance-aware global route, -304.1 ps setup and -82.7 ps hold on the route's estimates after slew repair | runs r20 (018358c) and r21 (2ec99d3), 55b481d RTL |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 41,369 after synthesis (`signoff --only size` passes), 60,919 after the clock tree, 62,495 on the global route | run r19, 55b481d |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, global route) | runs r09, r19 |
+| top cells | about 14,000 estimated | 41,369 after synthesis (`signoff --only size` passes), 60,919 after the clock tree, 62,495 routed | runs r19 and r20, 55b481d |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, routed) | runs r09, r20 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top | run r09 (top not routed) |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition | run r09 (top not routed) |
-| DRC, LVS | no class of error beyond a stock block's | partition passes both | run r09 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top routed to M7 with no router violation, its `routing` check not yet reported | runs r09, r20 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; the top's `ir` check not yet reported | runs r09, r20 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (the top on 350 of its 1,749 DRC windows, LVS traced to the cells' pins) | runs r09, r20 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 55b481d) | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 55b481d) | `signoff --only coverage` |
@@ -116,31 +117,38 @@ models; the full RTL of both levels; the self-checking testbench, twelve runs
 passing at both levels with the rate and latency goals met; mutants (both
 levels above the bars) and coverage (above 99% at both levels) in CI; the
 partition routed, with its views, and signed off in full in both modes
-(SIGNOFF PASS, run r09, and again on a rebuild from an empty build folder on
-2026-12-21 with the same figures); the scan shift simulation and the
-floorplan check on the final partition (four chains, no bit wrong, both
-again on the rebuild); the four-state reset simulation at both levels; and
-CI.
+(SIGNOFF PASS, run r09, and again on rebuilds from an empty build folder,
+last in run r20, with the same figures); the top detailed-routed and merged
+to GDS, with DRC, LVS, equivalence and netlist simulation passing (run
+r20); the scan shift simulation through every chain of both levels on
+routed databases (run r20); the floorplan check on both routed levels; the
+four-state reset simulation at both levels; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top has no detailed route, GDS, sign-off run, flat timing or skew
-  measurement. Run r19 (RTL 55b481d, flow abaa52a) moved leaf clock buffers
-  to their flops and reordered the scan chains by clock skew, which cut the
-  hold buffers after the tree from 6,352 (r17) to 177 and the cells from
-  69,138 to 60,919. Global route closed with no overflow (20.5%), but on its
-  estimates setup misses by 582.6 ps (TNS -201 ns) and hold by 141.1 ps
-  (2,147 endpoints): the top's register tree arrives about 86 ps later than
-  on placement estimates while the partitions' clock taps do not move, and
-  the distributor queues' wide leaf nets detour round the congestion north
-  of the west column, so that the latest 1% of the flops, nearly all in
-those queues, arrive 77 to 148 ps after the median at FF. Hold
-  repair on the global route updates pin access after every buffer and did
-  not finish; it now runs in the ECO stage. Detailed routing was not started
-  with timing this far off. A trial that balanced the tree and padded the
-  partitions' taps on the routed estimates left setup at -473.8 ps: the
-  distributor-to-link data paths across the north strip miss on their own.
-  See `runs/r19_top_clock_skew.rst`.
+- The top misses timing on its routed database. Run r20 rebuilt both
+  levels from an empty build folder at 018358c. The top's detailed route
+  left no violation, but its ECO round spent 77 minutes in the incremental
+  global route of 10,095 touched nets and was stopped, so the routed
+  database was filled and written without repair by a script of the
+  session, merged to GDS and signed off in a separate checkout. `make top`
+  does not build that database. On it `signoff` gives setup -627.0 ps at SS
+  (1,942 endpoints) and hold -227.7 ps at FF (3,220 endpoints), 1,687 slew
+  misses, and passes every layout, DRC, LVS, equivalence and netlist
+  simulation check. `routing`, `power`, `ir`, `clocks` and the constraint
+  checks had not reported when this was written. Flat timing gives -627.0 ps
+  and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
+  to 327 ps before the top's at SS, because the top's tree grows on the
+  route while the partitions' taps are balanced on placement estimates.
+- The worst setup paths run from the distributor queues' head registers,
+  which drive about 50 loads each through two `BUFx2`, across the north
+  strip to the pipe links. Layer assignment that weighs wire resistance
+  (commit 2ec99d3, run r21) took setup before repair on the global route
+  from -413.7 ps to -76.8 ps on the same tree, and -304.1 ps after slew
+  repair. r21 has not been detailed-routed. See `runs/r20_top_routed.rst`.
+- The structure and crossings misses of r20 (unused register port bits,
+  scan inputs into the pipes) are configuration, listed in
+  `signoff/zrop.toml` since b299c5a.
 - At 55b481d (which drops a keep attribute that left 130 cells driving
   nothing) `co_stall` passes eight gates to its registers instead of four,
   and misses setup by 72.7 ps after the tree (r19).
@@ -154,8 +162,6 @@ those queues, arrive 77 to 148 ps after the median at FF. Hold
   clock-gate groups. The reorder of the scan chains by clock skew that cut
   the top's hold buffers (run r19) has not been applied to the partition,
   whose flow is kept as signed off.
-- The top's scan chains have been flushed only on a clock-tree database
-  (run r13), not on a final top.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
   the ports: one bank pattern is refused a read that S3 allows, which costs a
   cycle of contention.
