@@ -134,9 +134,10 @@ Open, each with its figure in `signoff/pending`:
   session, merged to GDS and signed off in a separate checkout. `make top`
   does not build that database. On it `signoff` gives setup -627.0 ps at SS
   (1,942 endpoints) and hold -227.7 ps at FF (3,220 endpoints), 1,687 slew
-  misses, and passes every layout, DRC, LVS, equivalence and netlist
-  simulation check. `routing`, `power`, `ir`, `clocks` and the constraint
-  checks had not reported when this was written. Flat timing gives -627.0 ps
+  misses, port register skew of 100 ps against 45.5 ps, and passes every
+  layout, DRC, LVS, equivalence, netlist simulation and constraint check
+  that had reported. `routing`, `power` and `ir` had not reported when this
+  was written. Flat timing gives -627.0 ps
   and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
   to 327 ps before the top's at SS, because the top's tree grows on the
   route while the partitions' taps are balanced on placement estimates.
@@ -147,8 +148,9 @@ Open, each with its figure in `signoff/pending`:
   from -413.7 ps to -76.8 ps on the same tree, and -304.1 ps after slew
   repair. r21 has not been detailed-routed. See `runs/r20_top_routed.rst`.
 - The structure and crossings misses of r20 (unused register port bits,
-  scan inputs into the pipes) are configuration, listed in
-  `signoff/zrop.toml` since b299c5a.
+  scan inputs into the pipes) were configuration. They are listed in
+  `signoff/zrop.toml` since b299c5a, and both checks pass on r20's database
+  with it.
 - At 55b481d (which drops a keep attribute that left 130 cells driving
   nothing) `co_stall` passes eight gates to its registers instead of four,
   and misses setup by 72.7 ps after the tree (r19).
