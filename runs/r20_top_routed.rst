@@ -175,8 +175,9 @@ Later in the same run, after 83 minutes (the timing audits took about
 
    OPEN  clocks       fail port_skew/func/SS/clk: 0.10002 ns (at most 0.04545), u_engine.req_credit_in_reg/CLK at 0.6913, mean 0.7913; 848 of 1642 port registers over
                       fail slew/func/TT: 235.01 ps (at most 60), u_distributor.g_queue[3].u_queue.entry[1324]_reg/CLK; 106 of 15085 pins over
-   FAIL  exceptions, constrained, sdc
+   FAIL  exceptions, constrained, sdc, power
            fail pending/*: nothing fails under the pending row zrop:...: remove the row
+           power note: each stencil_pipe counts with the 54.41 mW of its own run
 
 Every check whose pending row said that the top had no routed database or
 had only an early run now passes, and those rows were removed. The
@@ -186,8 +187,8 @@ makes it an asynchronous input into the pipes' scan inputs. Both are now
 listed in ``signoff/zrop.toml`` (commit b299c5a), and ``signoff run
 --only structure,crossings`` at b299c5a on the same database passed both
 (``static/scan_in`` listed with a reason and not verified). Slack, slew and
-the port registers' clock skew are real misses. ``routing``, ``power``,
-``ir``, ``levels`` and ``record`` had not reported when this record was
+the port registers' clock skew are real misses. ``routing``, ``ir``,
+``levels`` and ``record`` had not reported when this record was
 written, and their pending rows say so.
 
 The project's own scripts on the same databases:
