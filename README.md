@@ -135,8 +135,8 @@ Open, each with its figure in `signoff/pending`:
   does not build that database. On it `signoff` gives setup -627.0 ps at SS
   (1,942 endpoints) and hold -227.7 ps at FF (3,220 endpoints), 1,687 slew
   misses, port register skew of 100 ps against 45.5 ps, and passes every
-  layout, DRC, LVS, equivalence, netlist simulation and constraint check
-  and power check that had reported. `routing` and `ir` had not reported
+  layout, DRC, LVS, equivalence, netlist simulation, constraint and power
+  check that had reported. `routing` and `ir` had not reported
   when this was written. Flat timing gives -627.0 ps
   and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
   to 327 ps before the top's at SS, because the top's tree grows on the
