@@ -179,6 +179,19 @@ Later in the same run, after 83 minutes (the timing audits took about
            fail pending/*: nothing fails under the pending row zrop:...: remove the row
            power note: each stencil_pipe counts with the 54.41 mW of its own run
 
+and after 96 minutes:
+
+.. code-block:: text
+
+   OPEN  ir           fail drop/VDD: 12.191 % (at most 2.5), 85.3 mV at clkbuf_4_0_0_clk_regs (111.834, 242.73)
+                      fail drop/VSS: 3.6486 % (at most 2.5), 25.5 mV at u_engine.u_evict_stage.u_ram (509.969, 303.888)
+                      note: static, with ideal supplies: VDD at the 594 points of power.sources; VSS at the 540 points of power.sources
+
+The drop on VDD is five times the top's share and peaks at a clock buffer
+north of the west column, where the distributor is densest. Its cause (a
+gap in the top's grid or too few feed points there) has not been looked
+at yet.
+
 Every check whose pending row said that the top had no routed database or
 had only an early run now passes, and those rows were removed. The
 structure and crossings misses are configuration: no register has a field
@@ -187,7 +200,7 @@ makes it an asynchronous input into the pipes' scan inputs. Both are now
 listed in ``signoff/zrop.toml`` (commit b299c5a), and ``signoff run
 --only structure,crossings`` at b299c5a on the same database passed both
 (``static/scan_in`` listed with a reason and not verified). Slack, slew and
-the port registers' clock skew are real misses. ``routing``, ``ir``,
+the port registers' clock skew are real misses. ``routing``,
 ``levels`` and ``record`` had not reported when this record was
 written, and their pending rows say so.
 

@@ -38,7 +38,7 @@ by 627 ps and hold by 228 ps. See "Status" below.
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top routed to M7 with no router violation, its `routing` check not yet reported | runs r09, r20 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; the top's `ir` check not yet reported | runs r09, r20 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 12.2% (VDD) and 3.6% (VSS) at the top | runs r09, r20 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (the top on 350 of its 1,749 DRC windows, LVS traced to the cells' pins) | runs r09, r20 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 55b481d) | `signoff --only mutants` |
@@ -136,8 +136,9 @@ Open, each with its figure in `signoff/pending`:
   (1,942 endpoints) and hold -227.7 ps at FF (3,220 endpoints), 1,687 slew
   misses, port register skew of 100 ps against 45.5 ps, and passes every
   layout, DRC, LVS, equivalence, netlist simulation, constraint and power
-  check that had reported. `routing` and `ir` had not reported
-  when this was written. Flat timing gives -627.0 ps
+  check that had reported. Static IR drop is 12.2% on VDD and 3.6% on VSS
+  against the top's 2.5% share, not yet diagnosed. `routing` had not
+  reported when this was written. Flat timing gives -627.0 ps
   and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
   to 327 ps before the top's at SS, because the top's tree grows on the
   route while the partitions' taps are balanced on placement estimates.
