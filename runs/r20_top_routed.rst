@@ -192,6 +192,14 @@ north of the west column, where the distributor is densest. Its cause (a
 gap in the top's grid or too few feed points there) has not been looked
 at yet.
 
+The run ended after 104 minutes with ``routing`` and ``levels`` passing
+(only their pending rows failed) and this line:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=11495 wire_length_um=1.5034e+06 power_mw=250.5 period_ns=0.909 setup_slack_ns=-0.62699 hold_slack_ns=-0.22765 timed_endpoints=65257 ...
+   SIGNOFF FAIL zrop (not signed off): 7 passed; failed: gatesim, equiv, rtl, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, levels; open: structure, crossings, ir, slack, clocks, electrical, record
+
 Every check whose pending row said that the top had no routed database or
 had only an early run now passes, and those rows were removed. The
 structure and crossings misses are configuration: no register has a field
@@ -199,10 +207,9 @@ above bit 23, and the functional SDC cuts setup from ``scan_in``, which
 makes it an asynchronous input into the pipes' scan inputs. Both are now
 listed in ``signoff/zrop.toml`` (commit b299c5a), and ``signoff run
 --only structure,crossings`` at b299c5a on the same database passed both
-(``static/scan_in`` listed with a reason and not verified). Slack, slew and
-the port registers' clock skew are real misses. ``routing``,
-``levels`` and ``record`` had not reported when this record was
-written, and their pending rows say so.
+(``static/scan_in`` listed with a reason and not verified). Slack, slew, the
+port registers' clock skew and the IR drop are real misses, and ``record``
+stays open until a passing run of the top is recorded.
 
 The project's own scripts on the same databases:
 

@@ -37,7 +37,7 @@ by 627 ps and hold by 228 ps. See "Status" below.
 | SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, routed) | runs r09, r20 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top routed to M7 with no router violation, its `routing` check not yet reported | runs r09, r20 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r20 |
 | static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 12.2% (VDD) and 3.6% (VSS) at the top | runs r09, r20 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (the top on 350 of its 1,749 DRC windows, LVS traced to the cells' pins) | runs r09, r20 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
@@ -137,8 +137,8 @@ Open, each with its figure in `signoff/pending`:
   misses, port register skew of 100 ps against 45.5 ps, and passes every
   layout, DRC, LVS, equivalence, netlist simulation, constraint and power
   check that had reported. Static IR drop is 12.2% on VDD and 3.6% on VSS
-  against the top's 2.5% share, not yet diagnosed. `routing` had not
-  reported when this was written. Flat timing gives -627.0 ps
+  against the top's 2.5% share, not yet diagnosed. `routing` passes, and the
+  run's power figure is 250.5 mW. Flat timing gives -627.0 ps
   and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
   to 327 ps before the top's at SS, because the top's tree grows on the
   route while the partitions' taps are balanced on placement estimates.
