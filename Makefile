@@ -115,7 +115,7 @@ $(eval $(call place_rules,zrop))
 # Clock tree, routing and final stages at either level
 # The ECO stage repairs what routing left, then fills, and writes the final database.
 define route_rules
-$(eval $(call stamp_rule,$(1),4_cts,build/$(1)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(wildcard flow/cts_$(1).tcl) flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,$(1),4_cts,build/$(1)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(wildcard flow/cts_$(1).tcl flow/cts_$(1)_*.tcl) flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.sha
 	$$(call run,$(1),4_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
@@ -127,9 +127,10 @@ $(eval $(call stamp_rule,$(1),5_2_route,build/$(1)/5_1_grt.odb flow/detail_route
 build/$(1)/5_2_route.odb build/$(1)/5_2_route.def &: build/$(1)/stamps/5_2_route.sha
 	$$(call run,$(1),5_2_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
-$(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+# A level may have an ECO stage of its own (flow/eco_LEVEL.tcl).
+$(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(wildcard flow/cts_$(1)_*.tcl) flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/stamps/5_3_eco.sha
-	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) flow/eco.tcl)
+	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl))
 
 $(eval $(call stamp_rule,$(1),6_final,build/$(1)/6_final.odb flow/final.tcl scripts/layout_picture.py flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/6_final.spef build/$(1)/reports/final_summary.txt &: build/$(1)/stamps/6_final.sha

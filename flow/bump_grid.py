@@ -60,7 +60,26 @@ for name, columns in straps.items():
         lines.append(f"{name} M9 straps vertical, width {widths}, {len(centres)} straps, centres from "
                      f"x {centres[0]:.3f} um at steps {steps} um")
 
-# Lay a 50 um grid on every second strap of each rail
+# Group each rail's straps
+# A rail's straps stand in groups of three, 3 um apart, under its bump columns. Straps less than
+# 4 um apart, edge to edge, form one group, and a bump column stands on the group's centre.
+def strap_groups(columns):
+    groups = []
+    for x_min, x_max in sorted(columns):
+        if groups and x_min - groups[-1][-1][1] < 4 * dbu:
+            groups[-1].append((x_min, x_max))
+        else:
+            groups.append([(x_min, x_max)])
+    return [(groups_x[0][0] + groups_x[-1][1]) / 2 / dbu for groups_x in groups]
+
+
+group_centres = {name: strap_groups(columns) for name, columns in straps.items()}
+for name, centres in group_centres.items():
+    steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+    if centres:
+        lines.append(f"{name} M9 strap groups: {len(centres)}, centres from x {centres[0]:.3f} um at steps {steps} um")
+
+# Lay a 50 um grid on every second strap group of each rail
 # Rows of one rail stand 25 um from the other's, so the two grids interleave in both directions.
 bumps = []
 half = PAD / 2
@@ -68,16 +87,16 @@ core_x = (core.xMin() / dbu, core.xMax() / dbu)
 core_y = (core.yMin() / dbu, core.yMax() / dbu)
 for index, name in enumerate(("VDD", "VSS")):
     other = straps["VSS" if name == "VDD" else "VDD"]
-    centres = sorted((x_min + x_max) / 2 / dbu for x_min, x_max in straps[name])
+    centres = group_centres[name]
     if not centres:
         continue
     first = centres[0]
     x = first
     while x + half <= core_x[1]:
         if x - half >= core_x[0]:
-            on_strap = any(abs((x_min + x_max) / 2 / dbu - x) < 1e-3 for x_min, x_max in straps[name])
+            on_strap = any(abs(centre - x) < 1e-3 for centre in centres)
             if not on_strap:
-                failures.append(f"{name} bump column at x {x:.3f} is on no {name} strap")
+                failures.append(f"{name} bump column at x {x:.3f} is on no {name} strap group")
             for x_min, x_max in other:
                 if x_min / dbu < x + half and x_max / dbu > x - half:
                     failures.append(f"{name} bump column at x {x:.3f} covers a strap of the other rail at {x_min / dbu:.3f}")

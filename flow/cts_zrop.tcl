@@ -1,22 +1,6 @@
 # Pipe clock taps
 
-# Read a pipe view's insertion delay
-# The view gives it as max_clock_tree_path on clk, the latency of the pipe's own tree.
-proc view_insertion {path} {
-  set text [exec cat $path]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "cts: no max_clock_tree_path in $path"
-  }
-  return $value
-}
-
-proc clock_arrival {pin corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times clk $corner]]
-}
+source flow/cts_zrop_pipes.tcl
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -218,17 +202,7 @@ estimate_parasitics -placement
 # A pipe still early by more than 10 ps gets a BUFx4 in front of its pin, one at a time.
 set index 0
 foreach pin [get_pins u_pipe*/clk] {
-  for {set count 0} {$count < 8} {incr count} {
-    sta::worst_slack_cmd max
-    set arrival [clock_arrival $pin SS]
-    if {$arrival + 10.0 >= $target} {
-      break
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
-      -buffer_name clkbuf_pipe_pad_${index}_$count -net_name clknet_pipe_pad_${index}_$count
-    estimate_parasitics -placement
-  }
+  set count [pad_clock_pin $pin $target BUFx4_ASAP7_75t_L clkbuf_pipe_pad_$index 8 {estimate_parasitics -placement}]
   puts [format "cts: %s at %.1f ps after %d pad buffers, wanted %.1f ps" [get_full_name $pin] \
     [clock_arrival $pin SS] $count $target]
   incr index

@@ -151,17 +151,23 @@ set_voltage_domain -power VDD -ground VSS
 # Rails and M5 and M6 straps serve the top's own cells as in the pipe. M7 straps join them to an
 # M8 and M9 mesh, which carries power only. The via arrays between M6 and M7 and between M8 and
 # M9 are spread, because pdngen's default cut spacing breaks the via spacing rules there.
-# Each rail has an M8 and an M9 strap every 25 um, and the two rails stand half a pitch (12.5 um)
-# apart, so that a 16 um bump pad centred on an M9 strap of its rail covers no strap of the other.
-# The straps run the whole core, and a 50 um bump grid per rail lands on every second strap.
+# Each rail has a group of three M8 and three M9 straps every 25 um, 2 um wide and 3 um apart, and
+# the two rails' groups stand half a pitch (12.5 um) apart, so that a 16 um bump pad centred on a
+# group of its rail covers its three straps and no strap of the other. The straps run the whole
+# core, and a 50 um bump grid per rail lands on every second group. With one 1.6 um strap a rail
+# (run r20), the drop under the pipes was 3.2% on VDD and 3.4% on VSS against the top's 2.5%; on
+# r20's routed database with the grid rebuilt as three 2 um straps and fed on the middle one only,
+# it was 2.4% on each rail (trial of this session, see runs/).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+foreach offset {1.8 4.8 7.8} {
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -170,15 +176,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the pipes
-# Each pipe brings its supply pins on M6, and the top's M7 straps cross them.
-define_pdn_grid -name pipes -macro -cells stencil_pipe -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Each pipe brings its supply pins on M6, and the top's M7 straps cross them. The core grid stops at
+# the pipes' halo. A halo of 1.08 um (four rows) ended on the rail just north of the pipes, which
+# then got no via from the M5 straps and fed the row above the pipes only from its ends: 12.2%
+# drop at a clock buffer there in run r20. Half a row less ends the halo between two rails.
+set pipe_grid_halo [expr {$macro_halo - 0.135}]
+define_pdn_grid -name pipes -macro -cells stencil_pipe -halo [list $pipe_grid_halo $pipe_grid_halo $pipe_grid_halo $pipe_grid_halo]
 add_pdn_stripe -grid pipes -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid pipes -layers {M7 M8}
 
 # Join the staging buffers
-# Their supply pins are M4 bars across their width, crossed by M5 straps as in the pipe.
-define_pdn_grid -name staging -macro -cells fakeram7_64x256 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Their supply pins are M4 bars across their width, crossed by M5 straps as in the pipe. Their halo
+# in the grid ends between two rails, as the pipes' does.
+define_pdn_grid -name staging -macro -cells fakeram7_64x256 -halo [list $pipe_grid_halo $pipe_grid_halo $pipe_grid_halo $pipe_grid_halo]
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}

@@ -1,0 +1,39 @@
+# Pipe and memory clock pins at the top
+
+# Read a pipe view's insertion delay
+# The view gives it as max_clock_tree_path on clk, the latency of the pipe's own tree.
+proc view_insertion {path} {
+  set text [exec cat $path]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in $path"
+  }
+  return $value
+}
+
+# Late rising arrival of clk at a pin at one corner, in ps, or empty when clk does not reach it
+proc clock_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Delay an early clock pin
+# Buffers go in front of the pin one at a time until its SS arrival is within 10 ps of the target,
+# up to a count. Timing is updated after each, on whatever parasitics the session holds: the caller
+# gives the command that refreshes them (none where the session reads a SPEF). Returns the count.
+proc pad_clock_pin {pin target cell prefix limit refresh} {
+  for {set count 0} {$count < $limit} {incr count} {
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival $pin SS]
+    if {$arrival eq "" || $arrival + 10.0 >= $target} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
+    eval $refresh
+  }
+  return $count
+}
