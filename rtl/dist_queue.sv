@@ -27,7 +27,10 @@ module dist_queue
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int SUM_W = $clog2(DEPTH + CREDITS + 3 * LANES + 1);
-  localparam int HEAD_COPIES = 4;
+  // Each head pointer copy drives one slice of the entry. With four copies of 49 bits, a pointer
+  // bit drove about 50 loads through two fanout buffers, and that was the worst path of the routed
+  // top (runs r20 and r21); eight copies halve the load.
+  localparam int HEAD_COPIES = 8;
   localparam int SLICE_W = (ENTRY_W + HEAD_COPIES - 1) / HEAD_COPIES;
 
   logic [PTR_W-1:0]    tail;
