@@ -61,12 +61,12 @@ for name, columns in straps.items():
                      f"x {centres[0]:.3f} um at steps {steps} um")
 
 # Group each rail's straps
-# A rail's straps stand in groups of three, 3 um apart, under its bump columns. Straps less than
-# 4 um apart, edge to edge, form one group, and a bump column stands on the group's centre.
+# A rail's straps stand in pairs under its bump columns. Straps less than 5 um apart, edge to
+# edge, form one group, and a bump column stands on the group's centre.
 def strap_groups(columns):
     groups = []
     for x_min, x_max in sorted(columns):
-        if groups and x_min - groups[-1][-1][1] < 4 * dbu:
+        if groups and x_min - groups[-1][-1][1] < 5 * dbu:
             groups[-1].append((x_min, x_max))
         else:
             groups.append([(x_min, x_max)])

@@ -151,20 +151,21 @@ set_voltage_domain -power VDD -ground VSS
 # Rails and M5 and M6 straps serve the top's own cells as in the pipe. M7 straps join them to an
 # M8 and M9 mesh, which carries power only. The via arrays between M6 and M7 and between M8 and
 # M9 are spread, because pdngen's default cut spacing breaks the via spacing rules there.
-# Each rail has a group of three M8 and three M9 straps every 25 um, 2 um wide and 3 um apart, and
-# the two rails' groups stand half a pitch (12.5 um) apart, so that a 16 um bump pad centred on a
-# group of its rail covers its three straps and no strap of the other. The straps run the whole
-# core, and a 50 um bump grid per rail lands on every second group. With one 1.6 um strap a rail
-# (run r20), the drop under the pipes was 3.2% on VDD and 3.4% on VSS against the top's 2.5%; on
-# r20's routed database with the grid rebuilt as three 2 um straps and fed on the middle one only,
-# it was 2.4% on each rail (trial of this session, see runs/).
+# Each rail has a pair of M8 and a pair of M9 straps every 25 um, 2 um wide with their centres 6 um
+# apart, and the two rails' pairs stand half a pitch (12.5 um) apart, so that a 16 um bump pad
+# centred on a pair of its rail covers both its straps and no strap of the other. The straps run
+# the whole core, and a 50 um bump grid per rail lands on every second pair. With one 1.6 um strap
+# a rail (run r20), the drop under the pipes was 3.2% on VDD and 3.4% on VSS against the top's
+# 2.5%; on r20's routed database with the grid rebuilt this way and each pad feeding one strap of
+# its pair, it was 2.4% on each rail (trial r22a, see runs/). pdngen lays a stripe set's VSS strap
+# first, at the offset, and its VDD strap 12.5 um east.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-foreach offset {1.8 4.8 7.8} {
+foreach offset {1.8 7.8} {
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
 }

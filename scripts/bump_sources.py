@@ -53,13 +53,13 @@ lines = [
     "[power]",
 ]
 # Group each rail's straps
-# Straps less than 4 um apart, edge to edge, form one group under a bump column, and the pad
+# Straps less than 5 um apart, edge to edge, form one group under a bump column, and the pad
 # centred on the group feeds each of its straps.
 groups = {}
 for rail, boxes in straps.items():
     rail_groups = []
     for box in boxes:
-        if rail_groups and box[0] - rail_groups[-1][-1][2] < 4.0:
+        if rail_groups and box[0] - rail_groups[-1][-1][2] < 5.0:
             rail_groups[-1].append(box)
         else:
             rail_groups.append([box])
