@@ -620,6 +620,23 @@ pass. Until then every miss is listed in ``signoff/pending`` with its figure.
 CI runs the lock, design and bench checks, the early checks on the placed
 partition, and the flow through global placement.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 890e450 (2026-12-22). The partition's RTL has not
+changed since 6664bfe, and the partition was signed off in full on it (run
+r09 at c751f06, and again in run r20). The last change, at the top, gives each distributor queue eight
+copies of its head pointer instead of four, so that a pointer bit drives half
+the load; the routed top's worst setup path began there in runs r20 and r21.
+At 890e450 the bench passes all twelve runs at both levels, and ``signoff``
+gives 99.8% of lines and 99.4% of branches covered and 29 of 30 mutants and 18
+of 20 control mutants killed at the top.
+
+The top still misses timing (see the README and ``signoff/pending``). A later
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message, and the bench, coverage and mutants are judged
+again on it.
+
 Measured
 ~~~~~~~~
 
