@@ -10,8 +10,8 @@ route parasitics before any repair (cells after the tree), r14 to r16 and
 r18 again with placement parasitics and ideal clocks, r17's top like
 r13, and r19's top after the tree with placement parasitics and on the
 global route like r13, r20's top by ``signoff`` on its routed database
-without the ECO round, and r21's top on the global route after slew
-repair. Hold is at FF. Overflow is
+without the ECO round, r21's top on the global route after slew
+repair, and r22's top on the global route after slew and setup repair. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -41,6 +41,8 @@ r19   zrop         grt stop  -413.7     n/a        -103.9    0        n/a    60,
 r20   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   c751f06
 r20   zrop         signoff   -627.0     -231.4     -227.7    0        0      62,495   55b481d
 r21   zrop         grt       -304.1     -75.2      -82.7     0        n/a    62,244   55b481d
+r22   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
+r22   zrop         grt       -237.0     -80.8      -87.3     0        n/a    61,690   890e450
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -99,6 +101,12 @@ Records
   run of the top on its routed database, the project's scripts on it, and
   the resistance-aware global route that took setup before repair from
   -413.7 ps to -76.8 ps.
+- ``r22_top_eco.rst``: run r22 and its two trials on r20's database; the
+  cause of r20's 12.2% IR drop (a rail north of the pipes without vias) and
+  the grid that read 2.4% in trial, the top's ECO stage that balances the
+  routed tree before repair (-627.0 ps to -160.2 ps of setup in trial), and
+  both levels rebuilt on the frozen RTL, the partition signed off again and
+  the top stopped at detailed routing for lack of time.
 
 Mutant survivors
 ----------------
