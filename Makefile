@@ -23,6 +23,11 @@ FLOW_THREADS_zrop := 8
 FLOW_THREADS_zrop_5_2_route := 14
 FLOW_THREADS_zrop_5_3_eco := 14
 
+# Nothing runs beside the partition's routing stages, since the top waits for its views, so they
+# take 12 threads. Its clock tree and global route keep 4, the count of its earlier signed-off runs.
+FLOW_THREADS_stencil_pipe_5_2_route := 12
+FLOW_THREADS_stencil_pipe_5_3_eco := 12
+
 FLOW_PIPE := build/stencil_pipe
 FLOW_TOP := build/zrop
 FLOW_VIEWS := $(FLOW_PIPE)/views

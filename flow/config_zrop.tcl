@@ -101,6 +101,13 @@ set grt_resistance_aware 1
 # stage on extracted parasitics, as it does setup.
 set grt_hold_repair 0
 
+# Slew repair on the global route put 1,199 buffers on 562 nets and took setup from -85.1 ps to
+# -237.0 ps on the routed estimates (run r22), and it needs an incremental global route after it,
+# which at the top has been slow (run r20). The ECO stage repairs slew again on extracted parasitics
+# and then routes every net anew, so this repair only served a detailed route that the ECO stage
+# tears up. The top leaves all repair after the tree to the ECO stage.
+set grt_design_repair 0
+
 # Scan
 # Chains 0 to 15 pass through the pipes. The top's own flops take 16 to 19 on clk and 20 on reg_clk.
 set scan_chains_clk {16 17 18 19}

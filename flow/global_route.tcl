@@ -41,10 +41,16 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap 
 puts "global_route: before repair, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Repair slew, capacitance and fanout on routed estimates
-repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+# A level whose ECO stage repairs on extracted parasitics and then routes every net again may leave
+# this to that stage (grt_design_repair 0).
+set grt_changed 0
+if {![info exists grt_design_repair] || $grt_design_repair} {
+  repair_design
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+  set grt_changed 1
+}
 
 # Repair setup, then hold
 # A level may repair setup at only the worst share of its failing endpoints (setup_repair_share, in
@@ -56,16 +62,20 @@ if {![info exists setup_repair_share]} {
 estimate_parasitics -global_routing
 if {![info exists grt_setup_repair] || $grt_setup_repair} {
   repair_timing -setup -setup_margin 5 -repair_tns $setup_repair_share
+  set grt_changed 1
 }
 # A level may leave hold to the ECO stage too (grt_hold_repair 0), where each hold buffer on the
 # routed estimates would cost a pin access update of its own.
 if {![info exists grt_hold_repair] || $grt_hold_repair} {
   repair_hold $hold_margin
+  set grt_changed 1
 }
-global_route -start_incremental
-global_connect
-legalize
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+if {$grt_changed} {
+  global_route -start_incremental
+  global_connect
+  legalize
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+}
 check_placement -verbose
 
 # Check antennas
