@@ -11,7 +11,9 @@ r18 again with placement parasitics and ideal clocks, r17's top like
 r13, and r19's top after the tree with placement parasitics and on the
 global route like r13, r20's top by ``signoff`` on its routed database
 without the ECO round, r21's top on the global route after slew
-repair, and r22's top on the global route after slew and setup repair. Hold is at FF. Overflow is
+repair, r22's top on the global route after slew and setup repair,
+and r23's top on the global route before any repair and by ``signoff`` on
+its final database after the ECO stage. Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -43,6 +45,9 @@ r20   zrop         signoff   -627.0     -231.4     -227.7    0        0      62,
 r21   zrop         grt       -304.1     -75.2      -82.7     0        n/a    62,244   55b481d
 r22   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
 r22   zrop         grt       -237.0     -80.8      -87.3     0        n/a    61,690   890e450
+r23   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
+r23   zrop         grt       -85.1      -15.2      -21.1     0        n/a    60,491   890e450
+r23   zrop         signoff   -236.5     -23.2      -50.9     0        0      62,139   890e450
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -107,6 +112,12 @@ Records
   routed tree before repair (-627.0 ps to -160.2 ps of setup in trial), and
   both levels rebuilt on the frozen RTL, the partition signed off again and
   the top stopped at detailed routing for lack of time.
+- ``r23_top_routed.rst``: run r23 and trial r23a; both levels rebuilt on
+  the frozen RTL, the partition signed off again with its routing at 12
+  threads, the top's global route without repair, its ECO stage run to
+  the end for the first time, the top's GDS of the frozen RTL and its
+  full ``signoff`` run, why the ECO's repair did not survive the full
+  reroute, and an incremental ECO round on the final database.
 
 Mutant survivors
 ----------------
@@ -151,6 +162,8 @@ Pictures
   as r11.
 - ``pictures/zrop_route_r20.png``: run r20 routed and filled, same colors
   as r11.
+- ``pictures/zrop_route_r23.png``: run r23 after the ECO stage, routed and
+  filled, same colors as r11.
 - ``pictures/zrop_grt_r19.png``: run r19 on the global route, same colors as
   r11. The distributor (blue) fills the west column and the corner above
   partition 0, where its queue leaf nets detour; most of the north strip

@@ -18,14 +18,14 @@ columns with their pins facing inward, the input queue (blue) and tag table
 (red) north of them, the write buffers (orange) between the banks.
 
 The design is **not signed off**. The partition passes `signoff` in full
-(SIGNOFF PASS, run r09, rebuilt from an empty build folder three times since
-with the same figures, last in run r22 on the frozen RTL). The top has been
-detailed-routed with no router violation and run through `signoff` and the
-project's scripts once (run r20), on its routed database without the ECO
-round, and misses setup by 627 ps and hold by 228 ps. Its rebuild on the
-frozen RTL (run r22) reached the global route with -237.0 ps of setup and
--87.3 ps of hold, and its new ECO stage has not yet run to the end. See
-"Status" below.
+(SIGNOFF PASS, run r09, rebuilt from an empty build folder four times since
+with the same figures, last in run r23 on the frozen RTL). The top of the
+frozen RTL has been routed through its ECO stage to GDS with no router
+violation and run through `signoff` in full (run r23): DRC, LVS,
+equivalence, netlist simulation, constraints and the grid pass, and it
+misses setup by 236.5 ps (555 endpoints) and hold by 50.9 ps (615
+endpoints), with slew, clock and IR misses listed in `signoff/pending`.
+See "Status" below.
 
 ## Targets and measured results
 
@@ -33,19 +33,19 @@ frozen RTL (run r22) reached the global route with -237.0 ps of setup and
 |---|---|---|---|
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `signoff --only bench`, 55b481d |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 55b481d |
-| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 and r22 |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, without the ECO round: setup -627.0 ps (TNS -231.4 ns), hold -227.7 ps (`signoff`), flat -627.0 ps and -251.9 ps; with the resistance-aware global route, -304.1 ps setup and -82.7 ps hold on the route's estimates after slew repair (r21); on the frozen RTL, -237.0 ps and -87.3 ps on the global route after repair (r22) | runs r20 (018358c) and r21 (2ec99d3) on 55b481d RTL, r22 on 890e450 |
+| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
+| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`); flat across the hierarchy -236.5 ps setup and -113.7 ps hold (`scripts/flat_timing.tcl`) | run r23 (flow 8e8fcaf, RTL 890e450) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 41,714 after synthesis, 60,491 after the clock tree, 61,690 after global route (r22, 890e450); 62,495 routed (r20, 55b481d) | runs r20 and r22 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 5.3% (top, routed) | runs r09, r20 |
+| top cells | about 14,000 estimated | 41,714 after synthesis, 60,491 after the clock tree, 62,139 routed | run r23 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 7.6% (top, routed) | runs r09, r23 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r20 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 12.2% (VDD) and 3.6% (VSS) at the top by `signoff`; 2.39% and 2.34% with the present grid in a trial on r20's database, not yet by `signoff` | runs r09, r20, r22 (trial r22a) |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (the top on 350 of its 1,749 DRC windows, LVS traced to the cells' pins) | runs r09, r20 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r23 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.90% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r23 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r23 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
-| mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 55b481d) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 55b481d) | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
+| coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
 
 Timing through the memories rests on their typical-only Liberty, so those
 figures are estimates. The run records are in `runs/`, with the table of every
@@ -121,46 +121,41 @@ passing at both levels with the rate and latency goals met; mutants (both
 levels above the bars) and coverage (above 99% at both levels) in CI; the
 partition routed, with its views, and signed off in full in both modes
 (SIGNOFF PASS, run r09, and again on rebuilds from an empty build folder,
-last in run r22 on the frozen RTL, with the same figures); the top detailed-routed and merged
-to GDS, with DRC, LVS, equivalence and netlist simulation passing (run
-r20); the scan shift simulation through every chain of both levels on
-routed databases (run r20); the floorplan check on both routed levels; the
-four-state reset simulation at both levels; and CI.
+last in run r23 on the frozen RTL, with the same figures); the top of the
+frozen RTL routed through its ECO stage and merged to GDS, with DRC, LVS,
+equivalence, RTL match, netlist simulation, crossings, structure,
+constraints, exceptions, grid, macros, placement, routing, power and static
+IR drop passing in its full `signoff` run (run r23); the scan shift
+simulation through every chain of both levels, the floorplan check and the
+withdrawn-shape check on the routed databases of run r23; the four-state
+reset simulation at both levels; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing on its routed database. Run r20 rebuilt both
-  levels from an empty build folder at 018358c. The top's detailed route
-  left no violation, but its ECO round spent 77 minutes in the incremental
-  global route of 10,095 touched nets and was stopped, so the routed
-  database was filled and written without repair by a script of the
-  session, merged to GDS and signed off in a separate checkout. `make top`
-  does not build that database. On it `signoff` gives setup -627.0 ps at SS
-  (1,942 endpoints) and hold -227.7 ps at FF (3,220 endpoints), 1,687 slew
-  misses, port register skew of 100 ps against 45.5 ps, and passes every
-  layout, DRC, LVS, equivalence, netlist simulation, constraint and power
-  check that had reported. Static IR drop is 12.2% on VDD and 3.6% on VSS
-  against the top's 2.5% share. The VDD drop was one rail north of the
-  pipes that got no via from the M5 straps; the grid now ends the pipes'
-  keep-out between two rails and carries two 2 um M8 and M9 straps a rail
-  every 25 um, which read 2.39% and 2.34% in a trial on r20's database
-  (trial r22a), not yet by `signoff`. `routing` passes, and the
-  run's power figure is 250.5 mW. Flat timing gives -627.0 ps
-  and -251.9 ps, and `clock_skew.tcl` finds the partitions' registers 278
-  to 327 ps before the top's at SS, because the top's tree grows on the
-  route while the partitions' taps are balanced on placement estimates.
-- `make top` now builds the routed top through an ECO stage of its own
-  (`flow/eco_zrop.tcl`), which balances the routed register tree and the
-  pipes' and memories' clock pins on extracted parasitics, repairs, and
-  routes the whole top again. In a trial of its steps up to the repair on
-  r20's database (trial r22b) setup went from -627.0 ps to -160.2 ps and
-  hold from -227.6 ps to -43.2 ps, on wire-load estimates for the changed
-  nets. Run r22 rebuilt both levels on the frozen RTL: the partition signed
-  off again, and the top reached the global route with -237.0 ps of setup
-  (a queue's reset copy that drives the other queues' clock-gate enables)
-  and -87.3 ps of hold, no overflow, and was stopped at detailed routing
-  for lack of time. The stage has not run past its repair, so the top has
-  no GDS of the frozen RTL and its sign-off figures are r20's. See
+- The top misses timing on its final database (run r23, `make top` from an
+  empty build folder, flow 8e8fcaf): `signoff` gives setup -236.5 ps at SS
+  (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints), 1,009
+  pins over the slew limit at SS, port register skew of 108 ps against
+  45.5 ps on 3 of 1,642 port registers, and 82.7 ps of clock slew on one
+  pin against 60 ps. Its ECO stage took the routed top from -184.0 ps and
+  -84.0 ps to -49.3 ps and -24.1 ps on extracted parasitics, but judged
+  every net that it made on wire-load estimates and then routed the whole
+  top again, so the repair did not hold: weak buffers that it put on
+  unrouted long nets, and a hold delay cell on the quad inputs, cost up to
+  200 ps once routed. The worst paths loop from pipe 3's link registers
+  through their select gate, which the placer put in the west column beside
+  the distributor, 320 um away. Fixes named in `runs/r23_top_routed.rst`:
+  the link's select gates held in its link band, and an incremental ECO
+  round with routed nets after the full reroute (trial r23a). Flat timing
+  gives -236.5 ps and -113.7 ps (func) and -80.5 ps of hold in shift, and
+  `clock_skew.tcl` finds the partitions' registers 63 to 178 ps before the
+  top's at SS: the ECO stage pads the pipes' clock pins on estimates without
+  the new nets' wires, and the top's registers read a mean of 707.6 ps at
+  SS in flat timing against the 655.5 ps that the pads were chosen for.
+- The previous top runs: r20 (older RTL) was run through `signoff` on its
+  routed database without an ECO round at -627.0 ps and -227.7 ps, with 12.2% IR
+  drop from a rail without vias; the grid was fixed in r22 and the top now
+  reads 1.90% and 2.02% by `signoff`. See `runs/r20_top_routed.rst` and
   `runs/r22_top_eco.rst`.
 - The worst setup paths of r20 and r21 ran from the distributor queues'
   head registers, which drove about 50 loads each through two `BUFx2`,
@@ -169,6 +164,7 @@ Open, each with its figure in `signoff/pending`:
   (commit 2ec99d3, run r21) took setup before repair on the global route
   from -413.7 ps to -76.8 ps on the same tree, and -304.1 ps after slew
   repair. r21 has not been detailed-routed. See `runs/r20_top_routed.rst`.
+  None of r23's ten worst setup paths starts at a head register.
 - The structure and crossings misses of r20 (unused register port bits,
   scan inputs into the pipes) were configuration. They are listed in
   `signoff/zrop.toml` since b299c5a, and both checks pass on r20's database
@@ -202,7 +198,9 @@ Open, each with its figure in `signoff/pending`:
   at the same thread count. Of four runs of its global route stage with the
   committed script at 4 threads, one gave the database of run r20 and three
   another (run r22), so a rebuild can give a partition that differs from the
-  one last signed off, and its sign-off must be run again.
+  one last signed off, and its sign-off must be run again. Run r23, with the
+  partition's detailed route and ECO stage at 12 threads, gave the same
+  sign-off figures.
 
 The RTL is frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
