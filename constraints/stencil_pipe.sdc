@@ -72,3 +72,10 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan outputs are shifted at 10 ns only
+# scan_out carries the last flop of a chain and nothing reads it in functional mode, so sign-off's
+# functional mode drops its setup check. The shift mode times it at 10 ns, and hold stays in both.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "func"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}

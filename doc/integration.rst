@@ -1,51 +1,527 @@
 Integration notes
 =================
 
-The stencil unit is one hard block per memory-side ROP slice. These notes tell
-you what the block expects from the chip around it. The ports, registers and
-ordering rules are in the interface document, and the floorplan and power
-plan in the specification.
+The stencil unit ``zrop`` is one hard block per memory-side ROP slice, so a
+GPU die carries sixteen of them. Each block holds four ``stencil_pipe``
+partitions, two staging buffers and the top-level logic between them. It
+takes quads on its west edge and returns coverage on its east edge, talks to
+the L2 on its north edge, and has its register port, clocks, resets and scan
+on its south edge. This guide gives you what the block needs from the chip
+around it.
 
-Clocks and resets
+The unit is not signed off. The partition passes sign-off in full (run r09,
+and again on every rebuild up to run r23). The top of the frozen RTL
+(890e450, flow 8e8fcaf) has been routed to GDS and run through sign-off in
+run r23, where it passes DRC, LVS, equivalence, the grid and IR drop but
+misses its setup, hold, clock skew and slew limits. Every measured figure
+below names its run. Figures from run r23 that miss a limit are still open
+and are listed at the end.
+
+Outline and pins
+----------------
+
+The outline has been the same since run r12 and was fixed at RTL freeze.
+
+=============================== =============================================== =============
+item                            value                                           run
+=============================== =============================================== =============
+die                             528.07 x 329.94 um (1.60:1)                     r12 to r23
+partitions                      four ``stencil_pipe`` of 94.99 x 215.73 um,     r09
+                                R0, in one row on the south strip
+channels between partitions     10.85 um                                        r20
+west column, east column        86.4 um and 27.0 um wide                        settings, r12
+north strip, south strip        86.1 um and 23.76 um high                       settings, r12
+signal routing                  M2 to M7                                        r23
+power on the sustained workload 250.5 mW, of which each partition 54.4 mW       r23, r20
+=============================== =============================================== =============
+
+Every pin is 0.24 um long at the die edge. The pins of an edge stand in the
+order of the interface document's tables, bit 0 first, from south to north
+on the west and east edges and from west to east on the north and south
+edges, and the whole row is centred on the core. Input budgets assume a
+``BUFx4_ASAP7_75t_R`` driver, and output budgets a 10 fF load. The minimum
+delay outside is 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 42 8 28
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - budget outside, functional mode
+   * - west
+     - M4
+     - quad input ``qi_valid`` to ``qi_ref``, and ``qi_stall`` out
+     - 777
+     - 360 ps in, 360 ps out
+   * - east
+     - M4
+     - ``co_valid`` and ``co_cov`` out, ``co_stall`` in
+     - 69
+     - 410 ps each way
+   * - north
+     - M5, every 10 tracks
+     - the ``l2_req_`` group, then the ``l2_rsp_`` group with ``l2_link_up``
+     - 555
+     - 500 ps each way
+   * - south
+     - M5
+     - register port ``reg_`` (79), then ``clk``, ``reg_clk``, ``rst_n``,
+       ``reg_rst_n`` (4), then ``scan_en``, ``scan_in[20:0]`` and
+       ``scan_out[20:0]`` (43)
+     - 126
+     - ``reg_`` 2.0 ns each way on ``reg_clk``, scan ports 450 ps in and
+       200 ps out with setup cut (chain 20 on ``reg_clk``), resets bounded
+       under `Timing exceptions`_
+
+In scan shift every port has a budget of 3.0 ns at 10 ns.
+
+Inside the outline the unit routes signals on M2 to M7 and builds its supply
+grid on M1, M2 and M5 to M9, so you should treat the whole outline as
+blocked on M1 to M9 and reach it only through its edge pins and its M9
+supply straps. Within the block, the three channels between the partitions
+carry hard placement blockages and no rows, and each staging buffer keeps a
+soft 2.16 um band beyond its 1.08 um halo on its west (pin) side for hold
+buffers. These need nothing from you, but they explain why no cell of the
+block stands between two partitions.
+
+Power
+-----
+
+The unit brings its own grid. Each partition has M1 and M2 rails, M5 and M6
+straps and its supply pins on M6. The top adds M7 straps at 10.8 um and a
+mesh on M8 (horizontal) and M9 (vertical). On both layers each rail has a
+pair of 2 um straps every 25 um, their centres 6 um apart, and the VSS pairs
+stand 12.5 um from the VDD pairs. The straps run the whole core.
+
+The IR analysis of run r23 fed the grid at bump pads of 16 um on a 50 um
+pitch for each rail, each pad modelled as its footprint on both straps of
+one pair (feed points 2 um apart along the pad). In die coordinates, VDD
+pads are centred at x = 18.38 + 50i um and y = 25 + 50j um (66 pads), and
+VSS pads at x = 30.88 + 50i um and y = 50 + 50j um (60 pads). If your bump
+grid differs from this, the figures below do not apply, and the unit's drop
+must be analysed again with your feed points.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+============== ====== =============================================== ============
+level          share  measured                                        run
+============== ====== =============================================== ============
+stencil_pipe   0.5%   0.43%                                           r09, r22
+zrop           2.5%   VDD 1.90% (13.3 mV at ``clkpad_6``),            r23
+                      VSS 2.02% (14.2 mV at ``u_pipe3``)
+============== ====== =============================================== ============
+
+The worst figures of the two levels add up to 2.45%, within the 3%. For IR
+analysis each ``fakeram_256x64`` draws 3 mW and each ``fakeram7_64x256``
+6 mW, the figures that the specification states, and not a characterized
+value.
+
+Clocks
+------
+
+Both clocks enter on the south edge and are asynchronous to each other.
+
+=========== ================ ===================== ============
+clock       functional mode  uncertainty, setup    scan shift
+                             and hold
+=========== ================ ===================== ============
+``clk``     909 ps           27 ps, 8 ps           10 ns
+``reg_clk`` 4.0 ns           120 ps, 8 ps          10 ns
+=========== ================ ===================== ============
+
+Every port budget counts from the mean clock arrival at the unit's port
+registers, not from the clock pin. Your clock tree must therefore deliver
+``clk`` to the unit's pin earlier than to the neighbouring units' registers
+by the unit's insertion delay. The measured figures are as follows. The
+rows marked open come from run r23 and miss their limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 8 14
+
+   * - figure
+     - value
+     - run
+     - status
+   * - ``clk`` pin to the top's port registers, mean
+     - 663.2 ps at SS
+     - r23
+     - open
+   * - skew at the top's port registers (limit 45.5 ps)
+     - 108.0 ps SS, 113.5 ps TT, 117.9 ps FF, worst
+       ``u_core_reset.aligned_rst_n_reg`` at 771.2 ps, 3 of 1,642 over at SS
+     - r23
+     - open
+   * - clock slew (limit 60 ps)
+     - 82.7 ps at TT on ``link_up_reg/CLK``, one pin
+     - r23
+     - open
+   * - partitions' registers against the top's, flat (limit 45 ps)
+     - 63.3 to 178.4 ps early at SS, 69.8 to 140.8 ps early at FF, with the
+       top's registers at a mean of 707.6 ps at SS
+     - r23
+     - open
+   * - staging buffer clock pins against the top's registers
+     - 10.7 ps early at SS, 11.0 ps at FF
+     - r23
+     - passes
+   * - partition clock pin to its registers, from its timing view
+     - 326.1 ps at SS, 200.4 ps at FF
+     - r10 to r17
+     - passes
+   * - partition latency, skew and port register skew
+     - 309 ps, 69 ps and 42 ps at SS, clock slew 35 ps
+     - r09
+     - passes
+   * - ``reg_clk`` insertion and skew
+     - no figure in any run record, and no miss reported by sign-off
+     - r23
+     - not measured
+
+Note that sign-off's port registers give the top a mean of 663.2 ps and flat
+timing over all its registers 707.6 ps. Both will change when the top
+closes.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are active low and may be asserted and released at any time, because
+each passes its own synchronizer in the south strip. Hold each low for at
+least 8 cycles of its own clock. Every output has its reset value by the
+fourth ``clk`` edge after ``rst_n`` falls. The edge-by-edge timing is in the
+interface document, section "Clocks, resets and scan".
+
+A core reset loses every dirty tile. Before you reset the core, write FLUSH
+and wait until STATUS reads idle with flush busy low. A register reset alone
+is safe at any time.
+
+================================ ======================================== ========================================
+port                             ``rst_n`` alone                          ``reg_rst_n`` alone
+================================ ======================================== ========================================
+``qi_stall``                     high until every unit behind the west    not affected
+                                 port is out of reset
+``co_valid``, ``l2_req_valid``,  low                                      not affected
+``l2_rsp_credit``
+``l2_link_up``                   low, and stays low for at least 8        not affected
+                                 ``clk`` cycles after the core leaves
+                                 reset
+``reg_ack``                      withheld until the core is out of        low, and the host must drop ``reg_req``
+                                 reset, then the access is performed and
+                                 acknowledged
+================================ ======================================== ========================================
+
+After a register reset the core side completes an access it had already
+taken, and never starts one it had not. A new request is acknowledged only
+after it has itself been performed. After either reset, the first row and
+the first register request are served normally.
+
+Register port
+-------------
+
+The register port is a four-phase level handshake on ``reg_clk``. The host
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
+and keeps them so until ``reg_ack`` rises. The port raises ``reg_ack`` once
+the access has been performed in the core, with ``reg_rdata`` valid while
+``reg_ack`` is high. The host then drops ``reg_req``, the port drops
+``reg_ack``, and the host raises the next request only after ``reg_ack`` is
+low. Bits 31 to 24 of ``reg_rdata`` always read 0, and those of
+``reg_wdata`` are ignored. The register map is in the interface document,
+section "Register port, south edge".
+
+L2 link
+-------
+
+Each request and response is one 256-bit beat that costs one credit, and
+neither side sends without one. The L2 must follow these rules:
+
+- While ``l2_link_up`` is low, it drops every response it still owes this
+  unit, sets its count of response credits to zero, grants no request
+  credits and sends nothing.
+- After ``l2_link_up`` rises, it grants request credits again. The unit's
+  request credits start at zero, and the unit grants one response credit for
+  each free entry of its fill staging buffer (64).
+- It completes requests to one address in the order it received them, so a
+  read after a write of the same beat returns the written data.
+- It may answer reads of different beats in any order and at any delay.
+
+A response whose tag names no outstanding read is dropped, and its credit is
+still returned. Note that when ``rst_n`` falls just before link-up is due,
+``l2_link_up`` can rise for one cycle two edges after the fall. The interface
+allows this pulse, so the L2 must accept a link-up that lasts one cycle.
+
+Timing exceptions
 -----------------
 
-Bring ``clk`` (909 ps) and ``reg_clk`` (4 ns) in on the south edge. The two are
-asynchronous, and every crossing between them is inside the block. Drive each
-reset low for at least 8 cycles of its own clock. A core reset alone loses
-every dirty tile, so write FLUSH and wait for STATUS idle before you reset the
-core. A register reset alone is safe at any time.
+These are every exception in the SDC files of both levels. There is no
+``set_multicycle_path``, ``set_disable_timing`` or clock group in them, and
+the two clocks are made asynchronous by bounded paths instead. Rows marked
+"sign-off only" take effect only in sign-off's functional mode, because the
+flow reads the same file with ``scan_en`` free so that shift paths get hold
+repair. The testbench runs on RTL, so its checks show the behaviour that an
+exception assumes and not the timing.
 
-In scan shift, both clocks run at 10 ns with ``scan_en`` high and both resets
-held inactive. Chains 0 to 15 run through the four partitions, 16 to 19 through
-the top's core registers and 20 through the register port.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 32 28
 
-Neighbours
+   * - level and mode
+     - exception
+     - written reason
+     - proof or check behind it
+   * - both levels, functional (sign-off only)
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Scan shift is off in the functional mode.
+     - None. The testbench drives ``scan_en`` low in every run but has no
+       assertion on it. You must hold ``scan_en`` low in functional
+       operation.
+   * - ``zrop``, functional
+     - ``set_false_path -setup -from scan_in*``
+     - ``scan_in`` feeds only scan inputs of flops, which ``scan_en`` holds
+       off. The partition's timing view has no such condition, so setup is
+       cut here and kept in the shift mode. Hold stays.
+     - None. Sign-off's crossing check lists ``scan_in`` into the pipes as
+       static with this reason and does not verify it (run r20). The scan
+       shift simulation covers the shift mode only.
+   * - ``zrop``, functional
+     - ``set_false_path -setup -to scan_out*``
+     - ``scan_out`` carries only the last flop of each chain, and nothing
+       reads it in functional mode. The shift mode times it at 10 ns. Hold
+       stays.
+     - None. Run r23 still timed this setup (``scan_out[12]`` at -95.5 ps),
+       and no sign-off run has been made with the cut.
+   * - ``stencil_pipe``, functional (sign-off only)
+     - ``set_false_path -setup -to scan_out*``
+     - As at the top. Chain c of pipe p leaves the partition straight for
+       the top's ``scan_out[4p+c]``.
+     - None. No run record shows a sign-off run of the partition with this
+       cut.
+   * - ``zrop``, functional and shift
+     - ``set_max_delay 909 -ignore_clock_latency`` from ``reg_clk`` to
+       ``clk`` and from ``clk`` to ``reg_clk``, with
+       ``set_false_path -hold`` both ways
+     - The clocks are asynchronous. Every crossing is a two-flop
+       synchronizer or held data that a synchronized level qualifies, so
+       each path is bounded to one core cycle and has no hold check.
+     - Sign-off's crossing check passes in run r23 against the listed
+       synchronizers (request, done, busy, ready) and qualified held
+       registers. The testbench, exercised by runs ``regs`` and
+       ``reg_reset``, fails when ``reg_ack`` rises without a request or
+       less than two ``reg_clk`` cycles after it, rises during a core reset,
+       or falls while ``reg_req`` is high. No formal proof.
+   * - ``zrop``, functional
+     - ``set_max_delay 909 -ignore_clock_latency -from {rst_n reg_rst_n}``,
+       with ``set_false_path -hold`` from both
+     - Each reset reaches only the asynchronous pins of its synchronizer,
+       which releases on the clock, so the path is bounded to one core cycle
+       and has no hold check.
+     - Sign-off's crossing check (reset scheme) passes in run r23. The
+       four-state reset simulation passes at both levels (runs r22, r23).
+       The testbench, exercised by runs ``core_reset`` and ``reg_reset``,
+       fails when ``qi_stall`` is low or ``co_valid``, ``l2_req_valid``,
+       ``l2_rsp_credit`` or ``l2_link_up`` is high in a core reset, when
+       ``l2_link_up`` rises before its low time, and when ``reg_ack`` is
+       high in a register reset. No formal proof.
+   * - ``zrop``, shift
+     - ``set_case_analysis 1`` on ``scan_en``, ``rst_n`` and ``reg_rst_n``
+     - The shift mode holds scan on and both resets inactive.
+     - The scan shift simulation flushed all 21 chains of the routed top
+       (run r23). You must hold both resets high while shifting.
+   * - ``stencil_pipe``, shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - The shift mode holds scan on.
+     - The scan shift simulation flushed all four chains (runs r09, r23).
+
+The functional budgets on the scan ports (450 ps in, 200 ps out) now serve
+the hold checks only, since setup to ``scan_out`` and from ``scan_in`` is cut
+at the top and, in sign-off's functional mode, to ``scan_out`` at the
+partition.
+
+The flow itself, and not the SDC, adds a multicycle path from ``scan_en``
+(11 cycles for setup, 10 for hold) and a 10 ns bound from ``scan_en`` to
+``reg_clk``, so that repair treats ``scan_en`` at the shift period. These
+are not in the SDC files, and sign-off times ``scan_en`` in the shift mode
+only.
+
+Estimates from the typical-only SRAM Liberty
+--------------------------------------------
+
+Both memory shapes, ``fakeram_256x64`` in the partitions and
+``fakeram7_64x256`` for the staging buffers, come with a typical Liberty
+only. Both levels' SDC files widen the memories' cell delays by 10% at every
+corner (0.90 early, 1.10 late), a margin of the project's own choosing that
+has not been checked against a characterized Liberty. The following figures
+therefore rest on it and are estimates:
+
+- the partition's setup and hold slack (+0.7 ps and +4.6 ps, runs r09 to
+  r23), whose paths include the SRAM read cycle around the 218 ps access
+  and the hold of the memories' inputs,
+- the top's paths to and from the staging buffers (run r23),
+- flat timing across the hierarchy (run r23), which includes the
+  partitions' memory paths.
+
+Power and IR drop do not use the memories' Liberty, but rest on the stated
+3 mW and 6 mW per macro.
+
+Open items
 ----------
 
-=============== ===================================================================
-neighbour       what the block expects
-=============== ===================================================================
-depth unit      holds a row while ``qi_stall`` is high; ``qi_stall`` rises one
-                cycle after every ``co_stall`` cycle and for one cycle per token
-color ROP      samples ``co_valid`` and ``co_cov`` in every cycle with ``co_stall``
-                low; matched to a latency of at most 12 cycles
-L2              grants request credits only while ``l2_link_up`` is high, keeps
-                requests to one address in order, drops its responses and clears
-                its credit counts within 8 cycles of ``l2_link_up`` falling
-host            four-phase handshake on ``reg_clk``; raises a new request only
-                after ``reg_ack`` is low
-=============== ===================================================================
+These rows stand in ``signoff/pending``. All are from run r23 on the frozen
+RTL, and none has been re-measured since.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 42
 
-The top is a rectangle of about 490 by 306 um, routed to M7, with M8 and M9
-left for the chip's power mesh. Quad pins are on the west edge, coverage pins
-on the east edge, the L2 link on the north edge, and the register port, clocks,
-resets and scan on the south edge. Port drivers are assumed to be
-``BUFx4_ASAP7_75t_R`` and output loads 10 fF. The static IR-drop budget is
-2.5% at the top and 0.5% inside each partition, with the supply fed at 16 um
-bump pads on a 50 um pitch for each rail.
+   * - item
+     - figure
+     - cause
+   * - ``zrop:slack``
+     - setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps
+       at FF (615 endpoints, TNS -15.2 ns), -40.7 ps at TT and -24.9 ps at
+       SS, the same in shift, and ``scan_out[12]`` output setup -95.5 ps
+       from ``u_pipe3/scan_out[0]`` (2 endpoints)
+     - The ECO stage repaired on wire-load estimates and then rerouted the
+       whole top. Pipe 3's link registers loop through a select gate placed
+       320 um away in the west column, behind weak buffers that the repair
+       put on unrouted nets, and a hold delay cell (227 ps at SS) sits on a
+       quad input into pipe 3's queue. Hold misses from ``u_pipe2`` into the
+       engine's ``evict_pair`` and ``g_link[2]`` registers, because pipe 2's
+       clock pin was padded on estimates. The ``scan_out[12]`` setup is now
+       cut in the SDC and has not been re-run.
+   * - ``zrop:clocks``
+     - port register skew 108.0 ps at SS, 113.5 ps at TT, 117.9 ps at FF
+       against 45.5 ps (3 of 1,642 registers at SS, the worst
+       ``u_core_reset.aligned_rst_n_reg``), clock slew 82.7 ps at TT on
+       ``link_up_reg/CLK`` against 60 ps
+     - Not traced in the run record.
+   * - ``zrop:electrical``
+     - 1,009 pins over the 320 ps slew limit at SS (worst 874 ps at
+       ``fanout29832/A``), 218 at TT and 182 at FF, in both modes
+     - Slew was repaired on estimates before the full reroute, which left
+       674 violations on its own global route.
+   * - ``zrop:record``
+     - no passing run of the top to record
+     - Follows from the rows above.
+   * - ``flat_timing``
+     - setup -236.5 ps at SS (TNS -17.3 ns), hold -113.7 ps at FF in the
+       functional mode (TNS -118.7 ns) and -80.5 ps at FF in shift
+     - The paths of ``zrop:slack``, and the partitions' registers clocked
+       before the top's.
+   * - ``clock_skew``
+     - partitions' registers 63.3 to 178.4 ps (SS) and 69.8 to 140.8 ps
+       (FF) before the top's, pipe 2 the earliest, and their memories up to
+       148.9 ps (SS) before them, against 45 ps
+     - The ECO stage padded the partitions' clock pins for 655.5 ps on
+       estimates without the pads' wires, while the top's registers read a
+       mean of 707.6 ps at SS once routed.
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built
-yet, because no run has reached routing.
+The fixes named for the next run are not yet tried: the link's select gates
+held in its link band, a repair round with routed nets after the full
+reroute (trial r23a stopped in its detailed route), clock-pin pads judged
+with their wires, and the input hold budget of the quad inputs.
+
+Hand-off views
+--------------
+
+The block is handed to chip integration as a hard macro, and every instance of
+it uses the same views. Run ``make handoff`` after ``make top`` to write them
+for both levels into ``build/handoff/LEVEL/``, where LEVEL is ``stencil_pipe``
+or ``zrop``. Each view is read from the level's final database in
+``build/LEVEL/``. To hand off from a copy of those folders, set
+``HANDOFF_SOURCE`` to the folder that holds the copy.
+
+============================= ===========================================================
+file                          contents
+============================= ===========================================================
+``LEVEL.gds``                 layout, merged with the cell and macro layouts
+``LEVEL.v``                   final netlist (the top instantiates ``stencil_pipe``)
+``LEVEL.lef``                 abstract, with every layer in use blocked
+``LEVEL_CORNER.lib``          timing model at SS, TT and FF
+``LEVEL.spef``                parasitics, for every corner
+``LEVEL_MODE_CORNER.sdc``     constraints of ``func`` and ``shift`` at SS, TT and FF
+``MANIFEST.txt``              size and sha256 of every file, the commit, the run name and
+                              the sha256 of the source database
+============================= ===========================================================
+
+Set ``HANDOFF_RUN`` to the name of the run that built the databases (for
+example ``make handoff HANDOFF_RUN=rNN``), or the manifest records
+``unrecorded``. The manifest lists every file of the folder. A missing or
+extra file fails the hand-off. Note that the commit in the manifest is
+``HEAD`` at hand-off time, and uncommitted changes are not recorded.
+
+Views
+~~~~~
+
+Signal pins are on the die edges, and the supply pins are on the level's top
+supply layer: M6 for ``stencil_pipe`` and M9 for ``zrop``.
+
+Each corner's Liberty is written by ``write_timing_model`` in an OpenROAD
+session of its own, because in a session with several corners the fast view
+gets the slow clock-to-output. The constraints are read without
+``set_driving_cell``, because the port driver would otherwise be counted
+into every arc. The arcs are the block's own, from the clock pin, and the
+port budgets are not part of them. You get the budgets in the SDC files. Time
+the block with a propagated clock. With an ideal clock, OpenSTA subtracts the
+block's internal clock latency (``max_clock_tree_path``) from its output arcs.
+Timing through the memories rests on their typical-only Liberty, so every
+arc is an estimate.
+
+ASAP7 has one set of extraction rules. Sign-off reads the same parasitics at
+SS, TT and FF, so one SPEF serves every corner.
+
+The SDC files hold each mode's constraints in the form that sign-off reads
+them. They are written with ``write_sdc`` after the committed SDC is read on the
+routed database with its parasitics and a propagated clock. Every port budget
+is then fixed to the clock pin of the register nearest the mean clock arrival
+at that corner, so you need no helper script to read them. That register
+differs from corner to corner, so each corner has its own file. Times are in
+ps and capacitances in fF, the units of the kit's Liberty.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` reads the views back before it writes the manifest. The LEF is
+read into OpenROAD on the kit's technology LEF. Every signal pin must touch a
+die edge, and every supply pin must lie on the top supply layer alone. The
+three Liberty files are read into OpenSTA as three corners, and a one-instance
+netlist connects the clock, one input and one output (``q_valid`` and
+``c_valid`` for the partition, ``co_stall`` and ``qi_stall`` for the top). The
+clock pin must be a clock pin at every corner, and the clock-to-output must be
+slowest at SS and fastest at FF. The reports are in
+``build/handoff/reports/LEVEL/``.
+
+The partition's views were built and read back from a copy of its final
+database (database sha256 ``76b71512``). Its Liberty and LEF were byte for byte
+the same as the flow's own views in ``build/stencil_pipe/views/``, and its SPEF
+was the same as sign-off's extraction except for the date line.
+
+============================ ========= ========= =========
+partition read-back (ps)     SS        TT        FF
+============================ ========= ========= =========
+``q_valid`` setup, rise      48.49     23.26     5.37
+``q_valid`` setup, fall      49.71     21.58     7.26
+``clk`` to ``c_valid``, rise 550.36    400.67    315.65
+``clk`` to ``c_valid``, fall 550.04    403.56    319.68
+``clk`` capacitance (fF)     13.59     13.71     13.90
+============================ ========= ========= =========
+
+The LEF was read as a 94.986 x 215.730 um macro with 548 signal pins on M5,
+all on the north edge, and ``VDD`` and ``VSS`` on M6 (39 and 40 shapes).
+
+The ``func`` files name the same reference registers as sign-off's reading of
+the same database at SS, TT and FF. The ``shift`` files name other registers.
+In the kit's Liberty, the clock arcs of the clock gates carry a ``when``
+condition on ``SE``. Under the shift mode's case analysis on ``scan_en``, this
+reading leaves every register behind a clock gate without a clock, and the
+mean clock arrival at SS comes to 342.3 ps instead of 309.2 ps. The shift file
+at SS names ``u_tags.valid[55]_reg``, whose clock arrives 33 ps later than that
+of ``s7_references[59]_reg``, which sign-off names. Until this is resolved, the
+shift budgets in these files count from a later clock edge than sign-off's.
+
+The top's hand-off has not been run. Its database was being rebuilt when the
+rules were written, so its views have not been read back.

@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 # macro power for IR analysis
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline fixed at RTL freeze from 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 19900
+max = 21000

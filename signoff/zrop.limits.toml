@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 14,000 top-level cells
-cells = 28000
+# ceiling at twice the top level's planned 42,000 cells, which include the distributor queues
+cells = 84000
 
 # register port crossings and reset inputs
 [timing]
@@ -104,3 +104,15 @@ min = 3.2
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: four partitions in one row, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 175000
+
+# long east-west at about 1.6:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
