@@ -73,6 +73,37 @@ Bank b of a pipe is in row b of the macro columns, counted from the south.
 ``u_half1`` is in the east column facing west. The read multiplexer and the
 write buffers of bank b sit in the central column between its two halves.
 
+The map in the testbench
+------------------------
+
+The testbench sees the map only where it reaches the ports, because a bench
+that ``signoff`` runs must not reach inside ``dut``. No run reads the macros
+through hierarchical paths. Two checks depend on the map.
+
+============= ===================================== ====================================
+part          check                                 result with a wrong map in the bench
+============= ===================================== ====================================
+word, beat    the memory check after a FLUSH in     ``test=flush`` with the two words of
+              every run, which compares each L2     every beat swapped fails with
+              beat with the reference model by      ``memory check: 2816 of 2816 beats
+              fingerprint                           differ``
+bank          the latency of 11 cycles of every     ``test=latency`` with the bank taken
+              uncontended row in ``test=latency``,  from ``{quad_y[1], quad_x[1]}`` fails
+              whose rows turn through the four      with ``uncontended row 43 took 13
+              banks of each pipe                    cycles from west to east register,
+                                                    not 11``
+============= ===================================== ====================================
+
+The memory check flushes every dirty tile first, so every word that a quad
+changed reaches the L2 by being read out of its bank. Reads and writes use the same bank,
+word address and macro half, so the place of a quad inside a pipe cannot be
+seen at the ports. If you swap banks 1 and 2 in the bench's map,
+``test=latency`` and ``test=protocol`` still pass, and RTL that swapped two
+banks or the two halves of a bank would show the same port behaviour. The
+bank numbers, word addresses and ``u_half`` names in the tables above
+therefore rest on ``stencil_bank`` and the bank select and address logic of
+``stencil_pipe``, which no run checks.
+
 The withdrawn shape
 -------------------
 

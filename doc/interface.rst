@@ -280,7 +280,11 @@ and state register of the ``clk`` domain is cleared. Dirty tiles are lost, so
 software flushes first. ``qi_stall`` is high, ``co_valid``, ``l2_req_valid``
 and ``l2_rsp_credit`` are low, and ``l2_link_up`` is low. A register request
 that is pending or arrives meanwhile is not acknowledged until the core is out
-of reset. It is then performed and acknowledged.
+of reset. It is then performed and acknowledged. The register side sees the
+core reset only through its synchronizers, so an access that the core had
+already completed when ``rst_n`` fell can still be acknowledged within 24
+``clk`` cycles of the fall, with that access's own read data. The core side's
+done phase and read data have no reset for this reason.
 
 Register reset alone (``reg_rst_n`` low, ``rst_n`` high). ``reg_ack`` is low
 and the host is expected to drop ``reg_req``. An access that the core side had

@@ -588,8 +588,10 @@ run                  what it checks
                      out of order
 ``test=regs``        every register read back, COMMIT and FLUSH against rows,
                      STATUS
-``test=core_reset``  ``rst_n`` alone in mid-traffic with reads outstanding, and a
-                     row and a register access in the first cycle after it
+``test=core_reset``  ``rst_n`` alone in mid-traffic with reads outstanding, at
+                     every cycle from 1 to 128 after another reset ends (before,
+                     as and after ``l2_link_up`` rises), and a row and a
+                     register access in the first cycle after it
 ``test=reg_reset``   ``reg_rst_n`` alone in mid-handshake, and an access in the
                      first cycle after it
 ==================== ============================================================

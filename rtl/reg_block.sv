@@ -238,9 +238,7 @@ module reg_block
     if (!rst_n) begin
       state <= IDLE;
       core_done <= 1'b0;
-      core_done_phase <= 1'b0;
       core_busy <= 1'b0;
-      core_rdata <= '0;
       token_request <= 1'b0;
       token_kind <= KIND_STATE;
       flush_start <= 1'b0;
@@ -250,12 +248,10 @@ module reg_block
         IDLE: begin
           if (request_sync) begin
             core_busy <= 1'b1;
-            core_done_phase <= request_phase;
             state <= PERFORM;
           end
         end
         PERFORM: begin
-          core_rdata <= read_data;
           if (write && (commit_hit || flush_hit)) begin
             token_request <= 1'b1;
             token_kind <= commit_hit ? KIND_STATE : KIND_FLUSH;
@@ -283,6 +279,17 @@ module reg_block
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Hold the phase and read data of the last access
+  // These registers have no reset. The register side reads them while its synchronized done level is
+  // high, and after a core reset that level can still be the one from before it, so reset values
+  // here would answer a read that was already performed with 0.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_sync)
+      core_done_phase <= request_phase;
+    if (state == PERFORM)
+      core_rdata <= read_data;
   end
 
   // Snapshot the slot for a state token

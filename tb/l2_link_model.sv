@@ -42,12 +42,16 @@ module l2_link_model
   longint cycle = 0;
   logic [63:0] random_state = 64'h2545f4914f6cdd1d;
   bit seeded = 0;
+  bit link_before = 0;
+  longint link_rise = 0;
 
   // Counts
   int errors = 0;
   int reads = 0;
   int writes = 0;
   int responses = 0;
+  int link_falls = 0;
+  int dropped_reads = 0;
   int tile_reads [logic [23:0]];
   int tile_writes [logic [23:0]];
 
@@ -124,6 +128,17 @@ module l2_link_model
     end
     cycle++;
     ready.delete();
+
+    // Report what a falling link drops
+    if (l2_link_up && !link_before)
+      link_rise = cycle;
+    if (!l2_link_up && link_before && cycle >= 8) begin
+      link_falls++;
+      dropped_reads += outstanding();
+      $display("L2 link: cycle %0d, l2_link_up fell after %0d cycles, dropping %0d reads owed, %0d response and %0d request credits",
+               cycle, cycle - link_rise, outstanding(), response_credits, request_credits);
+    end
+    link_before = l2_link_up;
 
     // Drop everything while the link is down
     // Nothing is judged in the first 8 cycles, because the outputs are unknown until reset acts.

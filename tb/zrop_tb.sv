@@ -159,6 +159,14 @@ module zrop_tb;
   // Reset times, in cycles of each clock
   longint core_fall = 0;
   longint core_rise = -1;
+  longint rise_before_fall = -1;
+
+  // Scheduled core resets by where they fall against link-up
+  int scheduled_resets = 0;
+  bit scheduled_fall = 0;
+  int resets_before_link = 0;
+  int resets_at_link = 0;
+  int resets_after_link = 0;
   longint reg_fall = 0;
   longint reg_rise = -1;
 
@@ -194,6 +202,17 @@ module zrop_tb;
         $display("ERROR: rate window %0d never closed or its last row never came out", i);
         total++;
       end
+    if (scheduled_resets > 0)
+      $display("zrop_tb: %0d scheduled core resets, %0d before l2_link_up rose, %0d as it rose, %0d after; the link fell %0d times with %0d L2 reads owed",
+               scheduled_resets, resets_before_link, resets_at_link, resets_after_link, u_l2.link_falls,
+               u_l2.dropped_reads);
+
+    // Fail a reset sweep that missed link-up
+    if (scheduled_resets > 0 && (resets_before_link == 0 || resets_at_link == 0
+                                 || resets_after_link == 0 || u_l2.dropped_reads == 0)) begin
+      $display("ERROR: the scheduled core resets need at least one before, as and after l2_link_up rose, and L2 reads owed at a fall");
+      total++;
+    end
     foreach (read_expects[i]) begin
       $display("ERROR: row %0d never came out to be checked against its fill read",
                read_expects[i].row);
@@ -333,6 +352,9 @@ module zrop_tb;
     int waited;
     bit acked;
     logic [31:0] data;
+    longint requested;
+    longint answered;
+    requested = cycle;
     reg_req = 1;
     reg_write = (op.flags & REG_WRITE) != 0;
     reg_addr = op.address;
@@ -349,6 +371,7 @@ module zrop_tb;
         finish_run();
       end
     end while (!acked);
+    answered = cycle;
     reg_req = 0;
     reg_write = draw32() % 2 == 1;
     reg_addr = 12'(draw32());
@@ -366,8 +389,8 @@ module zrop_tb;
     end while (acked);
     host_rdata = data;
     if ((op.flags & REG_WRITE) == 0 && !op.poll && (data & op.mask) != (op.data & op.mask))
-      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", op.address,
-                     data, op.data, op.mask));
+      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h (requested in cycle %0d, acknowledged in cycle %0d, last core reset from cycle %0d to %0d)",
+                     op.address, data, op.data, op.mask, requested, answered, core_fall, core_rise));
   endtask
 
   // Cut a write with a register reset
@@ -503,13 +526,52 @@ module zrop_tb;
   endtask
 
   // Hold the core in reset
-  task automatic core_reset(int length);
+  bit reset_scheduled = 0;
+
+  function automatic void drop_core_reset(int length, int gap);
+    rst_n = 0;
+    rise_before_fall = core_rise;
+    core_fall = cycle;
+    scheduled_fall = gap > 0;
+    if (gap > 0)
+      $display("zrop_tb: cycle %0d, core reset for %0d cycles, %0d cycles after rst_n rose, with %0d rows in flight",
+               cycle, length, gap, flight.size());
+    else
+      $display("zrop_tb: cycle %0d, core reset for %0d cycles with %0d rows in flight", cycle,
+               length, flight.size());
+  endfunction
+
+  // A scheduled reset falls gap cycles after the reset that is on now, or the last one, ends. The
+  // commands after it run meanwhile, so a row can wait on qi_ across both resets. It counts as
+  // pending until the ports must show it, because a row presented before then can still be taken.
+  task automatic core_reset(int length, int gap);
+    while (reset_scheduled || !rst_n)
+      step();
+    if (gap > 0) begin
+      reset_scheduled = 1;
+      scheduled_resets++;
+      fork
+        begin
+          while (core_rise < core_fall)
+            @(negedge clk);
+          while (cycle < core_rise + gap)
+            @(negedge clk);
+          if (cycle != core_rise + gap)
+            fail($sformatf("core reset due %0d cycles after rst_n rose, reached %0d cycles after",
+                           gap, cycle - core_rise));
+          drop_core_reset(length, gap);
+          repeat (RESET_SHOWN_CYCLES) @(negedge clk);
+          reset_scheduled = 0;
+          repeat (length - RESET_SHOWN_CYCLES) @(negedge clk);
+          rst_n = 1;
+          core_rise = cycle;
+        end
+      join_none
+      return;
+    end
     drive_idle();
     @(negedge clk);
-    rst_n = 0;
-    core_fall = cycle;
-    $display("zrop_tb: cycle %0d, core reset for %0d cycles with %0d rows in flight", cycle,
-             length, flight.size());
+    drop_core_reset(length, 0);
     repeat (10) step();
     fork
       begin
@@ -553,7 +615,7 @@ module zrop_tb;
         end
         OP_SYNC: begin
           drive_idle();
-          while (host_queue.size() > 0)
+          while (host_queue.size() > 0 || reset_scheduled)
             step();
         end
         OP_DRAIN: begin
@@ -600,7 +662,7 @@ module zrop_tb;
             default: report_latency = 1;
           endcase
         end
-        OP_CORE_RESET: core_reset(int'(arg[0]));
+        OP_CORE_RESET: core_reset(int'(arg[0]), int'(arg[1]));
         OP_REG_RESET: void'(host_push('{1, arg[0][11:0], arg[1], REG_WRITE, 0, int'(arg[2][15:0]),
                                         int'(arg[3]), 0, cycle + longint'(arg[2][31:16])}));
         OP_MEMORY_CHECK: memory_check(int'(arg[0]), int'(arg[1]));
@@ -703,9 +765,14 @@ module zrop_tb;
   longint last_co_stall = -100;
   bit co_stall_before = 0;
   bit link_up_before = 0;
+  longint link_rise = -1;
   bit holding = 0;
   logic [3:0] held_valid = '0;
   logic [63:0] held_cov = '0;
+
+  // Port levels of the last cycles
+  logic [10:0] trace [TRACE_CYCLES];
+  bit traced = 0;
 
   function automatic void check_row(longint now);
     flight_t entry;
@@ -754,28 +821,56 @@ module zrop_tb;
     end
   endfunction
 
+  function automatic void reset_fail(longint now, string message);
+    fail(message);
+    if (traced)
+      return;
+    traced = 1;
+    $display("zrop_tb: trace from cycle %0d, rst_n fell in cycle %0d and last rose in cycle %0d",
+             now - TRACE_CYCLES + 1, core_fall, rise_before_fall);
+    $display("zrop_tb:   cycle rst_n qi_stall co_valid req_valid req_credit rsp_valid rsp_credit link_up");
+    for (longint c = now - TRACE_CYCLES + 1; c <= now; c++) begin
+      logic [10:0] levels;
+      if (c < 0)
+        continue;
+      levels = trace[c % TRACE_CYCLES];
+      $display("zrop_tb: %7d %5d %8d     %4b %9d %10d %9d %10d %7d", c, levels[10], levels[9], levels[8:5],
+               levels[4], levels[3], levels[2], levels[1], levels[0]);
+    end
+  endfunction
+
   function automatic void monitor_core(longint now);
     bit in_reset;
+    bit shown;
+    longint since;
+
+    // Record the ports for a trace
+    trace[now % TRACE_CYCLES] = {rst_n, qi_stall, co_valid, l2_req_valid, l2_req_credit, l2_rsp_valid,
+                                 l2_rsp_credit, l2_link_up};
 
     // Hold outputs while the core is in reset
-    in_reset = now >= core_fall + 8 && (core_rise < core_fall || now <= core_rise + 2);
-    if (now == core_fall + 8) begin
+    // A reset that falls soon after another ends keeps the outputs held from that one as well.
+    shown = now >= core_fall + RESET_SHOWN_CYCLES;
+    in_reset = (shown && (core_rise < core_fall || now <= core_rise + RESET_HELD_CYCLES))
+               || now <= rise_before_fall + RESET_HELD_CYCLES;
+    if (now == core_fall + RESET_SHOWN_CYCLES) begin
       if (flight.size() > 0)
         $display("zrop_tb: cycle %0d, %0d rows lost in the core reset", now, flight.size());
       flight.delete();
       holding = 0;
+      traced = 0;
     end
     if (in_reset) begin
       if (!qi_stall)
-        fail("qi_stall low in core reset");
+        reset_fail(now, "qi_stall low in core reset");
       if (co_valid != 0)
-        fail("co_valid high in core reset");
+        reset_fail(now, "co_valid high in core reset");
       if (l2_req_valid)
-        fail("l2_req_valid high in core reset");
+        reset_fail(now, "l2_req_valid high in core reset");
       if (l2_rsp_credit)
-        fail("l2_rsp_credit high in core reset");
+        reset_fail(now, "l2_rsp_credit high in core reset");
       if (l2_link_up)
-        fail("l2_link_up high in core reset");
+        reset_fail(now, "l2_link_up high in core reset");
     end
 
     // Refuse rows after co_stall
@@ -785,15 +880,33 @@ module zrop_tb;
     // Keep the link down for its low time
     // Count from the rise of rst_n, a lower bound for any depth of the synchronizer.
     // In simulation the synchronizer cells release in fewer edges than the interface states.
+    // A reset that falls just before link-up is due can let the link rise in the cycles before
+    // the reset shows, which the interface allows, so the rise is judged by the release before it.
     if (l2_link_up && !link_up_before) begin
-      if (core_rise < core_fall || now - core_rise <= LINK_LOW_CYCLES)
-        fail($sformatf("l2_link_up rose %0d cycles after rst_n, before its low time had passed",
-                       now - core_rise));
+      link_rise = now;
+      since = now - (core_rise < core_fall ? rise_before_fall : core_rise);
+      if (since <= LINK_LOW_CYCLES)
+        reset_fail(now, $sformatf("l2_link_up rose %0d cycles after rst_n, before its low time had passed",
+                                  since));
+      else if (core_rise < core_fall)
+        $display("zrop_tb: cycle %0d, l2_link_up rose %0d cycles after rst_n and %0d after the next fall",
+                 now, since, now - core_fall);
       else
-        $display("zrop_tb: cycle %0d, l2_link_up rose %0d cycles after rst_n", now,
-                 now - core_rise);
+        $display("zrop_tb: cycle %0d, l2_link_up rose %0d cycles after rst_n", now, since);
     end
     link_up_before = l2_link_up;
+
+    // Sort each reset by link-up
+    if (now == core_fall + RESET_SHOWN_CYCLES && rise_before_fall >= 0) begin
+      if (link_rise > core_fall) begin
+        resets_at_link += scheduled_fall;
+        $display("zrop_tb: cycle %0d, the core reset cut l2_link_up %0d cycles after it rose", now,
+                 now - link_rise);
+      end else if (link_rise > rise_before_fall)
+        resets_after_link += scheduled_fall;
+      else
+        resets_before_link += scheduled_fall;
+    end
 
     // Check rows leaving the east port
     if (co_valid != 0 && !in_reset) begin

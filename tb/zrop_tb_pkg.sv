@@ -55,6 +55,14 @@ package zrop_tb_pkg;
   // Shortest low time of l2_link_up after the core logic leaves reset
   localparam int LINK_LOW_CYCLES = 8;
 
+  // Outputs show a core reset from the fourth cycle after rst_n falls, and keep showing it
+  // until the fourth cycle after rst_n rises.
+  localparam int RESET_SHOWN_CYCLES = 4;
+  localparam int RESET_HELD_CYCLES = 4;
+
+  // Cycles of port levels kept for a trace around a core reset
+  localparam int TRACE_CYCLES = 24;
+
   // Byte k of the beat at address a is ((a * 2654435761 mod 2**32) >> 16) + 53 * k,
   // modulo 256. model/stencil_model.py computes the same function.
   function automatic logic [255:0] l2_initial_beat(logic [26:0] address);

@@ -149,6 +149,7 @@ class Case:
         self.command(OP_IDLE, cycles)
 
     def sync(self):
+        """Wait for every register access, and until a scheduled core reset shows at the ports."""
         self.model.settle()
         self.command(OP_SYNC)
 
@@ -175,9 +176,14 @@ class Case:
         """Close the rate window and fail the run below minimum quads a cycle."""
         self.command(OP_MARK, 3, int(minimum * 1000))
 
-    def core_reset(self, cycles, written=None):
+    def core_reset(self, cycles, written=None, after=0):
+        """Reset the core now or, with after, that many cycles after the current or last reset ends.
+
+        The commands that follow a scheduled reset run while it waits, so quads sent after it must
+        come out the same whether they are accepted before or after it.
+        """
         self.model.core_reset(written)
-        self.command(OP_CORE_RESET, cycles)
+        self.command(OP_CORE_RESET, cycles, after)
 
     def register_reset(self, address, data, delay, length, start=0):
         """A write, raised start clk cycles from now, cut by a register reset delay reg_clk cycles in."""
@@ -722,18 +728,26 @@ def case_core_reset():
         case.row([Quad(*tile(pipe, 46, 0x0B0 + slot), rng.randrange(16), 0xFFFF, 0xFFFF,
                        rng.randrange(2), slot) for pipe in range(4)])
 
-    # Reset at every cycle around the tile requests of two misses in each pipe
-    # Each reset comes well after the link is up, so l2_link_up never rises inside one.
+    # Reset at every cycle offset around link-up
+    # The second reset of each pair falls 1 to 128 cycles after the first ends, which spans the
+    # link's low time, its rise, and the tile requests and fills of two misses in each pipe. The
+    # misses wait on qi_ from inside the first reset and are accepted in the first cycle that
+    # qi_stall allows, before or after the second reset. Their tiles are new, so their coverage
+    # does not depend on which. A register read is raised as the first reset ends, and another row
+    # waits on qi_ across the second reset.
     case.l2(L2_LATENCY_MIN, 10)
     case.l2(L2_LATENCY_MAX, 10)
-    for delay in range(80):
-        case.idle(20)
-        for slot in (47, 48):
-            case.row([case.random_quad(tile(pipe, slot, 0x0C0 + delay), None, range(1))
-                      for pipe in range(4)])
-        case.idle(delay)
+    ops = state_ops_address(3, 0)
+    for gap in range(1, 129):
         case.core_reset(12)
-    case.row([case.random_quad(tile(pipe, 47, 0x120), None, range(1)) for pipe in range(4)])
+        case.core_reset(12, after=gap)
+        case.command(OP_REG, ops, case.model.register_read(ops), REG_AFTER_CORE_RESET, 0xFFFFFFFF)
+        for slot in (47, 48):
+            case.row([case.random_quad(tile(pipe, slot, 0x0C0 + gap), None, range(1))
+                      for pipe in range(4)])
+        case.sync()
+        case.row([case.random_quad(tile(pipe, 49, 0x0C0 + gap), None, range(1)) for pipe in range(4)])
+    case.row([case.random_quad(tile(pipe, 47, 0x150), None, range(1)) for pipe in range(4)])
     case.memory_check()
     return case
 
