@@ -1,52 +1,270 @@
-# Top routed repair, reroute, fill and final database
+# Top routed ECO rounds
 #
-# The partition's ECO stage (eco.tcl) tears up only the nets of new and moved cells and routes them
-# again incrementally. At the top that was about 10,000 nets, and the incremental global route of
-# them ran 77 minutes without ending (run r20). This stage repairs on extracted parasitics as
-# eco.tcl does, then tears up every signal wire and routes the whole top again: global route with
-# the settings of the global route stage, then detailed route.
+# Every round judges the routed top on extracted parasitics, changes what it must, legalizes only
+# the changed cells, tears up only their nets, routes those again (incremental global and detailed
+# route) and extracts again. The clock rounds come first, so that the signal rounds repair against
+# the routed tree, and the signal rounds never touch a clock net. In run r23 this stage instead
+# repaired on estimates and then routed the whole top again, which took the repair's -49.3 ps of
+# setup to -236.5 ps.
 
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/config_$::env(LEVEL).tcl
 source flow/cts_zrop_pipes.tcl
+source flow/clock_balance.tcl
 set out_dir $::env(BUILD_DIR)
 set reports $out_dir/reports
 load_corner_stage $out_dir/5_2_route.odb 1
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# Find what routing left
-# The round judges on extracted parasitics, from a session of its own, because extraction here
-# would drop the router's patches from the database in memory.
-set ::env(EXTRACT_ODB) $out_dir/5_2_route.odb
-set ::env(EXTRACT_SPEF) $out_dir/5_2_route.spef
-exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner SS $out_dir/5_2_route.spef
-read_spef -corner FF $out_dir/5_2_route.spef
-proc eco_figures {when} {
-  puts [format "eco: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $when \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# Reserve routing resources as the global route stage does
+set_global_routing_layer_adjustment M3-[lindex $routing_layers end] 0.25
+set_global_routing_layer_adjustment M2 0.50
+
+# Round helpers
+
+# Extract the database in memory
+# Extraction runs in a session of its own on a written copy, because extraction here would drop
+# the router's patches from the database in memory.
+proc eco_extract {name} {
+  global out_dir
+  write_db $out_dir/5_3_$name.odb
+  set ::env(EXTRACT_ODB) $out_dir/5_3_$name.odb
+  set ::env(EXTRACT_SPEF) $out_dir/5_3_$name.spef
+  exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner SS $out_dir/5_3_$name.spef
+  read_spef -corner FF $out_dir/5_3_$name.spef
 }
-eco_figures "routed"
-report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before.txt
-report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_hold_before.txt
 
-# Balance the routed register tree
-# The tree stage balances the top's registers on placement estimates, with delay buffers
-# (clkpad_*) in front of early subtrees (flow/clock_balance.tcl). On the routed top the registers
-# spread from 734 to 1,091 ps at SS (run r20): the west column's branch, which carried three of
-# those buffers, came out the latest, with stages of 56 to 67 ps where the pipe links' branch had
-# 25 to 34, and a distributor queue's register was clocked 236 ps after the link that it feeds.
-# On the extracted parasitics, each delay buffer whose removal keeps every sink below it at or
-# after the median sink arrival is removed, from the root down; then each subtree whose latest sink
-# is early of the median gets delay buffers in front of it, as the tree stage does. Both kinds of
-# change leave the new or merged nets without extracted parasitics, so their wires are not counted
-# until the stage routes and extracts again.
-source flow/clock_balance.tcl
+proc eco_figures {when} {
+  set figures [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts [format "eco: %s, setup %.1f ps (TNS %.1f ns), hold %.1f ps, %d slew and %d capacitance violations" $when \
+    [lindex $figures 0] [expr {[lindex $figures 4] / 1000.0}] [lindex $figures 1] [lindex $figures 2] [lindex $figures 3]]
+  return $figures
+}
 
-# The pipes' clock pins are balanced on their own below, with their insertion delay.
+# Note every cell's master and location
+proc eco_note_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Legalize new and resized cells only
+# Unchanged cells are locked. The changed ones are padded by two sites on each side, because a new
+# cell next to a flop took the access point of the flop's scan input (DRT-1231 in trial r23a).
+proc eco_legalize {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 2 2
+  }
+  global_connect
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $changed]
+}
+
+# Tear up the wires of every net of a changed cell
+# A net that took the loads of a removed buffer (::eco_rejoined) is torn up too.
+set ::eco_rejoined {}
+proc eco_tear_up {before} {
+  set touched $::eco_rejoined
+  set ::eco_rejoined {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
+}
+
+# Detailed route with pin access retries
+# An unchanged pin next to a changed cell can lose its access point in the incremental detailed
+# route, which then stops (DRT-1231, on a flop's scan pin in trial r23a and on a queue flop's scan
+# enable in trial r24a). The nets of that cell and of its neighbours within 2 um are torn up too
+# and the route is run again, which computes the pin access anew, up to three times. In r24a the
+# second attempt ran through.
+proc eco_detailed_route {name} {
+  global reports
+  set block [ord::get_db_block]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_${name}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed route of round $name stopped: $message"
+    }
+    set torn 0
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin
+      set inst_name [regsub {/[^/]+$} $pin {}]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no cell for pin $pin after DRT-1231"
+      }
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+            || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach
+            || [[$other getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr torn
+          }
+        }
+      }
+      puts "eco: DRT-1231 on $pin"
+    }
+    puts "eco: wires of $torn more nets torn up around [llength $pins] pins, routing round $name again"
+  }
+}
+
+# Route the torn nets
+# The global route is incremental where a round tore up at most 3,000 nets: 2,884 took minutes in
+# trial r23a, but 10,095 ran 77 minutes without ending in run r20 and 5,206 over 20 minutes in trial
+# r24a, all in FastRoute's maze routing of the congested west column. A larger round closes the
+# incremental session without capacity (pattern routes only, in seconds) and then routes every net
+# globally as the global route stage does, in about 15 minutes. Either way the detailed router
+# routes only the torn nets and keeps every other net's wires.
+proc eco_route {name count} {
+  global reports routing_layers congestion_iterations grt_resistance_aware
+  set block [ord::get_db_block]
+  if {$count <= 3000} {
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+      -congestion_report_file $reports/eco_${name}_congestion.rpt
+  } else {
+    global_route -end_incremental -infinite_cap
+    set route_options {}
+    if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+      lappend route_options -resistance_aware
+    }
+    puts "eco: $count nets torn up, every net routed globally again"
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+      -congestion_report_file $reports/eco_${name}_congestion.rpt {*}$route_options
+  }
+  set markers [eco_detailed_route $name]
+
+  # Route again around what is left
+  # The detailed router keeps the unchanged nets' wires, so a torn net that it cannot finish without
+  # a short to one of them stays in violation (256, mostly shorts of clock nets in the west column,
+  # in trial r24a). Every net named in a violation is torn up and the route is run again, up to
+  # twice.
+  for {set pass 0} {$markers > 0 && $pass < 2} {incr pass} {
+    set named {}
+    foreach {all net_name} [regexp -all -inline {net:(\S+)} [exec cat $reports/eco_${name}_drc.rpt]] {
+      lappend named $net_name
+    }
+    set torn 0
+    foreach net_name [lsort -unique $named] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr torn
+    }
+    if {$torn == 0} {
+      break
+    }
+    puts "eco: round $name left $markers violations, wires of the $torn nets in them torn up, routing again"
+    set markers [eco_detailed_route $name]
+  }
+  puts "eco: round $name routed, $markers violations left"
+  return $markers
+}
+
+# Remember the database of the best round
+proc eco_keep {name figures markers} {
+  set ::eco_best [list $name $figures $markers]
+}
+
+# Clock tree by role
+# Each buffer on the clock is a trunk buffer, a leaf buffer (it drives a register, a clock gate,
+# a memory or a pipe), a balancing delay (clkpad_*) or a clock-pin pad (clkbuf_eco_*).
+proc eco_clock_report {path when} {
+  set roles [dict create trunk 0 leaf 0 balancing 0 pin_pad 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set input [clock_node_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match clkpad_* $name]} {
+      dict incr roles balancing
+    } elseif {[string match clkbuf_eco_* $name]} {
+      dict incr roles pin_pad
+    } else {
+      set output [clock_node_output $inst]
+      set leaf 0
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal] && [clock_node_input [$iterm getInst]] eq "NULL"} {
+            set leaf 1
+          }
+        }
+      }
+      dict incr roles [expr {$leaf ? "leaf" : "trunk"}]
+    }
+  }
+  set values [lsort -real [dict values [clock_sink_arrivals clk SS]]]
+  set line [format "%s: %d trunk, %d leaf, %d balancing delay and %d pin pad buffers, registers at SS from %.1f to %.1f ps, mean %.1f ps" \
+    $when [dict get $roles trunk] [dict get $roles leaf] [dict get $roles balancing] [dict get $roles pin_pad] \
+    [lindex $values 0] [lindex $values end] [mean_clock_arrival clk SS]]
+  set report [open $path a]
+  puts $report $line
+  close $report
+  puts "eco: clock tree $line"
+}
+
+# The pipes' clock pins are balanced on their own, with their insertion delay.
 rename clock_sink_arrivals clock_sink_arrivals_all
 proc clock_sink_arrivals {clock corner} {
   set arrivals [clock_sink_arrivals_all $clock $corner]
@@ -57,6 +275,24 @@ proc clock_sink_arrivals {clock corner} {
   }
   return $arrivals
 }
+
+# Judge the routed top
+set ::env(EXTRACT_ODB) $out_dir/5_2_route.odb
+set ::env(EXTRACT_SPEF) $out_dir/5_3_routed.spef
+exec openroad -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner SS $out_dir/5_3_routed.spef
+read_spef -corner FF $out_dir/5_3_routed.spef
+set figures [eco_figures "routed"]
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_hold_before.txt
+if {![regexp {router_violations (\d+)} [exec cat $reports/route_summary.txt] -> markers]} {
+  error "eco: no router count in $reports/route_summary.txt"
+}
+file delete -force $reports/eco_clock.txt
+eco_clock_report $reports/eco_clock.txt "routed"
+eco_keep routed $figures $markers
+
+# Clock rounds
 
 # Earliest sink below each node, filled into ::clock_earliest
 proc clock_earliest_subtree {node net arrivals} {
@@ -103,6 +339,7 @@ proc clock_remove_buffer {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+  lappend ::eco_rejoined $input
 }
 
 # Remove late delay buffers, from the root down
@@ -155,6 +392,7 @@ proc clock_unpad {clock corner percent unit} {
     clock_unpad_node $child 0.0 $target $unit
   }
   puts [format "eco: %s target %.1f ps, %d delay buffers removed" $corner $target $::clock_unpads]
+  return $::clock_unpads
 }
 
 proc clock_spread {clock when} {
@@ -164,117 +402,150 @@ proc clock_spread {clock when} {
     [clock_percentile $values 50]]
 }
 
-clock_spread clk "routed"
-clock_unpad clk SS 50 20.0
-clock_spread clk "late delay buffers removed"
-set ::clock_pads 100000
-clock_balance_pass clk SS 50 20.0 20.0 BUFx2_ASAP7_75t_L
-clock_spread clk "early subtrees delayed"
-
 # Delay the early pipes and memories
-# The pipes' clock taps are chosen on placement estimates in the tree stage. On the routed top the
-# top's registers came out at a mean of 843.5 ps at SS, and the pipes' registers 278 to 327 ps
-# before that (run r20): every path from a pipe into the top missed hold, by up to 228 ps at FF.
-# On the extracted parasitics, each pipe whose clock pin plus its view's insertion delay is early
-# on the top's registers' mean gets buffers in front of its pin, and each memory whose clock pin is
-# early gets them too. The new nets have no extracted parasitics, so each buffer's delay is judged
-# without its wire; they stand beside the pin once legalized.
-set registers [mean_clock_arrival clk SS]
-set insertion [view_insertion $extra_libs(SS)]
-set index 0
-foreach pin [get_pins u_pipe*/clk] {
-  set before [clock_arrival $pin SS]
-  set count [pad_clock_pin $pin [expr {$registers - $insertion}] BUFx2_ASAP7_75t_L clkbuf_eco_pipe_$index 32 {}]
-  puts [format "eco: %s at %.1f ps, %.1f ps after %d buffers, wanted %.1f ps" [get_full_name $pin] \
-    $before [clock_arrival $pin SS] $count [expr {$registers - $insertion}]]
-  incr index
-}
-set index 0
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
+# The pipes' clock taps are chosen on placement estimates in the tree stage. Each pipe whose clock
+# pin plus its view's insertion delay is early on the top's registers' mean gets buffers in front
+# of its pin, and each memory whose clock pin is early gets them too. A new buffer's own wire is
+# not counted until the round routes and extracts, and routed pads came out up to 18 ps later than
+# judged (trial r24a), so the first round aims 20 ps short and the second tops up with the wires.
+proc clock_pad_pins {round short} {
+  global extra_libs
+  set block [ord::get_db_block]
+  set registers [expr {[mean_clock_arrival clk SS] - $short}]
+  set insertion [view_insertion $extra_libs(SS)]
+  set added 0
+  set index 0
+  foreach pin [get_pins u_pipe*/clk] {
+    set before [clock_arrival $pin SS]
+    set count [pad_clock_pin $pin [expr {$registers - $insertion}] BUFx2_ASAP7_75t_L clkbuf_eco_${round}_pipe_$index 32 {}]
+    puts [format "eco: %s at %.1f ps, %.1f ps after %d buffers, wanted %.1f ps" [get_full_name $pin] \
+      $before [clock_arrival $pin SS] $count [expr {$registers - $insertion}]]
+    incr added $count
+    incr index
   }
-  set pin [get_pins "[$inst getName]/clk"]
-  set before [clock_arrival $pin SS]
-  set count [pad_clock_pin $pin $registers BUFx2_ASAP7_75t_L clkbuf_eco_memory_$index 8 {}]
-  puts [format "eco: %s at %.1f ps, %.1f ps after %d buffers, wanted %.1f ps" [get_full_name $pin] \
-    $before [clock_arrival $pin SS] $count $registers]
-  incr index
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    set before [clock_arrival $pin SS]
+    set count [pad_clock_pin $pin $registers BUFx2_ASAP7_75t_L clkbuf_eco_${round}_memory_$index 8 {}]
+    if {$count} {
+      puts [format "eco: %s at %.1f ps, %.1f ps after %d buffers, wanted %.1f ps" [get_full_name $pin] \
+        $before [clock_arrival $pin SS] $count $registers]
+    }
+    incr added $count
+    incr index
+  }
+  return $added
 }
-eco_figures "clock pins delayed"
+
+# Balance the routed register tree
+# The tree stage balances the top's registers on placement estimates, with delay buffers (clkpad_*)
+# in front of early subtrees. On the routed top the first round removes each delay buffer whose
+# removal keeps every sink below it at or after the median, from the root down, then delays each
+# subtree whose latest sink is early of the median, as the tree stage does. Every clock round pads
+# the pipes' and memories' pins, and a second round judges the first round's buffers with their
+# routed wires.
+set ::clock_pads 100000
+for {set round 1} {$round <= 2} {incr round} {
+  set before [eco_note_cells]
+  global_route -start_incremental
+  clock_spread clk "clock round $round"
+  set changes 0
+  if {$round == 1} {
+    incr changes [clock_unpad clk SS 50 20.0]
+    set pads $::clock_pads
+    clock_balance_pass clk SS 50 20.0 20.0 BUFx2_ASAP7_75t_L
+    incr changes [expr {$::clock_pads - $pads}]
+  }
+  incr changes [clock_pad_pins $round [expr {$round == 1 ? 20.0 : 0.0}]]
+  if {$changes == 0} {
+    global_route -end_incremental
+    puts "eco: clock round $round changes nothing"
+    break
+  }
+  eco_legalize $before
+  set torn [eco_tear_up $before]
+  puts "eco: clock round $round, $changes buffers added or removed, [llength $torn] nets to reroute"
+  set markers [eco_route clock$round [llength $torn]]
+  eco_extract clock$round
+  set figures [eco_figures "after clock round $round"]
+  eco_clock_report $reports/eco_clock.txt "after clock round $round"
+  eco_keep clock$round $figures $markers
+}
+report_clock_groups $reports/eco_clock_groups.txt
+
+# Signal rounds
+
+# Keep the tree out of the signal rounds
+# Registers, clock gates and latches are barred from resizing, so that no clock net is torn up.
+# Marking them dont_touch instead stopped slew repair, which then could not buffer their D pins
+# (RSZ-3006 in trial r24a).
+set sequential {}
+foreach pattern {DFF* SDF* ICG* DHL* DLL* ASYNC_DFF*} {
+  set sequential [concat $sequential [get_lib_cells -quiet */$pattern]]
+}
+set_dont_use $sequential
+puts "eco: [llength $sequential] sequential library cells barred from resizing"
 
 # Repair on the extracted parasitics
-# Changed nets are judged on wire-load estimates (EST-0027), since the session holds no route for
-# them. Setup is repaired at the worst 30% of the failing endpoints, three times the tree stage's
-# share: on r20's routed database, after the clock steps above, repair_design, setup repair at 10%
-# (183 of 1,837 endpoints) and hold repair took 6 minutes at 6 threads, from -513.1 ps to
-# -160.2 ps of setup and from -129.0 ps to -43.2 ps of hold (trial r22b, see runs/).
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 30
-repair_hold $hold_margin
-eco_figures "repaired"
-global_connect
-legalize
-check_placement -verbose
-
-# Route again
-# Every signal wire is torn up and the top is routed as in the global and detailed route stages,
-# with their layer adjustments and options.
-set torn 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# Setup is repaired at the worst 30% of the failing endpoints. Hold repair keeps 20 ps of setup
+# slack at every path it delays, because a delay cell on an input's trunk in run r23 cost a quad
+# input 227 ps at an early-clocked enable register. Only moves that keep every unchanged cell's
+# pins on their nets are allowed, so that the wires to tear up are those of new and resized cells.
+set limit 3
+for {set round 1} {$round <= $limit} {incr round} {
+  lassign $figures setup hold slews caps
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+    puts "eco: nothing left to repair"
+    break
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr torn
+  set before [eco_note_cells]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 30 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 20
+  set_dont_use $delay_cells
+  eco_figures "round $round repaired, on extracted and estimated parasitics"
+  set changed [eco_legalize $before]
+  set torn [eco_tear_up $before]
+  puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
+  set round_markers [eco_route signal$round [llength $torn]]
+  eco_extract signal$round
+  set round_figures [eco_figures "after round $round"]
+
+  # Keep the round only where it helped
+  # A round is worse when setup or hold is more than 2 ps worse than before it, slew misses grew,
+  # or it left more router violations.
+  lassign $round_figures new_setup new_hold new_slews
+  if {$new_setup < $setup - 2.0 || $new_hold < $hold - 2.0 || $new_slews > $slews || $round_markers > $markers} {
+    puts "eco: round $round made things worse, the stage keeps round [lindex $::eco_best 0]"
+    break
+  }
+  eco_keep signal$round $round_figures $round_markers
+  set figures $round_figures
+  set markers $round_markers
+  if {$new_setup < $setup + 1.0 && $new_hold < $hold + 1.0 && $new_slews >= $slews} {
+    puts "eco: round $round gained less than 1 ps, no more rounds"
+    break
   }
 }
-puts "eco: wires of $torn nets torn up"
-set_global_routing_layer_adjustment M3-[lindex $routing_layers end] 0.25
-set_global_routing_layer_adjustment M2 0.50
-set route_options {}
-if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
-  lappend route_options -resistance_aware
-}
-pin_access
-file delete -force $reports/eco_congestion.rpt
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt -verbose {*}$route_options
-if {[file exists $reports/eco_congestion.rpt] && [file size $reports/eco_congestion.rpt] > 0} {
-  write_db $out_dir/5_3_eco_overflow.odb
-  error "eco: overflow left after $congestion_iterations rounds, see $reports/eco_congestion.rpt"
-}
-estimate_parasitics -global_routing
-eco_figures "global route"
-puts "eco: detailed routing on $flow_threads threads"
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -droute_end_iter 64 \
-  -verbose 1
-set markers [drt::detailed_route_num_drvs]
-puts "eco: $markers violations left"
-check_antennas -report_file $reports/eco_antennas.txt
+lassign $::eco_best best best_figures best_markers
+puts "eco: best round $best, setup [lindex $best_figures 0] ps, hold [lindex $best_figures 1] ps, $best_markers router violations"
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_after.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_hold_after.txt
 
-# Fill the rows
-# Filler only, because decap cells added after routing can break spacing to the wires. The placer
-# wants a filler of every threshold voltage that stands in the rows (DPL-0050).
-set fillers {}
-foreach flavour {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+# Fill and write the best round
+# The fill runs in a session of its own on the best round's database, which may be an earlier
+# round than the one in memory.
+set ::env(ECO_ODB) [expr {$best eq "routed" ? "$out_dir/5_2_route.odb" : "$out_dir/5_3_$best.odb"}]
+set ::env(ECO_SPEF) $out_dir/5_3_$best.spef
+set ::env(ECO_MARKERS) $best_markers
+exec openroad -no_splash -exit flow/eco_fill.tcl >@ stdout 2>@ stderr
+foreach path [glob -nocomplain $out_dir/5_3_*.odb $out_dir/5_3_*.spef] {
+  file delete $path
 }
-filler_placement $fillers
-check_placement
-global_connect
-
-# Write the final database, DEF and netlist
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out_dir/6_final.v
-write_summary $reports/eco_summary.txt 6_final
-set summary [open $reports/eco_summary.txt a]
-puts $summary "router_violations $markers"
-close $summary
-puts "eco: wrote $out_dir/6_final.odb, 6_final.def and 6_final.v"
