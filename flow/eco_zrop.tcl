@@ -167,25 +167,25 @@ proc eco_detailed_route {name} {
 }
 
 # Route the torn nets
-# The global route is incremental where a round tore up at most 3,000 nets: 2,884 took minutes in
-# trial r23a, but 10,095 ran 77 minutes without ending in run r20 and 5,206 over 20 minutes in trial
-# r24a, all in FastRoute's maze routing of the congested west column. A larger round closes the
-# incremental session without capacity (pattern routes only, in seconds) and then routes every net
-# globally as the global route stage does, in about 15 minutes. Either way the detailed router
-# routes only the torn nets and keeps every other net's wires.
-proc eco_route {name count} {
+# The clock rounds and the later signal rounds route their torn nets globally in the incremental
+# session that they opened before their changes, as 2,884 nets took minutes in trial r23a. The
+# incremental route of more ran without ending, in FastRoute's maze routing of the congested west column (10,095 nets for 77
+# minutes in run r20, 5,206 for over 30 minutes in trial r24a, with or without capacity), so the
+# first signal round, which repairs the most, opens no session and routes every net globally as
+# the global route stage does. Either way the detailed router routes only the torn nets and keeps
+# every other net's wires.
+proc eco_route {name incremental} {
   global reports routing_layers congestion_iterations grt_resistance_aware
   set block [ord::get_db_block]
-  if {$count <= 3000} {
+  if {$incremental} {
     global_route -end_incremental -congestion_iterations 10 -allow_congestion \
       -congestion_report_file $reports/eco_${name}_congestion.rpt
   } else {
-    global_route -end_incremental -infinite_cap
     set route_options {}
     if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
       lappend route_options -resistance_aware
     }
-    puts "eco: $count nets torn up, every net routed globally again"
+    puts "eco: round $name routes every net globally"
     global_route -congestion_iterations $congestion_iterations -allow_congestion \
       -congestion_report_file $reports/eco_${name}_congestion.rpt {*}$route_options
   }
@@ -469,7 +469,7 @@ for {set round 1} {$round <= 2} {incr round} {
   eco_legalize $before
   set torn [eco_tear_up $before]
   puts "eco: clock round $round, $changes buffers added or removed, [llength $torn] nets to reroute"
-  set markers [eco_route clock$round [llength $torn]]
+  set markers [eco_route clock$round 1]
   eco_extract clock$round
   set figures [eco_figures "after clock round $round"]
   eco_clock_report $reports/eco_clock.txt "after clock round $round"
@@ -503,7 +503,9 @@ for {set round 1} {$round <= $limit} {incr round} {
     break
   }
   set before [eco_note_cells]
-  global_route -start_incremental
+  if {$round > 1} {
+    global_route -start_incremental
+  }
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 30 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -514,7 +516,7 @@ for {set round 1} {$round <= $limit} {incr round} {
   set changed [eco_legalize $before]
   set torn [eco_tear_up $before]
   puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
-  set round_markers [eco_route signal$round [llength $torn]]
+  set round_markers [eco_route signal$round [expr {$round > 1}]]
   eco_extract signal$round
   set round_figures [eco_figures "after round $round"]
 
