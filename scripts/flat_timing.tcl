@@ -54,11 +54,32 @@ if {[llength $pipes] != 4} {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances with $pipes"
 
-# Read parasitics, each pipe copy under its instance
-foreach pipe $pipes {
-  read_spef -path $pipe $pipe_run/parasitics/$corner.spef
+# Merge the parasitics of both levels
+# OpenSTA keeps the parasitics of a net under the highest net it connects to, so a net that crosses a
+# pipe edge, read from two files, keeps one side only. The merged SPEF joins both sides at the pin.
+# FLAT_SPEF names a merged file to read as it is, for example a damaged one to see the checks fail.
+set spef [setting FLAT_SPEF ""]
+if {$spef eq ""} {
+  set spef $out_dir/zrop_flat_$corner.spef
+  set merge [list python3 scripts/merge_spef.py $top_run/parasitics/$corner.spef $spef \
+    --partition $pipe_run/parasitics/$corner.spef {*}$pipes]
+  if {[catch {exec {*}$merge >@ stdout 2>@ stderr}]} {
+    puts "flat_timing: FAIL scripts/merge_spef.py could not merge the parasitics"
+    exit 1
+  }
+} elseif {![file readable $spef]} {
+  puts "flat_timing: FAIL no file $spef"
+  exit 1
 }
-read_spef $top_run/parasitics/$corner.spef
+puts "flat_timing: reading parasitics from $spef"
+sta::redirect_string_begin
+read_spef $spef
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {[regexp {Warning|Error} $messages]} {
+  puts "flat_timing: FAIL read_spef reported problems with $spef"
+  exit 1
+}
 
 # Read the top's constraints
 # The clocks are propagated before the SDC is read, so that its port budgets count from the mean
@@ -86,8 +107,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Count loaded nets without parasitics
 # A port or tie output that drives nothing has no net in the SPEF, so only drivers with a load count.
-# A net that crosses a pipe edge keeps the parasitics of its driver's side only, which OpenSTA
-# reports as partly annotated, so only partly annotated nets within one level count.
+# A partly annotated net leaves some loads without wire, and one whose loads lie across a pipe edge
+# was not joined at the pin.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -106,11 +127,11 @@ foreach driver [split [string trim $listed] \n] {
     set object [get_pins -quiet $driver]
     set net [get_nets -quiet -of_objects $object]
   }
-  if {![llength $object] || ([llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+  if {![llength $object] || ([llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
     lappend unannotated $driver
   }
 }
-set crossing 0
+set unjoined {}
 foreach line [split $partly \n] {
   if {[regexp {^ (\S+)$} $line -> driver]} {
     set driver_level top
@@ -121,16 +142,22 @@ foreach line [split $partly \n] {
     if {$load_level eq $driver_level} {
       lappend unannotated "$driver to $load"
     } else {
-      incr crossing
+      lappend unjoined "$driver to $load"
     }
   } elseif {[string trim $line] ne ""} {
     puts "flat_timing: FAIL unparsed annotation line: $line"
     exit 1
   }
 }
-puts "flat_timing: [llength $unannotated] loaded drivers without parasitics, $count drive nothing, $partial partly annotated with $crossing loads across a pipe edge"
+puts "flat_timing: [llength $unannotated] loaded drivers without parasitics, $count drive nothing, [llength $unjoined] loads across a pipe edge without wire"
 
 set failures {}
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+}
+if {[llength $unjoined]} {
+  lappend failures "[llength $unjoined] loads of crossing nets not joined at the pipe edge, first [lindex $unjoined 0]"
+}
 set flat_loaded 1
 
 # Report setup at the slow corner and hold at the fast one
@@ -148,9 +175,6 @@ if {"timing" in $checks} {
   }
   puts [format "flat_timing: %s worst slack %.1f ps, total %.1f ps, paths in %s" $check $worst $total $report]
   report_checks -path_delay $side -group_path_count 5 -format end -digits 1
-  if {[llength $unannotated]} {
-    lappend failures "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
-  }
   if {$worst < 0} {
     lappend failures [format "%s slack %.1f ps at %s" $check $worst $corner]
   }
