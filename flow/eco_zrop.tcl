@@ -495,7 +495,7 @@ puts "eco: [llength $sequential] sequential library cells barred from resizing"
 # slack at every path it delays, because a delay cell on an input's trunk in run r23 cost a quad
 # input 227 ps at an early-clocked enable register. Only moves that keep every unchanged cell's
 # pins on their nets are allowed, so that the wires to tear up are those of new and resized cells.
-set limit 3
+set limit 2
 for {set round 1} {$round <= $limit} {incr round} {
   lassign $figures setup hold slews caps
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
