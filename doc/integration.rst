@@ -10,10 +10,12 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r23). The top of the frozen RTL
-(890e450, flow 8e8fcaf) has been routed to GDS and run through sign-off in
-run r23, where it passes DRC, LVS, equivalence, the grid and IR drop but
-misses its setup, hold, clock skew and slew limits. Every measured figure
+and again on every rebuild up to run r24). The top of RTL 890e450 (flow
+8e8fcaf) has been routed to GDS and run through sign-off in run r23, where it
+passes DRC, LVS, equivalence, the grid and IR drop but misses its setup,
+hold, clock skew and slew limits. The RTL has since changed once, at the
+register port crossing (a2cf2d7), and the top of that RTL has not yet been
+through its ECO stage and sign-off (run r24). Every measured figure
 below names its run. Figures from run r23 that miss a limit are still open
 and are listed at the end.
 
@@ -408,10 +410,13 @@ RTL, and none has been re-measured since.
      - no passing run of the top to record
      - Follows from the rows above.
    * - ``flat_timing``
-     - setup -236.5 ps at SS (TNS -17.3 ns), hold -113.7 ps at FF in the
-       functional mode (TNS -118.7 ns) and -80.5 ps at FF in shift
+     - setup -236.5 ps at SS, hold -59.7 ps at FF in the functional mode
+       and -54.5 ps at FF in shift, on run r23's databases with the nets
+       that cross a partition edge joined
      - The paths of ``zrop:slack``, and the partitions' registers clocked
-       before the top's.
+       before the top's. Sign-off on the partition's view reads -50.9 ps,
+       because the view lumps the pipe's clock-pin load on the top's pad
+       buffer.
    * - ``clock_skew``
      - partitions' registers 63.3 to 178.4 ps (SS) and 69.8 to 140.8 ps
        (FF) before the top's, pipe 2 the earliest, and their memories up to

@@ -639,6 +639,14 @@ RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message, and the bench, coverage and mutants are judged
 again on it.
 
+One change followed the freeze, at a2cf2d7. The bench's core-reset sweep,
+extended to every cycle around link-up, found a register read acknowledged
+with data 0 across a core reset, because ``core_done_phase`` and
+``core_rdata`` were reset while the register side still saw the done level of
+the access before the reset. Both registers now have no reset. On a2cf2d7 the
+bench passes all twelve runs, and ``signoff`` (CI) gives the same coverage
+and mutant figures as at 890e450.
+
 Measured
 ~~~~~~~~
 

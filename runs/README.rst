@@ -12,8 +12,10 @@ r13, and r19's top after the tree with placement parasitics and on the
 global route like r13, r20's top by ``signoff`` on its routed database
 without the ECO round, r21's top on the global route after slew
 repair, r22's top on the global route after slew and setup repair,
-and r23's top on the global route before any repair and by ``signoff`` on
-its final database after the ECO stage. Hold is at FF. Overflow is
+r23's top on the global route before any repair and by ``signoff`` on
+its final database after the ECO stage, and r24's top on the global route
+before any repair and on its extracted routed database before the ECO
+rounds (stage "route"). Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -48,6 +50,9 @@ r22   zrop         grt       -237.0     -80.8      -87.3     0        n/a    61,
 r23   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
 r23   zrop         grt       -85.1      -15.2      -21.1     0        n/a    60,491   890e450
 r23   zrop         signoff   -236.5     -23.2      -50.9     0        0      62,139   890e450
+r24   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
+r24   zrop         grt       -67.3      -9.7       -19.1     0        n/a    60,402   a2cf2d7
+r24   zrop         route     -166.6     -43.5      -86.2     0        0      60,402   a2cf2d7
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -118,6 +123,12 @@ Records
   the end for the first time, the top's GDS of the frozen RTL and its
   full ``signoff`` run, why the ECO's repair did not survive the full
   reroute, and an incremental ECO round on the final database.
+- ``r24_top_eco_rounds.rst``: run r24 and trial r24a; the core reset fix in
+  the register port crossing found by the new reset sweep, the select gates
+  held in the link band, the partition signed off again with the scan
+  exception, where the top's added cells come from, and the first ECO rounds
+  on the routed database with the faults they met (pin access, shorts left
+  by the incremental detailed route, slow incremental global route).
 
 Mutant survivors
 ----------------

@@ -19,24 +19,26 @@ columns with their pins facing inward, the input queue (blue) and tag table
 
 The design is **not signed off**. The partition passes `signoff` in full
 (SIGNOFF PASS, run r09, rebuilt from an empty build folder four times since
-with the same figures, last in run r23 on the frozen RTL). The top of the
-frozen RTL has been routed through its ECO stage to GDS with no router
-violation and run through `signoff` in full (run r23): DRC, LVS,
-equivalence, netlist simulation, constraints and the grid pass, and it
-misses setup by 236.5 ps (555 endpoints) and hold by 50.9 ps (615
-endpoints), with slew, clock and IR misses listed in `signoff/pending`.
+with the same figures, and run again in r24 with its functional-mode scan
+exception). The last top run through `signoff` in full is r23, on the RTL
+before the core reset fix of a2cf2d7: DRC, LVS, equivalence, netlist
+simulation, constraints, the grid and IR drop pass, and it misses setup by
+236.5 ps (555 endpoints) and hold by 50.9 ps (615 endpoints), with slew and
+clock misses listed in `signoff/pending`. Run r24 rebuilt the top on the
+fixed RTL through detailed routing (-166.6 ps and -86.2 ps extracted, no
+router violation), and its new ECO rounds did not finish within the run.
 See "Status" below.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `signoff --only bench`, 55b481d |
-| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, 55b481d |
+| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 |
+| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
-| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`); flat across the hierarchy -236.5 ps setup and -113.7 ps hold (`scripts/flat_timing.tcl`) | run r23 (flow 8e8fcaf, RTL 890e450) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`, run r23); flat across the hierarchy -236.5 ps setup and -59.7 ps hold on r23's databases (`scripts/flat_timing.tcl` with the partition-edge nets joined); run r24 before its ECO rounds -166.6 ps and -86.2 ps | runs r23 (RTL 890e450) and r24 (RTL a2cf2d7) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 14,000 estimated | 41,714 after synthesis, 60,491 after the clock tree, 62,139 routed | run r23 |
+| top cells | about 42,000 planned, at most 84,000 | 41,920 after synthesis, 60,402 after the clock tree (r24); 62,139 routed (r23) | runs r23, r24 |
 | SLVT share | at most 32% of cells | 8.8% (partition, routed), 7.6% (top, routed) | runs r09, r23 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
@@ -117,78 +119,79 @@ committed.
 
 Closed: the specification, interface, cache map, review table and protocol
 models; the full RTL of both levels; the self-checking testbench, twelve runs
-passing at both levels with the rate and latency goals met; mutants (both
-levels above the bars) and coverage (above 99% at both levels) in CI; the
-partition routed, with its views, and signed off in full in both modes
-(SIGNOFF PASS, run r09, and again on rebuilds from an empty build folder,
-last in run r23 on the frozen RTL, with the same figures); the top of the
-frozen RTL routed through its ECO stage and merged to GDS, with DRC, LVS,
-equivalence, RTL match, netlist simulation, crossings, structure,
-constraints, exceptions, grid, macros, placement, routing, power and static
-IR drop passing in its full `signoff` run (run r23); the scan shift
-simulation through every chain of both levels, the floorplan check and the
-withdrawn-shape check on the routed databases of run r23; the four-state
-reset simulation at both levels; and CI.
+passing at both levels with the rate and latency goals met, its core-reset
+sweep now covering every cycle around link-up; mutants (both levels above the
+bars) and coverage (above 99% at both levels) in CI; the partition routed,
+with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
+to r24, the same figures each time); the top of RTL 890e450 routed to GDS and
+run through `signoff` in full (run r23), with DRC, LVS, equivalence, RTL
+match, netlist simulation, crossings, structure, constraints, exceptions,
+grid, macros, placement, routing, power and static IR drop passing; the scan
+shift simulation through every chain of both levels, the floorplan check and
+the withdrawn-shape check on run r23's databases; the four-state reset
+simulation at both levels; `make handoff` at the partition; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing on its final database (run r23, `make top` from an
-  empty build folder, flow 8e8fcaf): `signoff` gives setup -236.5 ps at SS
-  (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints), 1,009
-  pins over the slew limit at SS, port register skew of 108 ps against
-  45.5 ps on 3 of 1,642 port registers, and 82.7 ps of clock slew on one
-  pin against 60 ps. Its ECO stage took the routed top from -184.0 ps and
-  -84.0 ps to -49.3 ps and -24.1 ps on extracted parasitics, but judged
-  every net that it made on wire-load estimates and then routed the whole
-  top again, so the repair did not hold: weak buffers that it put on
-  unrouted long nets, and a hold delay cell on the quad inputs, cost up to
-  200 ps once routed. The worst paths loop from pipe 3's link registers
-  through their select gate, which the placer put in the west column beside
-  the distributor, 320 um away. Fixes named in `runs/r23_top_routed.rst`:
-  the link's select gates held in its link band, and an incremental ECO
-  round with routed nets after the full reroute (trial r23a). Flat timing
-  gives -236.5 ps and -113.7 ps (func) and -80.5 ps of hold in shift, and
-  `clock_skew.tcl` finds the partitions' registers 63 to 178 ps before the
-  top's at SS: the ECO stage pads the pipes' clock pins on estimates without
-  the new nets' wires, and the top's registers read a mean of 707.6 ps at
-  SS in flat timing against the 655.5 ps that the pads were chosen for.
-- The previous top runs: r20 (older RTL) was run through `signoff` on its
-  routed database without an ECO round at -627.0 ps and -227.7 ps, with 12.2% IR
-  drop from a rail without vias; the grid was fixed in r22 and the top now
-  reads 1.90% and 2.02% by `signoff`. See `runs/r20_top_routed.rst` and
-  `runs/r22_top_eco.rst`.
-- The worst setup paths of r20 and r21 ran from the distributor queues'
-  head registers, which drove about 50 loads each through two `BUFx2`,
-  across the north strip to the pipe links. The frozen RTL doubles their
-  copies. Layer assignment that weighs wire resistance
-  (commit 2ec99d3, run r21) took setup before repair on the global route
-  from -413.7 ps to -76.8 ps on the same tree, and -304.1 ps after slew
-  repair. r21 has not been detailed-routed. See `runs/r20_top_routed.rst`.
-  None of r23's ten worst setup paths starts at a head register.
-- The structure and crossings misses of r20 (unused register port bits,
-  scan inputs into the pipes) were configuration. They are listed in
-  `signoff/zrop.toml` since b299c5a, and both checks pass on r20's database
-  with it.
-- At 55b481d (which drops a keep attribute that left 130 cells driving
-  nothing) `co_stall` passes eight gates to its registers instead of four,
-  and misses setup by 72.7 ps after the tree (r19).
+- The top misses timing. Its last full `signoff` run (r23, RTL 890e450)
+  gives setup -236.5 ps at SS (555 endpoints), hold -50.9 ps at FF (615
+  endpoints), 1,009 pins over the slew limit at SS, port register skew of
+  108 ps against 45.5 ps on 3 of 1,642 port registers, and 82.7 ps of clock
+  slew on one pin against 60 ps. Run r24 (RTL a2cf2d7) holds each link's
+  select gates beside their registers, which took the worst loop paths out
+  of the west column (setup on the global route -67.3 ps against r23's
+  -85.1 ps), and read -166.6 ps and -86.2 ps on its extracted routed
+  database.
+- The ECO stage was rebuilt into rounds on the routed database (repair on
+  extracted parasitics, legalize and tear up only what changed, route it
+  again, extract again), as an ECO must not route again what it did not
+  change. It works through its mechanics on the top, but in run r24 its
+  first clock round left 442 router violations (shorts between clock nets
+  in the west column that the incremental detailed route could not clear
+  with the other nets' wires kept), and its first signal round, which tears
+  up over 5,000 nets, needs a full global route. The run did not finish
+  within the session. The stage as committed therefore gives no clean
+  routed top yet; r23's stage, which routed every net again, did.
+- Flat timing now joins the two sides of every net that crosses a partition
+  edge, and on r23's databases reads -59.7 ps of hold against sign-off's
+  -50.9 ps (it read -113.7 ps before). `clock_skew.tcl` found the
+  partitions' registers 63 to 178 ps before the top's in r23 and has not
+  been run with the join.
+- The top's registers sit at about 655 to 670 ps of insertion at SS because
+  they are balanced to the pipes' own 326 ps tree plus the pipe pins'
+  arrival. A short trunk to the four pipe clock pins and a shallower pipe
+  tree would lower it and the OCV pessimism that comes with it. Not tried.
+- `make handoff` has built and read back the partition's views. The top's
+  hand-off has not been run, and its shift-mode SDC files name a later
+  reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
   keep attribute. With the register fixed beside its pin the output path
   does not fail, but its other loads reach across the die.
-- The top's functional `scan_out` budget is 200 ps outside (the project's own
-  choice, as the specification budgets only the four interfaces), so that a
-  chain leaving a partition can cross the die.
+- Setup to and from the scan ports is cut in the functional mode at both
+  levels (at the partition only in sign-off's functional mode), because
+  nothing reads `scan_out` and `scan_en` holds every scan input off there.
+  Hold stays on every scan port, and the shift mode times them at 10 ns. No
+  proof or bench assertion stands behind the cut beyond that reasoning.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
-  clock-gate groups. The reorder of the scan chains by clock skew that cut
-  the top's hold buffers (run r19) has not been applied to the partition,
-  whose flow is kept as signed off.
+  clock-gate groups, and the top's tree stage adds 4,312 hold cells on
+  estimates. The reorder of the scan chains by clock skew that cut the top's
+  hold buffers (run r19) has not been applied to the partition, whose flow
+  is kept as signed off.
 - The partition RTL meets rule S3 of the protocol models only in outcome at
   the ports: one bank pattern is refused a read that S3 allows, which costs a
   cycle of contention.
-- The bench's check of `l2_link_up` is stricter than the interface document:
-  a core reset that falls just before link-up is due lets `l2_link_up` rise
-  for one cycle two edges after the fall, which the interface allows and the
-  bench flags. The reset sweep waits 20 cycles before each reset to avoid it.
+- The core-reset sweep of the bench starts a second reset at every cycle from
+  1 to 128 after the first, around link-up. `make bench` uses the kit's
+  synchronizer cell model, which releases two edges earlier than `signoff`'s
+  bench run (link-up 11 cycles after `rst_n` rises, against 13), and the
+  bench judges the link's low time from the `rst_n` rise, which is looser
+  than the interface document. The bench accepts `reg_ack` up to 24 cycles
+  after a core reset falls, which the interface document now states. The L2
+  model can grant one request credit in the cycle after an `l2_link_up`
+  pulse, while the link is already low.
+- A swap of two banks or of the two macro halves of a bank is not visible at
+  the ports, so no bench run checks those parts of the cache map (see
+  `doc/cache_map.rst`).
 - Five mutants survive at the partition, and one mutant and two control
   mutants at the top; each is argued to change nothing at the ports (the
   arguments are under "Mutant survivors" in `runs/README.rst`), which no
@@ -198,10 +201,11 @@ Open, each with its figure in `signoff/pending`:
   at the same thread count. Of four runs of its global route stage with the
   committed script at 4 threads, one gave the database of run r20 and three
   another (run r22), so a rebuild can give a partition that differs from the
-  one last signed off, and its sign-off must be run again. Run r23, with the
-  partition's detailed route and ECO stage at 12 threads, gave the same
-  sign-off figures.
+  one last signed off, and its sign-off must be run again. Runs r23 and r24
+  used the same partition database.
 
-The RTL is frozen at commit 890e450. A later RTL change needs a reason from
+The RTL was frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
-(see "RTL freeze" in the specification).
+(see "RTL freeze" in the specification). One such change followed: a2cf2d7
+keeps the register port crossing's done phase and read data across a core
+reset, after the bench's new reset sweep failed on the frozen RTL.
