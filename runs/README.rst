@@ -15,7 +15,8 @@ repair, r22's top on the global route after slew and setup repair,
 r23's top on the global route before any repair and by ``signoff`` on
 its final database after the ECO stage, and r24's top on the global route
 before any repair and on its extracted routed database before the ECO
-rounds (stage "route"). Hold is at FF. Overflow is
+rounds (stage "route"), and trial r24b's by the flow's final report on
+extracted parasitics after r23's ECO stage (stage "final"). Hold is at FF. Overflow is
 global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -53,6 +54,7 @@ r23   zrop         signoff   -236.5     -23.2      -50.9     0        0      62,
 r24   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   890e450
 r24   zrop         grt       -67.3      -9.7       -19.1     0        n/a    60,402   a2cf2d7
 r24   zrop         route     -166.6     -43.5      -86.2     0        0      60,402   a2cf2d7
+r24b  zrop         final     -146.0     -14.2      -48.8     0        0      62,099   a2cf2d7
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -128,7 +130,10 @@ Records
   held in the link band, the partition signed off again with the scan
   exception, where the top's added cells come from, and the first ECO rounds
   on the routed database with the faults they met (pin access, shorts left
-  by the incremental detailed route, slow incremental global route).
+  by the incremental detailed route, slow incremental global route), trial
+  r24b (r23's ECO stage on r24's routed top, -146.0 ps and -48.8 ps) and why
+  the partition's global route does not repeat.
+- ``pictures/zrop_route_r24b.png``: trial r24b's final top.
 
 Mutant survivors
 ----------------

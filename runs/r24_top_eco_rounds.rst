@@ -144,3 +144,113 @@ which its scan reorder reports as 500 to 880 steps a chain losing more than
 shorter west-to-link nets (the west pins placed against the distributor rows
 that read them), and hold repair after the tree only on routed parasitics.
 Neither was tried in this run.
+
+Top: ECO rounds in the run
+--------------------------
+
+``make top`` reached the ECO stage (flow 1f03094, two clock rounds and at
+most two signal rounds) 2 hours 45 minutes into the session, and its first
+clock round took 46 minutes without finishing:
+
+.. code-block:: text
+
+   eco: routed, setup -166.6 ps (TNS -43.5 ns), hold -86.2 ps, 5764 slew and 35 capacitance violations
+   eco: clock tree routed: 1563 trunk, 1435 leaf, 612 balancing delay and 0 pin pad buffers, registers at SS from 561.6 to 742.6 ps, mean 669.7 ps
+   eco: SS target 670.2 ps, 24 delay buffers removed
+   clock_balance: SS 15135 sinks from 561.6 to 698.0 ps, target 669.8 ps, 42 delay buffers added
+   eco: u_pipe2/clk at 217.2 ps, 318.3 ps after 5 buffers, wanted 323.0 ps
+   eco: clock round 1, 81 buffers added or removed, 96 nets to reroute
+   [ERROR DRT-1231] Pin u_engine.evict_pair\[209\]_reg/SE does not have access point
+   eco: wires of 114 more nets torn up around 1 pins, routing round clock1 again
+   eco: round clock1 left 442 violations, wires of the 235 nets in them torn up, routing again
+   eco: round clock1 left 442 violations, wires of the 235 nets in them torn up, routing again
+
+The pin access retry worked again. The violations did not: 272 shorts, 112
+end-of-line keep-outs and the rest spacing, between the clock nets of the
+west column (the distributor queues' entry clocks and the west port's lane
+clocks) on M2 to M6, where the delay buffers had been removed and added.
+None of these nets carries a non-default rule. Tearing up every net named
+in a violation and routing again gave the same 442 twice, so the detailed
+router, with every other net's wires kept and the same guides, finds the
+same answer. The run was stopped there.
+
+What this says about the next attempt:
+
+- Changes inside the west column's clock subtrees cannot be routed
+  incrementally among the kept wires there. The clock rounds should pad only
+  at the pipes' and memories' clock pins, which stand in the less crowded
+  north strip, and the subtree balancing should move to the global route
+  stage, where the full detailed route still follows.
+- The first signal round tears up over 5,000 nets, whose incremental global
+  route does not end and whose detailed route after a full global route
+  started from 66,948 violations in trial r24a (stopped in its second
+  iteration). Repair before the detailed route, on the global route's
+  parasitics, would leave the ECO rounds the small differences between
+  those and the extracted ones.
+
+Trial r24b: r23's ECO stage on r24's routed top
+-----------------------------------------------
+
+To get a routed top of the fixed RTL within the session, r23's ECO stage
+(``flow/eco_zrop.tcl`` at c5c0419: clock steps and repair on extracted
+parasitics, then every signal wire torn up and the whole top routed again)
+was run by hand at 12 threads on r24's ``5_2_route.odb``, and ``make top``
+then wrote the final report, picture and GDS. It took 100 minutes, beside the
+partition's global route trials.
+
+.. code-block:: text
+
+   eco: clock pins delayed, setup -167.2 ps, hold -40.6 ps, 5764 slew and 35 capacitance violations
+   eco: repaired, setup -51.5 ps, hold -25.8 ps, 662 slew and 1 capacitance violations
+   eco: wires of 62069 nets torn up
+   eco: global route, setup -116.6 ps, hold -48.1 ps, 655 slew and 0 capacitance violations
+   eco: 0 violations left
+   final: stage 6_final, setup_wns_ps -146.0, setup_tns_ps -14204.6, hold_wns_ps -48.8, hold_tns_ps -388.0, cells 62099, cell_area_um2 11399.7, slvt_pct 8.8, wire_length_um 1583505, router_violations 0
+
+============================== ============ ============
+final database (extracted)     r23          r24b
+============================== ============ ============
+setup at SS                    -236.5 ps    -146.0 ps
+setup TNS                      -23.2 ns     -14.2 ns
+hold at FF                     -50.9 ps     -48.8 ps
+router violations              0            0
+cells                          62,139       62,099
+SLVT share                     7.6%         8.8%
+============================== ============ ============
+
+The r23 figures are ``signoff``'s, the r24b figures the flow's final report,
+which equalled ``signoff`` in r23. ``signoff`` was not run on r24b for lack
+of time. The worst setup paths are now the pipe 3 queue's ``count[3]_reg``
+into ``g_link[3].u_link.q_data`` (-146.0 ps to -113.9 ps): with the select
+gates beside the link registers, the queue's select signal crosses the die
+to 128 gates instead. A registered copy of the select beside each link, or
+the queue's output stage moved to the link, is the next fix; either is an
+RTL change. The top's registers sit at a mean of 670.9 ps at SS.
+
+``runs/pictures/zrop_route_r24b.png`` is this database. It is not the
+database that the committed ECO stage would give, and ``make top`` will run
+the committed stage again, because the stage stamp was removed after the
+trial.
+
+Partition global route repeatability
+------------------------------------
+
+Two runs of the partition's global route stage at 4 threads on the same
+``4_cts.odb`` gave databases that differ in 24 bytes, from
+``repair_timing -setup`` on: the pin access update after it numbers the
+access points of two swapped ``AND3x1`` cells in either order. Netlist,
+placement, guides and slack are the same. Of 21 runs, only the signed-off
+database (``58712c44``) and one other (``745c4b41``) appeared. One thread
+around ``repair_timing`` alone still gave both; the whole stage at one
+thread gave the other database every time (6 of 6), at 25 minutes instead of
+8. A fix that repeats the signed-off database is not found yet, and
+whether the 24 bytes change the detailed route was not checked.
+
+Not run
+-------
+
+- ``signoff`` on any top database of r24, the flat timing and clock skew
+  scripts on it, and its scan shift simulation. The four-state reset
+  simulation was run on the fixed RTL and passes.
+- The committed ECO stage to its end on the top.
+- ``make handoff`` at the top.

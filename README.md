@@ -26,7 +26,10 @@ simulation, constraints, the grid and IR drop pass, and it misses setup by
 236.5 ps (555 endpoints) and hold by 50.9 ps (615 endpoints), with slew and
 clock misses listed in `signoff/pending`. Run r24 rebuilt the top on the
 fixed RTL through detailed routing (-166.6 ps and -86.2 ps extracted, no
-router violation), and its new ECO rounds did not finish within the run.
+router violation). Its new ECO rounds did not finish within the run, and
+r23's ECO stage run on that database by hand (trial r24b) gave a clean
+routed top at -146.0 ps of setup and -48.8 ps of hold by the flow's final
+report, not yet through `signoff`.
 See "Status" below.
 
 ## Targets and measured results
@@ -36,7 +39,7 @@ See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
-| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`, run r23); flat across the hierarchy -236.5 ps setup and -59.7 ps hold on r23's databases (`scripts/flat_timing.tcl` with the partition-edge nets joined); run r24 before its ECO rounds -166.6 ps and -86.2 ps | runs r23 (RTL 890e450) and r24 (RTL a2cf2d7) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`, run r23); flat across the hierarchy -236.5 ps setup and -59.7 ps hold on r23's databases (`scripts/flat_timing.tcl` with the partition-edge nets joined); run r24 before its ECO rounds -166.6 ps and -86.2 ps; trial r24b after r23's ECO stage -146.0 ps (TNS -14.2 ns) and -48.8 ps, flow's final report | runs r23 (RTL 890e450), r24 and r24b (RTL a2cf2d7) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
 | top cells | about 42,000 planned, at most 84,000 | 41,920 after synthesis, 60,402 after the clock tree (r24); 62,139 routed (r23) | runs r23, r24 |
 | SLVT share | at most 32% of cells | 8.8% (partition, routed), 7.6% (top, routed) | runs r09, r23 |
@@ -141,7 +144,11 @@ Open, each with its figure in `signoff/pending`:
   select gates beside their registers, which took the worst loop paths out
   of the west column (setup on the global route -67.3 ps against r23's
   -85.1 ps), and read -166.6 ps and -86.2 ps on its extracted routed
-  database.
+  database. Trial r24b, r23's ECO stage on that database, ends at -146.0 ps
+  and -48.8 ps with no router violation (flow's final report, no `signoff`
+  run); its worst paths now run from the pipe 3 queue's `count` register to
+  the 128 select gates beside the link registers, which a registered copy of
+  the select at each link would shorten (an RTL change, not made).
 - The ECO stage was rebuilt into rounds on the routed database (repair on
   extracted parasitics, legalize and tear up only what changed, route it
   again, extract again), as an ECO must not route again what it did not
@@ -202,7 +209,9 @@ Open, each with its figure in `signoff/pending`:
   committed script at 4 threads, one gave the database of run r20 and three
   another (run r22), so a rebuild can give a partition that differs from the
   one last signed off, and its sign-off must be run again. Runs r23 and r24
-  used the same partition database.
+  used the same partition database. The two databases differ only in the
+  numbering of two cells' access points after `repair_timing` (run r24
+  record), and no setting found so far repeats the signed-off one.
 
 The RTL was frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
