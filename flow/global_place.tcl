@@ -105,93 +105,6 @@ proc link_fed_gates {block linked} {
   return [dict values $found]
 }
 
-# Single-input cell that drives a net alone, or empty
-proc single_input_driver {net} {
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      return ""
-    }
-    set inputs [lmap input [$inst getITerms] {
-      expr {[$input isInputSignal] && [$input getNet] != "NULL" ? $input : [continue]}
-    }]
-    return [expr {[llength $inputs] == 1 ? [list $inst [[lindex $inputs 0] getNet]] : ""}]
-  }
-  return ""
-}
-
-# Cell that drives a net, or empty
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
-# Select gates of the link's holding registers
-# A link register that keeps its value has a gate ahead of its D pin, often behind an inverter, that
-# takes the register's own output, through inverters or not, beside the queue's entry. The gate
-# and the inverters between it and the D pin are returned with the D pin's position when each
-# drives nothing else.
-proc link_select_gates {block members linked} {
-  set found {}
-  foreach inst $members {
-    set data [$inst findITerm D]
-    if {![[$inst getMaster] isSequential] || $data == "NULL" || [$data getNet] == "NULL"} {
-      continue
-    }
-    lassign [$data getAvgXY] ok x y
-    set net [$data getNet]
-    set chain {}
-    for {set step 0} {$step < 4} {incr step} {
-      set gate [net_driver $net]
-      if {$gate eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
-        set gate ""
-        break
-      }
-      set single [single_input_driver $net]
-      if {$single eq ""} {
-        break
-      }
-      lappend chain $gate
-      set net [lindex $single 1]
-    }
-    if {$gate eq "" || [dict exists $linked [$gate getName]] || [[$gate getMaster] isSequential]
-        || [[$gate getMaster] isBlock] || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    set loops 0
-    foreach term [$gate getITerms] {
-      if {![$term isInputSignal] || [$term getNet] == "NULL" || [[$term getNet] isSpecial]} {
-        continue
-      }
-      set source [$term getNet]
-      for {set step 0} {$step < 4} {incr step} {
-        if {[net_driver $source] == $inst} {
-          set loops 1
-          break
-        }
-        set single [single_input_driver $source]
-        if {$single eq ""} {
-          break
-        }
-        set source [lindex $single 1]
-      }
-    }
-    if {$loops} {
-      foreach cell [concat $chain [list $gate]] {
-        lappend found [list $cell $x $y]
-      }
-    }
-  }
-  return $found
-}
-
 # Place globally, timing driven
 puts "global_place: placing [llength [get_cells *]] instances at a density of $place_density"
 global_placement -timing_driven -density $place_density
@@ -254,17 +167,6 @@ if {[info exists link_band]} {
         dict set linked [$inst getName] 1
       }
     }
-    # Hold each register's select gate beside it
-    # The select gate's other inputs come from the distributor queue, so global placement put some
-    # of them in the west column, and the register's loop crossed 320 um each way (run r23). Beside
-    # the register only the queue's path is long, and it has a whole cycle.
-    set selects 0
-    foreach move [link_select_gates $block $members $linked] {
-      lappend moves $move
-      dict set linked [[lindex $move 0] getName] 1
-      incr selects
-    }
-    puts "global_place: $selects select gates of g_link\[$index\] and their inverters held beside their registers"
     for {set round 0} {$round < 2} {incr round} {
       foreach move [link_fed_gates $block $linked] {
         lappend moves $move

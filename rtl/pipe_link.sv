@@ -53,12 +53,12 @@ module pipe_link
   end
 
   // Wire stage towards the pipe
-  // send_valid comes from the distributor at the west edge. Into a clock gate here it missed
-  // setup by 111 ps against the gate's early clock (run r13), so the register holds its value
-  // through its input mux instead.
+  // The entry is taken every cycle and q_valid qualifies it. send_valid comes from the queue
+  // count at the west edge, and as the enable of a clock gate here (run r13) or of the
+  // register's input mux (trial r24b) it missed setup by 111 ps and 146 ps. The pipe captures the
+  // entry only under q_valid.
   always_ff @(posedge clk) begin
-    if (send_valid)
-      {q_kind, q_data} <= send_entry;
+    {q_kind, q_data} <= send_entry;
   end
 
   // Capture the pipe outputs

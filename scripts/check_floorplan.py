@@ -211,37 +211,6 @@ if level == "zrop":
               f"{len(members)} cells of g_link[{index}] lie within 5.4 um of u_pipe{index}'s width and "
               f"{reach / dbu:.1f} um of its north edge ({outside} outside)")
 
-        # Check the select gates of the holding registers
-        # A gate that feeds a link register's D pin and takes that register's own output, through
-        # buffers and inverters on either side, belongs in the band with it.
-        def driver_through_buffers(net):
-            for step in range(16):
-                driver = next((term.getInst() for term in net.getITerms() if term.isOutputSignal()), None) if net else None
-                if driver is None or not re.match(r"(BUF|INV|HB)", driver.getMaster().getName()):
-                    return driver
-                net = driver.findITerm("A").getNet()
-            return None
-
-        loops = 0
-        astray = []
-        for inst in members:
-            data = inst.findITerm("D")
-            if not inst.getMaster().isSequential() or data is None or data.getNet() is None:
-                continue
-            gate = driver_through_buffers(data.getNet())
-            if gate is None or gate.getMaster().isSequential() or gate.getMaster().isBlock():
-                continue
-            inputs = [term for term in gate.getITerms() if term.isInputSignal() and term.getNet() is not None]
-            if not any(driver_through_buffers(term.getNet()) == inst for term in inputs):
-                continue
-            loops += 1
-            box = gate.getBBox()
-            if not (pipe_box.xMin() - slack <= box.xMin() and box.xMax() <= pipe_box.xMax() + slack
-                    and pipe_box.yMax() <= box.yMin() and box.yMax() <= pipe_box.yMax() + reach):
-                astray.append(gate.getName())
-        check(loops > 0 and not astray,
-              f"{loops} select gates of g_link[{index}] registers lie in its band ({len(astray)} outside {astray[:2]})")
-
 # Check pin sides and layers
 sides = {"stencil_pipe": [(r".*", "north")],
          "zrop": [(r"qi_", "west"), (r"co_", "east"), (r"l2_", "north"), (r".*", "south")]}[level]
