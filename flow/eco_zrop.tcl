@@ -85,11 +85,8 @@ proc eco_legalize {before} {
 }
 
 # Tear up the wires of every net of a changed cell
-# A net that took the loads of a removed buffer (::eco_rejoined) is torn up too.
-set ::eco_rejoined {}
 proc eco_tear_up {before} {
-  set touched $::eco_rejoined
-  set ::eco_rejoined {}
+  set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -294,107 +291,6 @@ eco_keep routed $figures $markers
 
 # Clock rounds
 
-# Earliest sink below each node, filled into ::clock_earliest
-proc clock_earliest_subtree {node net arrivals} {
-  set earliest ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set input [clock_node_input $inst]
-    if {$input ne "NULL" && [$input getMTerm] eq [$iterm getMTerm]} {
-      set output [clock_node_output $inst]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      clock_earliest_subtree $inst [$output getNet] $arrivals
-      if {![dict exists $::clock_earliest $inst]} {
-        continue
-      }
-      set child [dict get $::clock_earliest $inst]
-    } elseif {[dict exists $arrivals $iterm]} {
-      set child [dict get $arrivals $iterm]
-    } else {
-      continue
-    }
-    if {$earliest eq "" || $child < $earliest} {
-      set earliest $child
-    }
-  }
-  if {$earliest ne ""} {
-    dict set ::clock_earliest $node $earliest
-  }
-}
-
-# Remove a buffer from the tree, its loads moved to its input net
-proc clock_remove_buffer {inst} {
-  set input [[clock_node_input $inst] getNet]
-  set output [[clock_node_output $inst] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend ::eco_rejoined $input
-}
-
-# Remove late delay buffers, from the root down
-# A delay buffer goes where the earliest sink below it, less what was removed above it and its own
-# delay (unit), stays at or after the target.
-proc clock_tree_children {net} {
-  set children {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [dict exists $::clock_earliest $inst]} {
-      set input [clock_node_input $inst]
-      if {$input ne "NULL" && [$input getMTerm] eq [$iterm getMTerm]} {
-        lappend children $inst
-      }
-    }
-  }
-  return $children
-}
-
-proc clock_unpad_node {node removed target unit} {
-  set below [clock_tree_children [[clock_node_output $node] getNet]]
-  if {[string match clkpad_* [$node getName]] && [dict get $::clock_earliest $node] - $removed - $unit >= $target} {
-    clock_remove_buffer $node
-    set removed [expr {$removed + $unit}]
-    incr ::clock_unpads
-  }
-  foreach child $below {
-    clock_unpad_node $child $removed $target $unit
-  }
-}
-
-proc clock_unpad {clock corner percent unit} {
-  set arrivals [clock_sink_arrivals $clock $corner]
-  set target [clock_percentile [dict values $arrivals] $percent]
-  set ::clock_earliest [dict create]
-  set ::clock_unpads 0
-  set root_net [[ord::get_db_block] findNet $clock]
-  foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    set input [clock_node_input $inst]
-    if {![$iterm isInputSignal] || $input eq "NULL" || [$input getMTerm] ne [$iterm getMTerm]} {
-      continue
-    }
-    set output [clock_node_output $inst]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      clock_earliest_subtree $inst [$output getNet] $arrivals
-    }
-  }
-  foreach child [clock_tree_children $root_net] {
-    clock_unpad_node $child 0.0 $target $unit
-  }
-  puts [format "eco: %s target %.1f ps, %d delay buffers removed" $corner $target $::clock_unpads]
-  return $::clock_unpads
-}
-
 proc clock_spread {clock when} {
   set values [lsort -real [dict values [clock_sink_arrivals $clock SS]]]
   puts [format "eco: %s, clk sinks at SS from %.1f to %.1f ps, 2%% to 98%% from %.1f to %.1f ps, median %.1f ps" \
@@ -441,25 +337,18 @@ proc clock_pad_pins {round short} {
   return $added
 }
 
-# Balance the routed register tree
+# Pad the pipes and memories on the routed tree
 # The tree stage balances the top's registers on placement estimates, with delay buffers (clkpad_*)
-# in front of early subtrees. On the routed top the first round removes each delay buffer whose
-# removal keeps every sink below it at or after the median, from the root down, then delays each
-# subtree whose latest sink is early of the median, as the tree stage does. Every clock round pads
-# the pipes' and memories' pins, and a second round judges the first round's buffers with their
-# routed wires.
-set ::clock_pads 100000
+# in front of early subtrees, and the detailed route follows it. The rounds here only pad the
+# pipes' and memories' clock pins, which stand in the north strip. Removing and adding delay
+# buffers in the west column's subtrees on the routed top left 442 violations between its clock
+# nets that the incremental detailed route reproduced exactly (run r24). A second round judges the
+# first round's pads with their routed wires.
 for {set round 1} {$round <= 2} {incr round} {
   set before [eco_note_cells]
   global_route -start_incremental
   clock_spread clk "clock round $round"
   set changes 0
-  if {$round == 1} {
-    incr changes [clock_unpad clk SS 50 20.0]
-    set pads $::clock_pads
-    clock_balance_pass clk SS 50 20.0 20.0 BUFx2_ASAP7_75t_L
-    incr changes [expr {$::clock_pads - $pads}]
-  }
   incr changes [clock_pad_pins $round [expr {$round == 1 ? 20.0 : 0.0}]]
   if {$changes == 0} {
     global_route -end_incremental
@@ -468,7 +357,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   eco_legalize $before
   set torn [eco_tear_up $before]
-  puts "eco: clock round $round, $changes buffers added or removed, [llength $torn] nets to reroute"
+  puts "eco: clock round $round, $changes buffers added, [llength $torn] nets to reroute"
   set markers [eco_route clock$round 1]
   eco_extract clock$round
   set figures [eco_figures "after clock round $round"]
