@@ -13,11 +13,13 @@ The unit is not signed off. The partition passes sign-off in full (run r09,
 and again on every rebuild up to run r24). The top of RTL 890e450 (flow
 8e8fcaf) has been routed to GDS and run through sign-off in run r23, where it
 passes DRC, LVS, equivalence, the grid and IR drop but misses its setup,
-hold, clock skew and slew limits. The RTL has since changed once, at the
-register port crossing (a2cf2d7), and the top of that RTL has not yet been
-through its ECO stage and sign-off (run r24). Every measured figure
-below names its run. Figures from run r23 that miss a limit are still open
-and are listed at the end.
+hold, clock skew and slew limits. The RTL has since changed twice, both times
+at the top. The first change, at the register port crossing (a2cf2d7), has
+been routed (runs r24 and r24b) but not run through sign-off. The second
+makes each link register toward a pipe load its entry in every cycle, with
+``q_valid`` qualifying it, and has not been through layout. Every measured
+figure below names its run. Figures from run r23 that miss a limit are still
+open and are listed at the end.
 
 Outline and pins
 ----------------
@@ -34,7 +36,8 @@ channels between partitions     10.85 um                                        
 west column, east column        86.4 um and 27.0 um wide                        settings, r12
 north strip, south strip        86.1 um and 23.76 um high                       settings, r12
 signal routing                  M2 to M7                                        r23
-power on the sustained workload 250.5 mW, of which each partition 54.4 mW       r23, r20
+power on the sustained workload 250.5 mW, of which each partition 54.4 mW       r23, r09
+                                (48.9 mW of it in its eight macros)
 =============================== =============================================== =============
 
 Every pin is 0.24 um long at the die edge. The pins of an edge stand in the
@@ -366,8 +369,11 @@ therefore rest on it and are estimates:
 - flat timing across the hierarchy (run r23), which includes the
   partitions' memory paths.
 
-Power and IR drop do not use the memories' Liberty, but rest on the stated
-3 mW and 6 mW per macro.
+IR drop does not use the memories' Liberty, but rests on the stated 3 mW and
+6 mW per macro. The power figures do not use those values. Sign-off's power
+analysis gives the partition's eight macros 48.9 mW of its 54.4 mW on the
+sustained workload at TT (run r09), against 24 mW at 3 mW each, and that
+macro power has not been traced to its source.
 
 Open items
 ----------
@@ -388,9 +394,11 @@ RTL, and none has been re-measured since.
        SS, the same in shift, and ``scan_out[12]`` output setup -95.5 ps
        from ``u_pipe3/scan_out[0]`` (2 endpoints)
      - The ECO stage repaired on wire-load estimates and then rerouted the
-       whole top. Pipe 3's link registers loop through a select gate placed
-       320 um away in the west column, behind weak buffers that the repair
-       put on unrouted nets, and a hold delay cell (227 ps at SS) sits on a
+       whole top. In that RTL each link register held its entry through a
+       select gate on its D pin. Pipe 3's link registers looped through a
+       select gate placed 320 um away in the west column, behind weak
+       buffers that the repair put on unrouted nets, and a hold delay cell
+       (227 ps at SS) sits on a
        quad input into pipe 3's queue. Hold misses from ``u_pipe2`` into the
        engine's ``evict_pair`` and ``g_link[2]`` registers, because pipe 2's
        clock pin was padded on estimates. The ``scan_out[12]`` setup is now
@@ -425,10 +433,14 @@ RTL, and none has been re-measured since.
        estimates without the pads' wires, while the top's registers read a
        mean of 707.6 ps at SS once routed.
 
-The fixes named for the next run are not yet tried: the link's select gates
-held in its link band, a repair round with routed nets after the full
-reroute (trial r23a stopped in its detailed route), clock-pin pads judged
-with their wires, and the input hold budget of the quad inputs.
+Of the fixes named after run r23, run r24 held the link's select gates in
+its link band. Its ECO stage now repairs in rounds on the routed database and
+tops up the clock-pin pads once their wires are routed, after trial r24a
+found pads up to 18 ps late, but its rounds did not finish within run r24.
+The RTL has since dropped those select gates, because each link
+register toward a pipe now loads its entry in every cycle and only its valid
+bit follows the queue. The input hold budget of the quad inputs has not been
+tried.
 
 Hand-off views
 --------------

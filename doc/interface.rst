@@ -301,8 +301,15 @@ Partition ports (``stencil_pipe``)
 Every input is captured in a register inside the partition and every output
 comes from one. The slot bits of ``q_data`` pass a one-hot decode ahead of
 their register, so that the tag lookup starts from decoded rows and columns.
-The top drives the inputs from its own registers and captures the outputs in
-registers.
+That register takes the decoded slot in every cycle in which no stored quad
+is looked up, and the value is used only for an entry that arrived with
+``q_valid``. The top drives the inputs from its own
+registers and captures the outputs in registers.
+
+``q_kind`` and ``q_data`` are meaningful only in a cycle with ``q_valid``
+high. The top loads them in every cycle, so in any other cycle they can
+change and carry no entry, and the pipe takes them into its input register
+only when ``q_valid`` is high.
 
 =================== ====== ===== =============================================
 port                dir    width description
@@ -313,8 +320,9 @@ port                dir    width description
 ``scan_in``         in     4     chain inputs
 ``scan_out``        out    4     chain outputs
 ``q_valid``         in     1     quad or token presented
-``q_kind``          in     2     0 quad, 1 state token, 2 flush token
-``q_data``          in     193   quad fields or token payload
+``q_kind``          in     2     0 quad, 1 state token, 2 flush token, with
+                                 ``q_valid``
+``q_data``          in     193   quad fields or token payload, with ``q_valid``
 ``q_credit``        out    1     one input queue entry freed
 ``c_valid``         out    1     coverage of the next quad in order
 ``c_cov``           out    16    surviving coverage

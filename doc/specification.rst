@@ -70,6 +70,9 @@ A row moves through the unit as follows:
    register, while it holds a credit for the pipe's 8-entry input queue. A
    quad scheduled by the pipe in cycle 5 returns its credit in time for a
    send decision in cycle 8, so the loop takes 7 cycles against 8 credits.
+   The send register loads the queue's head entry in every cycle, and the
+   valid bit beside it marks the cycles in which that entry is sent. The
+   pipe takes the entry into its input register only under ``q_valid``.
 4. The pipe looks up the tile when the quad enters its input queue, then
    schedules the bank read, reads the SRAM, runs the stencil ALU, writes the
    result back through the bank's write buffer and sends the coverage out. A
@@ -110,14 +113,17 @@ Stalls
 
 ``co_stall`` does two things. At the east edge it holds the east port register
 and the collector's pop logic in the same cycle, so the unit and the color ROP
-freeze together at their boundary. It is also captured by one register placed
-near the middle of the die, and the output of that register is ORed into
-``qi_stall`` after the distributor's own stall register. The west port
-therefore refuses rows one cycle after ``co_stall``, for exactly as many
-cycles as the stall lasted, and the unit's occupancy is the same after every
-stall. The middle register splits the 470 um path into two halves of about
-235 um, one per cycle. The east half has 499 ps after the 410 ps input budget
-and the west half has 549 ps before the 360 ps output budget.
+freeze together at their boundary. It is also captured by one register
+(``co_stall_held`` in the east port) placed near the middle of the die, and
+the output of that register is ORed into ``qi_stall`` after the
+distributor's own stall register. The west port therefore refuses rows one
+cycle after ``co_stall``, for exactly as many cycles as the stall lasted, and
+the unit's occupancy is the same after every stall. The middle register
+splits the wire from the ``co_stall`` pin to the ``qi_stall`` pin into two
+halves of equal length, about 330 um each on the fixed outline, one per
+cycle. The east half has 499 ps after the 410 ps input budget and the west
+half has 549 ps before the 360 ps output budget. Where the register stands
+is given under `Top`_.
 
 The distributor raises its stall register when a queue could not take the rows
 that can still arrive. At the end of cycle t the register is set for cycle
@@ -291,17 +297,18 @@ Each reset input passes a ``reset_sync`` module, two flops with asynchronous
 assertion followed by two plain flops, so both assertion and release reach
 the logic aligned to its clock. The last flop of the core reset is copied
 once for each region of the die (west column, east column, engine, register
-block and each pipe link), and all copies load on the same edge. Every other flop has a synchronous reset or
-none, because the ASAP7 scan flops have no reset pin. Only the synchronizer
-cells take the reset asynchronously, and they stay out of the scan chains.
-The pipes get the core reset from a top register, one edge later than the
-top.
+block and each pipe link), and all copies load on the same edge. Every other
+flop has a synchronous reset or none, because the ASAP7 scan flops have no
+reset pin. Only the synchronizer cells take the reset asynchronously, and
+they stay out of the scan chains. The pipes get the core reset from a top
+register, one edge later than the top, and register it once more inside, so
+a pipe's logic leaves reset two edges after the top's.
 
 No port accepts a transfer while the logic behind it is in reset, and the
 interface document gives what each reset alone shows at the ports. Inside the
 unit, a core reset alone clears every tag, queue, credit and state register
 of the ``clk`` domain, and the distributor keeps ``qi_stall`` high until the
-pipes, one edge behind the top, are out of reset. The core side of the
+pipes, two edges behind the top, are out of reset. The core side of the
 register port keeps a pending request until it is out of reset and then
 performs it. A register reset alone clears the handshake state of the
 ``reg_clk`` side but not its held address and data. The core side finishes a
@@ -433,10 +440,19 @@ Power and clocks
 ----------------
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add, with 0.5% inside a partition and 2.5% at the top. For IR analysis
-each ``fakeram_256x64`` draws 3 mW and each ``fakeram7_64x256`` 6 mW. A pipe's
-eight macros alone then draw 24 mW over its 0.0188 mm2 core, about
+their drops add, with 0.5% inside a partition and 2.5% at the top. For IR
+analysis each ``fakeram_256x64`` draws 3 mW and each ``fakeram7_64x256``
+6 mW, the values in the ``[power]`` section of each level's locked limits. A
+pipe's eight macros alone then draw 24 mW over its 0.0188 mm2 core, about
 1.3 W/mm2, and the logic power comes from the sustained workload's activity.
+
+Sign-off's power analysis does not use these values. On the routed partition
+it gives 54.4 mW on the sustained workload at TT, of which 48.9 mW is the
+eight macros (run r09), about twice the 24 mW that the IR analysis assumes.
+On the top it gives 250.5 mW, with each partition counted at its own
+54.4 mW (run r23). The IR figures rest on the stated 3 mW and 6 mW per
+macro, and the power figures on the analysis's own macro power, which has
+not been traced to its source.
 
 A partition builds M1 and M2 rails and M5 and M6 straps. The M5 straps cross
 every macro's M4 supply pins, and the partition's supply pins are on M6. The
@@ -446,11 +462,29 @@ rail, and each pad is modelled as its footprint on the M9 straps. On the
 528 by 330 um die this gives 66 pads of VDD and 60 of VSS, whose feed points
 ``scripts/bump_sources.py`` writes from the top's grid.
 
-The core clock enters on the south edge. The top builds its own tree to the
-four pipe clock pins, its own registers and the staging buffers, balanced to
-the insertion delay that the pipe's timing view gives. Macro clock pins are
-on the same tree as the registers around them, to keep hold balanced. The
-mean insertion delay of each pipe's registers, and of each group of SRAM clock
+The core clock enters on the south edge. At both levels every SRAM clock pin
+is taken off the clock net before the tree is built, and at the top the four
+pipe clock pins with them. The tree builder would give the SRAMs a macro tree
+of their own, clocked well apart from the registers around them, and it
+balanced the pipes' 330 ps of insertion with a chain of 14 delay buffers at
+the head of the top's register tree. Once the tree is built, each of these pins
+gets a ``BUFx4`` leaf buffer of its own beside it, driven from the net two
+levels above the leaf buffer of the nearest free flops. An SRAM is thus
+clocked with the registers around it, and a late clock does not add to the
+50 ps hold time of its inputs. The top's leaves are then balanced toward the
+99th percentile of the sinks' arrivals.
+
+At the top, each pipe's leaf buffer is fed instead from a branch of its own.
+It starts at the earliest free clock net of the built tree and runs through
+``BUFx12f`` repeaters at most 80 um apart, which climb to the pipe row in the
+nearest channel. The target for a pipe clock pin is the mean arrival at the
+top's registers less the insertion delay that the pipe's timing view gives. A
+pipe still more than 10 ps early gets up to eight ``BUFx4`` pad buffers in
+front of its pin. The ECO stage pads again on the routed tree with ``BUFx2``
+buffers, each pipe toward the same target and each staging buffer toward the
+mean arrival at the top's registers.
+
+The mean insertion delay of each pipe's registers, and of each group of SRAM clock
 pins, must lie within 45 ps (5% of the period) of the mean of the top's own
 registers at every corner, so that a path across a boundary sees no more skew
 than sign-off allows at a port register. The project's clock skew script
@@ -533,12 +567,25 @@ their 7,356 cells (run r12).
 
 Each pipe's link registers (``g_link[p]``: the send and return registers and
 the pipe's reset copy) are moved after global placement into a 16.2 um band
-of the north strip right above that pipe. The wire from a send register to the pipe's pins has only
-what the pipe's 450 ps input budget leaves, while the wire back to the
-distributor has a whole cycle. Left free, the send registers of pipes 2 and 3
-were placed next to the west column, 250 um from their pipes (run r12). The
-register that drives ``l2_link_up`` is fixed beside its pin, and the
-``co_stall`` register in the middle of the south strip.
+of the north strip right above that pipe, and the gates between them and the
+pipe's pins are moved with them. The wire from a send register to the pipe's
+pins has only what the pipe's 450 ps input budget leaves, while the wire back
+to the distributor has a whole cycle. Left free, the send registers of pipes
+2 and 3 were placed next to the west column, 250 um from their pipes (run
+r12). The send registers load their entry in every cycle and only the valid
+bit follows ``send_valid``. That signal comes from the queue count in the
+west column, and as the enable of a clock gate at the link (run r13) or as
+the select of a hold multiplexer on each send register (trial r24b) it
+missed setup by 111 ps and 146 ps.
+
+The register that drives ``l2_link_up`` is fixed beside its pin. The
+``co_stall`` register (``co_stall_held_reg``) is fixed in the power grid
+stage, before global placement, just north of the link bands and at the x
+where its wires from the ``co_stall`` pin and to the ``qi_stall`` pin are
+equally long, which is (289.5, 261.1) um since run r15. In the middle of the
+south strip (runs r13 and r14) it lay 411 um from the ``co_stall`` pin and
+543 um from the ``qi_stall`` pin at the north end of the west edge, and its
+input missed setup by 86 ps (run r14).
 
 Over a pipe the top has only M7, which runs north-south, so no horizontal
 wire can cross a pipe. The channels therefore hold no cells: they have hard
@@ -556,8 +603,7 @@ pass, because in the middle of the strip they blocked M1 to M4 under the pipe
 buses (run r10). The top routes to M7, and M8 and M9 carry power only.
 
 The west edge carries 777 pins and the north edge 555, both well within
-their tracks. The ``co_stall`` register sits near the middle of the die in
-the south strip, as described in `Stalls`_.
+their tracks.
 
 Verification
 ------------
@@ -647,6 +693,15 @@ the access before the reset. Both registers now have no reset. On a2cf2d7 the
 bench passes all twelve runs, and ``signoff`` (CI) gives the same coverage
 and mutant figures as at 890e450.
 
+A second change followed at the pipe links. In trial r24b the worst setup
+paths ran from the count register of pipe 3's distributor queue to 128 of
+the select gates of the hold multiplexers on its send registers, and missed
+by 146 ps. Each send register (``q_kind``, ``q_data``) now loads the queue's
+head entry in every cycle, and ``q_valid`` qualifies it. The pipe already
+took the entry into its input register only under ``q_valid``, so the
+partition is unchanged. No bench, coverage, mutant or layout result on this
+change is recorded yet.
+
 Measured
 ~~~~~~~~
 
@@ -654,8 +709,8 @@ Measured
 23,624, 25,220 and 25,922 cells a partition at 1, 2 and 3 entries, and the
 value nearest the planned 26,000 is 3. The rate is the same at all three.
 
-The top synthesizes to 40,851 cells against the requirements' estimate of
-14,000. A trial synthesis of the top alone, before its timing rework, showed
+In run r08 the top synthesized to 40,851 cells against the requirements'
+estimate of 14,000. A trial synthesis of the top alone, before its timing rework, showed
 where they go: the four distributor queues 16,564 (6,316 of them flops), the
 engine core 6,653, the collector 4,223, the four fill ports 2,748, the four
 evict ports 2,328, the register block 1,905, the pipe links 1,080, the west
@@ -680,6 +735,9 @@ setup at placement, SS           -1.9 ps (partition), runs r07 and r08
                                  -12.2 ps (top)
 ================================ ==================== =====================================
 
-Timing at the fast corner, hold with a built clock tree, IR drop and power
-are not measured yet, since no run has reached the clock tree. Every timing
-figure rests on the typical-only fakeram Liberty and is an estimate.
+These are the trial figures of runs r07 and r08. The die was widened to
+528.07 x 329.94 um in run r12, when the west column grew from 48.6 to
+86.4 um. Timing at FF, hold on a built clock tree, IR drop and power come
+from later runs and are given with their runs in the integration notes.
+Every timing figure rests on the typical-only fakeram Liberty and is an
+estimate.
