@@ -46,19 +46,34 @@ proc eco_figures {when} {
   return $figures
 }
 
-# Note every cell's master and location
+# Note every cell's master and location, and every net's pins
 proc eco_note_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  return $cells
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
 }
 
 # Legalize new and resized cells only
 # Unchanged cells are locked. The changed ones are padded by two sites on each side, because a new
 # cell next to a flop took the access point of the flop's scan input (DRT-1231 in trial r23a).
 proc eco_legalize {before} {
+  set before [lindex $before 0]
   set block [ord::get_db_block]
   set locked {}
   set changed {}
@@ -84,22 +99,30 @@ proc eco_legalize {before} {
   return [llength $changed]
 }
 
-# Tear up the wires of every net of a changed cell
+# Tear up the wires of every net of a changed cell, and of every net whose pins changed
+# The second covers a removed buffer's input net, cloned gates and swapped pins.
 proc eco_tear_up {before} {
-  set touched {}
+  lassign $before cells nets
+  set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
+        dict set touched $net 1
       }
     }
   }
-  set touched [lsort -unique $touched]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $touched $net]
+        && (![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [eco_net_pins $net])} {
+      dict set touched $net 1
+    }
+  }
+  set touched [dict keys $touched]
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -382,8 +405,10 @@ puts "eco: [llength $sequential] sequential library cells barred from resizing"
 # Repair on the extracted parasitics
 # Setup is repaired at the worst 30% of the failing endpoints. Hold repair keeps 20 ps of setup
 # slack at every path it delays, because a delay cell on an input's trunk in run r23 cost a quad
-# input 227 ps at an early-clocked enable register. Only moves that keep every unchanged cell's
-# pins on their nets are allowed, so that the wires to tear up are those of new and resized cells.
+# input 227 ps at an early-clocked enable register. Every move of repair_timing is allowed,
+# because the tree stage's hold cells on the quad inputs' trunks cost 105 ps of setup at the pipe 3
+# queue's enable registers and the stall gate drives qi_stall and 18 other loads (trial r24b).
+# Buffer removal and gate cloning need them, and the tear-up then finds their nets by their pins.
 set limit 2
 for {set round 1} {$round <= $limit} {incr round} {
   lassign $figures setup hold slews caps
@@ -396,7 +421,7 @@ for {set round 1} {$round <= $limit} {incr round} {
     global_route -start_incremental
   }
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 30 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -repair_tns 30
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 20
