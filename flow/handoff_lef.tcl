@@ -7,6 +7,10 @@ set supply_layer $::env(SUPPLY_LAYER)
 if {$supply_layer eq ""} {
   error "no top supply layer given for $level"
 }
+set pin_sides $::env(PIN_SIDES)
+if {![llength $pin_sides] || [llength $pin_sides] % 2} {
+  error "no pin edges given for $level"
+}
 set report_path $::env(REPORT)
 file mkdir [file dirname $report_path]
 set report [open $report_path w]
@@ -76,12 +80,35 @@ foreach mterm [$master getMTerms] {
     lappend failures "$name touches no edge"
     continue
   }
-  dict incr sides [lindex $touched 0]
+  set side [lindex $touched 0]
+  dict incr sides $side
+  regexp {^[a-z0-9]+_|^[a-z0-9]+} $name group
+  dict incr groups($side) $group
+
+  # Check that a signal pin lies on its own edge
+  set expected ""
+  foreach {pattern edge} $pin_sides {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      break
+    }
+  }
+  if {$expected eq ""} {
+    lappend failures "$name matches no edge rule"
+  } elseif {$expected ni $touched} {
+    lappend failures "$name is on the [join $touched { and }] edge, not the $expected edge"
+  }
 }
 
 # Report the pins
 dict for {side count} $sides {
-  note "$side edge: $count signal pins"
+  set names {}
+  if {[info exists groups($side)]} {
+    foreach {group number} [lsort -stride 2 $groups($side)] {
+      lappend names "$group $number"
+    }
+  }
+  note "$side edge: $count signal pins[expr {$count ? " ([join $names {, }])" : ""}]"
 }
 dict for {layer count} $signal_layers {
   note "signal pin shapes on $layer: $count"
@@ -103,4 +130,4 @@ close $report
 if {[llength $failures]} {
   error "[llength $failures] read-back failures in $lef"
 }
-puts "handoff_lef: $level abstract read back, signal pins on the edges and supply pins on $supply_layer"
+puts "handoff_lef: $level abstract read back, signal pins on their edges and supply pins on $supply_layer"

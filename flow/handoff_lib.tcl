@@ -3,6 +3,10 @@
 set level $::env(LEVEL)
 set view_dir $::env(HANDOFF_DIR)/$level
 lassign $::env(PROBE_PINS) input output
+set clock_pins $::env(CLOCK_PINS)
+if {![llength $clock_pins]} {
+  error "no clock pins given for $level"
+}
 set report_path $::env(REPORT)
 file mkdir [file dirname $report_path]
 set report [open $report_path w]
@@ -43,18 +47,40 @@ set_input_delay 0 -clock clk [get_ports data_in]
 set_output_delay 0 -clock clk [get_ports data_out]
 report_checks -path_delay max > /dev/null
 
-# Report the clock pin at each corner
+# Count the pins at each corner
+# A bus is listed once as a whole and once a bit, so only bits and single pins are counted.
 foreach corner $corners {
-  set pin [get_lib_pins ${level}_$corner/$level/clk]
-  if {![llength $pin]} {
-    lappend failures "$corner: no clk pin"
-    continue
+  set pins [get_lib_pins ${level}_$corner/$level/*]
+  set buses {}
+  foreach pin $pins {
+    if {[regexp {^(.*)\[} [get_name $pin] -> bus]} {
+      dict set buses $bus 1
+    }
   }
-  set is_clock [get_property $pin is_clock]
-  note [format "%s clk: direction %s, clock %s, capacitance %.2f fF" $corner \
-    [get_property $pin direction] [expr {$is_clock ? "yes" : "no"}] [get_property $pin capacitance]]
-  if {!$is_clock} {
-    lappend failures "$corner: clk is not a clock pin"
+  set directions {}
+  foreach pin $pins {
+    if {![dict exists $buses [get_name $pin]]} {
+      dict incr directions [get_property $pin direction]
+    }
+  }
+  set counts [lmap {direction count} [lsort -stride 2 $directions] {string cat $count " " $direction}]
+  note "$corner pins: [tcl::mathop::+ {*}[dict values $directions]] ([join $counts {, }])"
+}
+
+# Report the clock pins at each corner
+foreach corner $corners {
+  foreach name $clock_pins {
+    set pin [get_lib_pins -quiet ${level}_$corner/$level/$name]
+    if {![llength $pin]} {
+      lappend failures "$corner: no $name pin"
+      continue
+    }
+    set is_clock [get_property $pin is_clock]
+    note [format "%s %s: direction %s, clock %s, capacitance %.2f fF" $corner $name \
+      [get_property $pin direction] [expr {$is_clock ? "yes" : "no"}] [get_property $pin capacitance]]
+    if {!$is_clock} {
+      lappend failures "$corner: $name is not a clock pin"
+    }
   }
 }
 

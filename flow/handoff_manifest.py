@@ -27,7 +27,7 @@ def describe(level, name):
     stem = Path(name).stem
     suffix = Path(name).suffix
     if suffix == ".lib":
-        return f"timing model at {stem.rsplit('_', 1)[1]}"
+        return f"timing model at {stem.rsplit('_', 1)[1]}, arcs without OCV derate or clock uncertainty"
     if suffix == ".sdc":
         mode, corner = stem[len(level) + 1:].split("_")
         return f"{mode} mode constraints as read at {corner}"

@@ -23,8 +23,9 @@ read_db $source_dir/$level/6_final.odb
 puts "handoff_views: $level at $corner from $source_dir/$level/6_final.odb"
 
 # Read constraints without the driving cell
-# write_timing_model would count the port driver into every arc. The pipe's SDC leaves it out for
-# an abstract view, and the top's drives its inputs in every case, so the command is a no-op here.
+# write_timing_model would count the clock port's driver into every arc. The pipe's SDC leaves the
+# driver out for an abstract view, but the top's SDC has no such guard, so set_driving_cell is
+# skipped while the file is read.
 set ::abstract_view 1
 set ::clock_tree_built 1
 set skipped_drivers 0

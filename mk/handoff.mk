@@ -14,6 +14,14 @@ HANDOFF_STA := sta -no_splash -exit
 HANDOFF_PROBE_stencil_pipe := q_valid c_valid
 HANDOFF_PROBE_zrop := co_stall qi_stall
 
+# Clock pins of each level
+HANDOFF_CLOCKS_stencil_pipe := clk
+HANDOFF_CLOCKS_zrop := clk reg_clk
+
+# Signal pin edges of each level, as pattern and edge, the first match winning
+HANDOFF_SIDES_stencil_pipe := * north
+HANDOFF_SIDES_zrop := qi_* west co_* east l2_* north * south
+
 # Supply pin layer of a level, from its locked limits
 handoff_supply_layer = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["routing"]["top_supply_layer"])' signoff/$(1).limits.toml)
 
@@ -77,10 +85,10 @@ $(eval $(call handoff_stamp_rule,$(1),sdc,$(HANDOFF_INPUTS_$(1)) $(foreach mode,
 
 # Read the abstract back into OpenROAD and the Liberty into OpenSTA
 $(HANDOFF_DIR)/reports/$(1)/lef_readback.txt: $(HANDOFF_DIR)/$(1)/$(1).lef flow/handoff_lef.tcl
-	$$(call handoff_run,$(1),readback_lef,SUPPLY_LAYER=$$(call handoff_supply_layer,$(1)) REPORT=$$@ $(FLOW_OPENROAD) flow/handoff_lef.tcl)
+	$$(call handoff_run,$(1),readback_lef,SUPPLY_LAYER=$$(call handoff_supply_layer,$(1)) PIN_SIDES="$(HANDOFF_SIDES_$(1))" REPORT=$$@ $(FLOW_OPENROAD) flow/handoff_lef.tcl)
 
 $(HANDOFF_DIR)/reports/$(1)/lib_readback.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) flow/handoff_lib.tcl
-	$$(call handoff_run,$(1),readback_lib,PROBE_PINS="$(HANDOFF_PROBE_$(1))" REPORT=$$@ $(HANDOFF_STA) flow/handoff_lib.tcl)
+	$$(call handoff_run,$(1),readback_lib,PROBE_PINS="$(HANDOFF_PROBE_$(1))" CLOCK_PINS="$(HANDOFF_CLOCKS_$(1))" REPORT=$$@ $(HANDOFF_STA) flow/handoff_lib.tcl)
 
 # Manifest, written afresh on every call for the run name and commit
 $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) $(HANDOFF_DIR)/reports/$(1)/lef_readback.txt $(HANDOFF_DIR)/reports/$(1)/lib_readback.txt flow/handoff_manifest.py FORCE
