@@ -503,14 +503,24 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff`` reads the views back before it writes the manifest. The LEF is
-read into OpenROAD on the kit's technology LEF. Every signal pin must touch a
-die edge, and every supply pin must lie on the top supply layer alone. The
-three Liberty files are read into OpenSTA as three corners, and a one-instance
-netlist connects the clock, one input and one output (``q_valid`` and
-``c_valid`` for the partition, ``co_stall`` and ``qi_stall`` for the top). The
-clock pin must be a clock pin at every corner, and the clock-to-output must be
-slowest at SS and fastest at FF. The reports are in
-``build/handoff/reports/LEVEL/``.
+read into OpenROAD on the kit's technology LEF. Every signal pin must lie on
+its own die edge (for the top, ``qi_`` west, ``co_`` east, ``l2_`` north and
+the rest south, and for the partition every pin north), and every supply pin
+must lie on the top supply layer alone. The three Liberty files are read into
+OpenSTA as three corners, and a one-instance netlist connects the clock, one
+input and one output (``q_valid`` and ``c_valid`` for the partition,
+``co_stall`` and ``qi_stall`` for the top). Every clock pin of the level must
+be a clock pin at every corner, and the clock-to-output must be slowest at SS
+and fastest at FF. The reports are in ``build/handoff/reports/LEVEL/``.
+
+Note that ``write_timing_model`` writes the arcs without the OCV derate and
+the clock uncertainty of the block's own constraints. On the top's views of
+trial r24b the quad input's setup arc at SS is 58 ps, and its hold arc 41 ps,
+less pessimistic than the block's own timing with the 5% derate. Apply your
+own derate to the block's arcs, or time the block with its netlist and SPEF.
+The views are also written with ``scan_en`` free, so a setup arc from ``clk``
+to ``scan_en`` appears (1,588 ps at SS on the top). Hold ``scan_en`` low by
+case analysis in the functional mode.
 
 The partition's views were built and read back from a copy of its final
 database (database sha256 ``76b71512``). Its Liberty and LEF were byte for byte
@@ -540,5 +550,30 @@ at SS names ``u_tags.valid[55]_reg``, whose clock arrives 33 ps later than that
 of ``s7_references[59]_reg``, which sign-off names. Until this is resolved, the
 shift budgets in these files count from a later clock edge than sign-off's.
 
-The top's hand-off has not been run. Its database was being rebuilt when the
-rules were written, so its views have not been read back.
+The top's views were built once, from trial r24b's routed database, which is
+not signed off (``make handoff-zrop HANDOFF_RUN=r24b``, 10 minutes 35 seconds
+at 2 threads). The LEF was read as a 528.066 x 329.940 um macro with 777
+``qi_`` pins on the west edge, 69 ``co_`` pins on the east edge, 555 ``l2_``
+pins on the north edge and 126 pins on the south edge (``clk``, ``reg_``,
+the resets and ``scan_``), on M4 and M5, and ``VDD`` and ``VSS`` on M9 (42
+shapes each). Each Liberty view has 1,529 pins (1,114 inputs and 415
+outputs), and ``clk`` and ``reg_clk`` are clock pins at every corner.
+
+=============================== ========= ========= =========
+top read-back, r24b (ps)        SS        TT        FF
+=============================== ========= ========= =========
+``co_stall`` setup, rise        -254.39   -204.97   -171.44
+``co_stall`` setup, fall        -244.73   -196.80   -162.05
+``clk`` to ``qi_stall``, rise   1227.44   947.35    786.29
+``clk`` to ``qi_stall``, fall   1191.73   911.11    750.53
+=============================== ========= ========= =========
+
+These arcs count from the ``clk`` pin through the top's whole clock tree, so
+the output arcs include its insertion delay (671 ps mean at SS). The top's
+own port budgets are missed on this database (quad inputs by 112.7 ps and
+``qi_stall`` by 90.8 ps at SS in a session with ``constraints/zrop.sdc``,
+not by ``signoff``), and the views show those misses. In every view,
+``VDD`` and ``VSS`` are plain input pins rather than supply pins, and
+``reg_wdata[31:24]`` and ``reg_rdata[31:24]`` have no arcs, because the
+register port does not use those bits. The Liberty area is the cells' area
+(59,786 um2), not the 174,234 um2 outline.
