@@ -122,6 +122,61 @@ proc eco_tear_up {before} {
       dict set touched $net 1
     }
   }
+
+  # Take the flops beside changed cells too
+  # Each DRT-1231 of run r25's first signal round (three in one round) was on the scan input or
+  # enable of an unchanged flop beside a legalized new cell, whose net the router kept until a
+  # later iteration ripped it up. The signal nets of every flop in the same or an abutting row and
+  # within 0.5 um of a changed cell are torn up before the route instead, clock nets excepted.
+  set block [ord::get_db_block]
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set bin [expr {20 * $reach}]
+  set changed_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set box [$inst getBBox]
+      dict lappend changed_boxes [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set beside 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_bin [expr {[$box xMin] / $bin}]
+    set y_bin [expr {[$box yMin] / $bin}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$x_bin + $dx}],[expr {$y_bin + $dy}]
+        if {![dict exists $changed_boxes $key]} {
+          continue
+        }
+        foreach other [dict get $changed_boxes $key] {
+          lassign $other x0 y0 x1 y1
+          if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach
+              && $y1 >= [$box yMin] && $y0 <= [$box yMax]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    incr beside
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set touched $net 1
+      }
+    }
+  }
+  puts "eco: nets of $beside flops beside a changed cell torn up as well"
+
   set touched [dict keys $touched]
   foreach net $touched {
     set wire [$net getWire]
@@ -136,8 +191,8 @@ proc eco_tear_up {before} {
 # An unchanged pin next to a changed cell can lose its access point in the incremental detailed
 # route, which then stops (DRT-1231, on a flop's scan pin in trial r23a and on a queue flop's scan
 # enable in trial r24a). The nets of that cell and of its neighbours within 2 um are torn up too
-# and the route is run again, which computes the pin access anew, up to three times. In r24a the
-# second attempt ran through.
+# and the route is run again, which computes the pin access anew, up to six times. In r24a the
+# second attempt ran through, and in run r25 the fourth.
 proc eco_detailed_route {name} {
   global reports
   set block [ord::get_db_block]
@@ -150,7 +205,7 @@ proc eco_detailed_route {name} {
       return [drt::detailed_route_num_drvs]
     }
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
-    if {$attempt >= 3 || ![llength $pins]} {
+    if {$attempt >= 6 || ![llength $pins]} {
       error "eco: detailed route of round $name stopped: $message"
     }
     set torn 0
