@@ -16,8 +16,9 @@ r23's top on the global route before any repair and by ``signoff`` on
 its final database after the ECO stage, and r24's top on the global route
 before any repair and on its extracted routed database before the ECO
 rounds (stage "route"), and trial r24b's by the flow's final report on
-extracted parasitics after r23's ECO stage (stage "final"). Hold is at FF. Overflow is
-global route's total, DRC the router's count.
+extracted parasitics after r23's ECO stage (stage "final"), and r25's top
+like r24's and by the final report after the ECO stage's clock rounds.
+Hold is at FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -55,6 +56,9 @@ r24   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,
 r24   zrop         grt       -67.3      -9.7       -19.1     0        n/a    60,402   a2cf2d7
 r24   zrop         route     -166.6     -43.5      -86.2     0        0      60,402   a2cf2d7
 r24b  zrop         final     -146.0     -14.2      -48.8     0        0      62,099   a2cf2d7
+r25   zrop         grt       -57.0      -4.3       -17.9     0        n/a    59,036   4c10ce8
+r25   zrop         route     -91.3      -15.3      -129.3    0        0      59,036   4c10ce8
+r25   zrop         final     -91.3      -15.3      -55.2     0        0      59,061   4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -134,6 +138,12 @@ Records
   r24b (r23's ECO stage on r24's routed top, -146.0 ps and -48.8 ps) and why
   the partition's global route does not repeat.
 - ``pictures/zrop_route_r24b.png``: trial r24b's final top.
+- ``r25_top_link_entry.rst``: run r25, the link's send registers loaded in
+  every cycle (setup -91.3 ps on the final database, from -146.0 ps), the
+  ECO's clock rounds padding only the pipe and memory clock pins (clean),
+  its first signal round's 3,754 router violations that do not clear, and
+  the cause of the partition's unrepeatable global route.
+- ``pictures/zrop_route_r25.png``: run r25's final top.
 
 Mutant survivors
 ----------------
@@ -152,7 +162,8 @@ at the ports. No equivalence proof has been run on them.
 - Partition 100: ``tr_valid`` without its reset may pulse in the first reset
   cycle, but the top is already two edges into reset and ``pipe_link`` clears
   the request, so nothing reaches the top's ports.
-- Top 108: the changed link-up count still takes exactly eight steps.
+- Top 107 (108 before commit 4c10ce8): the changed link-up count still takes
+  exactly eight steps.
 - Top 20 (from commit f2e6079 on): one bit of ``co_cov`` inverted on the
   east port's hold path, taken only in a cycle with no row ready and
   ``co_stall`` low. The east port's valid bits are then loaded low, and the
