@@ -11,33 +11,33 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed partition](runs/pictures/stencil_pipe_route.png)
+![Routed top](runs/pictures/zrop_route_r25.png)
 
-The routed `stencil_pipe` partition (run r09): eight `fakeram_256x64` in two
-columns with their pins facing inward, the input queue (blue) and tag table
-(red) north of them, the write buffers (orange) between the banks.
+The routed top (run r25): the four `stencil_pipe` partitions (dark grey) in
+a row, the distributor in the west column (blue), the pipe links above their
+pipes (pink), the fill and evict engine (brown) and the collector (green) in
+the north strip with the two staging buffers in its north-east corner, the
+register port (purple) at the south end of the west column, and clock
+buffers in black.
 
 The design is **not signed off**. The partition passes `signoff` in full
 (SIGNOFF PASS, run r09, rebuilt from an empty build folder four times since
 with the same figures, and run again in r24 with its functional-mode scan
-exception). The last top run through `signoff` in full is r23, on the RTL
-before the core reset fix of a2cf2d7: DRC, LVS, equivalence, netlist
-simulation, constraints, the grid and IR drop pass, and it misses setup by
-236.5 ps (555 endpoints) and hold by 50.9 ps (615 endpoints), with slew and
-clock misses listed in `signoff/pending`. Run r24 rebuilt the top on the
-fixed RTL through detailed routing (-166.6 ps and -86.2 ps extracted, no
-router violation). Its new ECO rounds did not finish within the run, and
-r23's ECO stage run on that database by hand (trial r24b) gave a clean
-routed top at -146.0 ps of setup and -48.8 ps of hold by the flow's final
-report, not yet through `signoff`.
+exception). The top misses timing. Run r25 (RTL 4c10ce8, whose link
+registers toward the pipes no longer hold their entry through a select from
+the queue count) reaches GDS with no router violation at -91.3 ps of setup
+and -55.2 ps of hold by the flow's final report, with 4,271 pins over the
+slew limit, because the ECO stage's signal repair could not yet be routed
+cleanly and only its clock rounds were kept. The last top run through
+`signoff` in full before r25 is r23 (-236.5 ps and -50.9 ps).
 See "Status" below.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 |
-| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 |
+| sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
+| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
 | top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`, run r23); flat across the hierarchy -236.5 ps setup and -59.7 ps hold on r23's databases (`scripts/flat_timing.tcl` with the partition-edge nets joined); run r24 before its ECO rounds -166.6 ps and -86.2 ps; trial r24b after r23's ECO stage -146.0 ps (TNS -14.2 ns) and -48.8 ps, flow's final report | runs r23 (RTL 890e450), r24 and r24b (RTL a2cf2d7) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
@@ -132,45 +132,43 @@ match, netlist simulation, crossings, structure, constraints, exceptions,
 grid, macros, placement, routing, power and static IR drop passing; the scan
 shift simulation through every chain of both levels, the floorplan check and
 the withdrawn-shape check on run r23's databases; the four-state reset
-simulation at both levels; `make handoff` at the partition; and CI.
+simulation at both levels; `make handoff` at the partition and, once, at the top
+(trial r24b); and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing. Its last full `signoff` run (r23, RTL 890e450)
-  gives setup -236.5 ps at SS (555 endpoints), hold -50.9 ps at FF (615
-  endpoints), 1,009 pins over the slew limit at SS, port register skew of
-  108 ps against 45.5 ps on 3 of 1,642 port registers, and 82.7 ps of clock
-  slew on one pin against 60 ps. Run r24 (RTL a2cf2d7) holds each link's
-  select gates beside their registers, which took the worst loop paths out
-  of the west column (setup on the global route -67.3 ps against r23's
-  -85.1 ps), and read -166.6 ps and -86.2 ps on its extracted routed
-  database. Trial r24b, r23's ECO stage on that database, ends at -146.0 ps
-  and -48.8 ps with no router violation (flow's final report, no `signoff`
-  run); its worst paths now run from the pipe 3 queue's `count` register to
-  the 128 select gates beside the link registers, which a registered copy of
-  the select at each link would shorten (an RTL change, not made).
-- The ECO stage was rebuilt into rounds on the routed database (repair on
-  extracted parasitics, legalize and tear up only what changed, route it
-  again, extract again), as an ECO must not route again what it did not
-  change. It works through its mechanics on the top, but in run r24 its
-  first clock round left 442 router violations (shorts between clock nets
-  in the west column that the incremental detailed route could not clear
-  with the other nets' wires kept), and its first signal round, which tears
-  up over 5,000 nets, needs a full global route. The run did not finish
-  within the session. The stage as committed therefore gives no clean
-  routed top yet; r23's stage, which routed every net again, did.
+- The top misses timing. Run r25 (RTL 4c10ce8) ends at -91.3 ps of setup
+  at SS (TNS -15.3 ns) and -55.2 ps of hold at FF by the flow's final
+  report, with 4,271 pins over the slew limit and no router violation. The
+  link change took the extracted routed setup from -166.6 ps (r24) to
+  -91.3 ps. The last top run through `signoff` in full with its figures
+  recorded in `signoff/pending` is named there.
+- The ECO stage works in rounds on the routed database and routes again only
+  what it changed. Its clock rounds, which now only pad the pipes' and
+  memories' clock pins, route clean and took hold from -129.3 ps to -55.1 ps
+  in r25. Its first signal round repaired to -28.4 ps and -42.1 ps on
+  extracted and estimated parasitics, but its routed result kept 3,754
+  router violations that tearing up their 1,307 nets did not clear, so the
+  stage kept the clock round and the top has no signal repair after the
+  tree. The likely cause, not yet confirmed, is that unchanged cells beside
+  the new ones keep the access points of the full route. The stage also met
+  DRT-1231 three times in that round; the signal nets of flops beside
+  changed cells are now torn up before the route (commit 220a7c2, not yet
+  run in a signal round).
 - Flat timing now joins the two sides of every net that crosses a partition
   edge, and on r23's databases reads -59.7 ps of hold against sign-off's
   -50.9 ps (it read -113.7 ps before). `clock_skew.tcl` found the
   partitions' registers 63 to 178 ps before the top's in r23 and has not
   been run with the join.
-- The top's registers sit at about 655 to 670 ps of insertion at SS because
-  they are balanced to the pipes' own 326 ps tree plus the pipe pins'
-  arrival. A short trunk to the four pipe clock pins and a shallower pipe
-  tree would lower it and the OCV pessimism that comes with it. Not tried.
-- `make handoff` has built and read back the partition's views. The top's
-  hand-off has not been run, and its shift-mode SDC files name a later
-  reference register than `signoff` does (see the integration notes).
+- The top's registers sit at 669 to 812 ps of insertion at SS (mean
+  710.6 ps, run r25) because they are balanced to the pipes' own 326 ps tree
+  plus the pipe pins' arrival. A short trunk to the four pipe clock pins and
+  a shallower pipe tree would lower it and the OCV pessimism that comes with
+  it. Not tried.
+- `make handoff` has built and read back the partition's views, and the
+  top's from trial r24b's database (not r25's). The Liberty views carry no
+  OCV derate or clock uncertainty, and the top's shift-mode SDC files name a
+  later reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
   keep attribute. With the register fixed beside its pin the output path
   does not fail, but its other loads reach across the die.
@@ -205,16 +203,19 @@ Open, each with its figure in `signoff/pending`:
   proof has confirmed.
 - Timing figures rest on the typical-only fakeram Liberty and are estimates.
 - The partition's global route does not repeat exactly from the same inputs
-  at the same thread count. Of four runs of its global route stage with the
-  committed script at 4 threads, one gave the database of run r20 and three
-  another (run r22), so a rebuild can give a partition that differs from the
-  one last signed off, and its sign-off must be run again. Runs r23 and r24
-  used the same partition database. The two databases differ only in the
-  numbering of two cells' access points after `repair_timing` (run r24
-  record), and no setting found so far repeats the signed-off one.
+  at the same thread count: two databases appear, the signed-off one and
+  another. The cause is in OpenROAD's pin access update, which numbers new
+  cell patterns in the order of their memory addresses (run r25 record).
+  One thread for the whole stage repeated the other database in 8 of 8 runs,
+  and no flow setting was found that repeats the signed-off one. A rebuild
+  can therefore give a partition that differs from the one signed off, and
+  its sign-off must then be run again.
 
 The RTL was frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
-(see "RTL freeze" in the specification). One such change followed: a2cf2d7
+(see "RTL freeze" in the specification). Two such changes followed. The first, a2cf2d7,
 keeps the register port crossing's done phase and read data across a core
-reset, after the bench's new reset sweep failed on the frozen RTL.
+reset, after the bench's new reset sweep failed on the frozen RTL. A second,
+4c10ce8, loads each link register toward a pipe in every cycle, after trial
+r24b's worst 169 setup endpoints (-146.0 ps) were those registers' select
+from the queue count.
