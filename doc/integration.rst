@@ -15,10 +15,12 @@ and again on every rebuild up to run r24). The top of RTL 890e450 (flow
 passes DRC, LVS, equivalence, the grid and IR drop but misses its setup,
 hold, clock skew and slew limits. The RTL has since changed twice, both times
 at the top. The first change, at the register port crossing (a2cf2d7), has
-been routed (runs r24 and r24b) but not run through sign-off. The second
-makes each link register toward a pipe load its entry in every cycle, with
-``q_valid`` qualifying it, and has not been through layout. Every measured
-figure below names its run. Figures from run r23 that miss a limit are still
+been routed (runs r24 and r24b). The second (4c10ce8) makes each link
+register toward a pipe load its entry in every cycle, with ``q_valid``
+qualifying it. Run r25 routed it to GDS with no router violation, at
+-91.3 ps of setup and -55.2 ps of hold by the flow's final report and with
+4,271 pins over the slew limit, because only the ECO stage's clock rounds
+could be kept. Every measured figure below names its run. Figures from run r23 that miss a limit are still
 open and are listed at the end.
 
 Outline and pins
@@ -439,8 +441,10 @@ tops up the clock-pin pads once their wires are routed, after trial r24a
 found pads up to 18 ps late, but its rounds did not finish within run r24.
 The RTL has since dropped those select gates, because each link
 register toward a pipe now loads its entry in every cycle and only its valid
-bit follows the queue. The input hold budget of the quad inputs has not been
-tried.
+bit follows the queue. In run r25 the clock rounds padded each pipe's clock
+pin to within 8 ps of its target on routed wires and routed clean, and the
+first signal round's repair could not be routed clean (see the run r25
+record). The input hold budget of the quad inputs has not been tried.
 
 Hand-off views
 --------------

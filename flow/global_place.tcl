@@ -146,7 +146,7 @@ if {[info exists link_band]} {
 
     # Move the link's own gates next to it
     # Synthesis leaves an inverter after each link register, named outside g_link, which drives
-    # the pipe pin and the register's hold mux. Left where global placement put them, next to the
+    # the pipe pin. Left where global placement put them, next to the
     # distributor, these nets crossed the die twice (runs r13 and r14). A gate that drives a pipe
     # pin from the link alone goes to its pin, and then a gate that feeds only the link and is fed
     # by it goes to its loads.
