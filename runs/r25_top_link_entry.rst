@@ -100,10 +100,15 @@ them and routing again gave the same 3,754 twice, as the clock round's 442 in
 run r24 did. The violations therefore lie between shapes that the router
 does not move. At the first three shorts checked in the saved database, a
 new or resized cell stands in the row beside an unchanged cell (a hold cell,
-a queue flop, an OA222 gate), and the short is on M2 over the pair. The
-likely cause is that the unchanged cell keeps the access points that the
-full route gave it, and the new neighbour's access points were chosen
-without regard to them. This was not confirmed. The stage kept the second
+a queue flop, an OA222 gate), and the short is on M2 over the pair. Two
+causes are possible and neither was confirmed. The unchanged cell may keep
+the access points that the full route gave it while the new neighbour's were
+chosen without regard to them. Or the router, which keeps every other net's
+wires, finds no clean path for the two nets among their kept neighbours: the
+first short lies between an old net of 18 pins (``_14539_``, a quad register
+fanned out to 16 gates) and the output of a new wire buffer (``wire34268``),
+over the buffer and away from every pin of the old net, and tearing up only
+the two named nets leaves the neighbours that hem them in. The stage kept the second
 clock round, as it should.
 
 The stage did not end as committed. Its script was edited while it ran,
@@ -144,11 +149,11 @@ passes (21 chains flushed, 642 s), ``scripts/check_floorplan.py zrop`` and
 What the next attempt needs
 ---------------------------
 
-- The signal round's persistent violations. Make the router choose the
-  access points of every unchanged cell beside a changed one again (for
-  example by moving those cells off and back, which marks them for the pin
-  access update, and tearing up their nets), and check on the saved
-  database of round 1 that the shorts go away before another full run.
+- The signal round's persistent violations. Tear up every net with a shape
+  within a few microns of each violation rather than the two named nets, and
+  make the router choose the access points of unchanged cells beside changed
+  ones again. Try both on the saved database of round 1 before another full
+  run.
 - Slew repair belongs before the detailed route. The 4,271 slew misses come
   from long nets that no stage after placement repairs.
 - Hold on the quad inputs. Trial r24b showed tree-stage hold cells on the
