@@ -142,9 +142,38 @@ report. r25 has no signal repair after the tree: its slew and hold misses are
 those of the routed tree stage, and its setup is what the link change and the
 pipe clock pads gave. ``runs/pictures/zrop_route_r25.png`` is this database.
 
+``signoff`` on r25's final database (``-j 13``, 103 minutes):
+
+.. code-block:: text
+
+   OPEN  slack        31 of 39 items passed
+         fail setup/func/SS: -0.091314 ns (at least 0), u_engine.same_tile[0]_reg/QN to l2_req_addr[13]_reg/D; 570 of 32465 endpoints miss, by 15.48 ns in all
+         fail output_setup/func/SS: -0.048563 ns (at least 0), co_stall_held_reg/QN to qi_stall
+         fail hold/func/FF: -0.055214 ns (at least 0), u_pipe2/c_cov[0] to coverage[32]_reg/D; 975 of 32486 endpoints miss, by 12.51 ns in all
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 61.04 ps (at most 60), u_engine.g_fill_select[6].staged_reg/CLK; 1 of 15213 pins over
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 4271 pins over; worst wire25791/A 0.8721 ns (at most 0.32)
+   FAIL  levels       0 of 1 items passed
+         fail stencil_pipe: build/signoff/stencil_pipe/report.json says PASS, but changed since: rtl/pipe_link.sv
+   SIGNOFF FAIL zrop (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical, record
+
+DRC, LVS, equivalence, netlist simulation, crossings, the grid, IR drop
+(1.86% VDD, 2.02% VSS), placement, routing and the port register skew pass.
+Port register skew, 108 ps in r23, now passes at every corner. The
+``levels`` check failed because the partition's bench, which runs the whole
+unit, reads ``rtl/pipe_link.sv``, so the partition's sign-off of r24 is
+older than the RTL.
+
 Project scripts on r25's final database: ``scripts/scan_shift.py zrop``
 passes (21 chains flushed, 642 s), ``scripts/check_floorplan.py zrop`` and
-``scripts/check_withdrawn.sh`` pass.
+``scripts/check_withdrawn.sh`` pass. ``scripts/flat_timing.tcl`` reads
+-91.3 ps of setup at SS and -70.6 ps of hold at FF in the functional mode
+(quad and L2 inputs into the top's registers). ``scripts/clock_skew.tcl``
+finds the pipes' registers 32.0 to 47.2 ps before the top's at SS (three of
+four over the 45 ps limit) and 60.7 to 75.5 ps at FF (all four over), against
+63.3 to 178.4 ps at SS in r23. The pins are padded toward the SS target
+only, so FF stays apart.
 
 What the next attempt needs
 ---------------------------
@@ -199,6 +228,6 @@ Not run
 
 - The committed ECO stage of 220a7c2 with its signal rounds, on any
   database.
-- Flat timing and the clock skew script on r25.
+- Flat timing in the shift mode on r25.
 - Whether the partition's two global route databases route to the same
   detailed route.

@@ -25,11 +25,12 @@ The design is **not signed off**. The partition passes `signoff` in full
 with the same figures, and run again in r24 with its functional-mode scan
 exception). The top misses timing. Run r25 (RTL 4c10ce8, whose link
 registers toward the pipes no longer hold their entry through a select from
-the queue count) reaches GDS with no router violation at -91.3 ps of setup
-and -55.2 ps of hold by the flow's final report, with 4,271 pins over the
-slew limit, because the ECO stage's signal repair could not yet be routed
-cleanly and only its clock rounds were kept. The last top run through
-`signoff` in full before r25 is r23 (-236.5 ps and -50.9 ps).
+the queue count) reaches GDS with no router violation and was run through `signoff` in
+full: DRC, LVS, equivalence, netlist simulation, crossings, the grid, IR
+drop, placement, routing and port register skew pass, and it misses setup
+by 91.3 ps, hold by 55.2 ps, the slew limit on 4,271 pins and the clock slew
+limit on one pin by 1 ps. The ECO stage's signal repair could not yet be
+routed cleanly, so only its clock rounds were kept.
 See "Status" below.
 
 ## Targets and measured results
@@ -39,15 +40,15 @@ See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
-| top timing | 909 ps at SS with OCV, hold at FF | routed through the ECO stage, extracted: setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps at FF (615 endpoints) (`signoff`, run r23); flat across the hierarchy -236.5 ps setup and -59.7 ps hold on r23's databases (`scripts/flat_timing.tcl` with the partition-edge nets joined); run r24 before its ECO rounds -166.6 ps and -86.2 ps; trial r24b after r23's ECO stage -146.0 ps (TNS -14.2 ns) and -48.8 ps, flow's final report | runs r23 (RTL 890e450), r24 and r24b (RTL a2cf2d7) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's clock rounds: setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), hold -55.2 ps at FF (975 endpoints, TNS -12.5 ns), both modes (`signoff`, run r25); flat across the hierarchy -91.3 ps setup and -70.6 ps hold (`scripts/flat_timing.tcl`, r25); r23 read -236.5 ps and -50.9 ps | run r25 (RTL 4c10ce8), run r23 (RTL 890e450) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,920 after synthesis, 60,402 after the clock tree (r24); 62,139 routed (r23) | runs r23, r24 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 7.6% (top, routed) | runs r09, r23 |
+| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 59,036 after the clock tree, 59,061 routed | run r25 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, routed) | runs r09, r25 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r23 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.90% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r23 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r23 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.86% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r25 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r25 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
@@ -141,8 +142,10 @@ Open, each with its figure in `signoff/pending`:
   at SS (TNS -15.3 ns) and -55.2 ps of hold at FF by the flow's final
   report, with 4,271 pins over the slew limit and no router violation. The
   link change took the extracted routed setup from -166.6 ps (r24) to
-  -91.3 ps. The last top run through `signoff` in full with its figures
-  recorded in `signoff/pending` is named there.
+  -91.3 ps. `signoff` on r25 agrees (-91.3 ps and -55.2 ps, 25 checks
+  passed), and its `levels` check failed because the partition's sign-off
+  predates the change to `rtl/pipe_link.sv`, which the partition's bench
+  reads.
 - The ECO stage works in rounds on the routed database and routes again only
   what it changed. Its clock rounds, which now only pad the pipes' and
   memories' clock pins, route clean and took hold from -129.3 ps to -55.1 ps
