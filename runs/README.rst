@@ -17,7 +17,8 @@ its final database after the ECO stage, and r24's top on the global route
 before any repair and on its extracted routed database before the ECO
 rounds (stage "route"), and trial r24b's by the flow's final report on
 extracted parasitics after r23's ECO stage (stage "final"), and r25's top
-like r24's and by the final report after the ECO stage's clock rounds.
+like r24's, by the final report after the ECO stage's clock rounds, and by
+``signoff`` on that database.
 Hold is at FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -59,6 +60,7 @@ r24b  zrop         final     -146.0     -14.2      -48.8     0        0      62,
 r25   zrop         grt       -57.0      -4.3       -17.9     0        n/a    59,036   4c10ce8
 r25   zrop         route     -91.3      -15.3      -129.3    0        0      59,036   4c10ce8
 r25   zrop         final     -91.3      -15.3      -55.2     0        0      59,061   4c10ce8
+r25   zrop         signoff   -91.3      -15.5      -55.2     0        0      59,061   4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
