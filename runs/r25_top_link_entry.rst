@@ -162,8 +162,15 @@ DRC, LVS, equivalence, netlist simulation, crossings, the grid, IR drop
 (1.86% VDD, 2.02% VSS), placement, routing and the port register skew pass.
 Port register skew, 108 ps in r23, now passes at every corner. The
 ``levels`` check failed because the partition's bench, which runs the whole
-unit, reads ``rtl/pipe_link.sv``, so the partition's sign-off of r24 is
-older than the RTL.
+unit, reads ``rtl/pipe_link.sv``, so the partition's sign-off of r24 was
+older than the RTL. The partition's ``signoff`` was run again on the same
+database and the new RTL (``-j 14``, 9 minutes) and passes, and ``levels``
+alone then passes on the top:
+
+.. code-block:: text
+
+   SIGNOFF PASS stencil_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 30 s
 
 Project scripts on r25's final database: ``scripts/scan_shift.py zrop``
 passes (21 chains flushed, 642 s), ``scripts/check_floorplan.py zrop`` and

@@ -144,8 +144,10 @@ Open, each with its figure in `signoff/pending`:
   link change took the extracted routed setup from -166.6 ps (r24) to
   -91.3 ps. `signoff` on r25 agrees (-91.3 ps and -55.2 ps, 25 checks
   passed), and its `levels` check failed because the partition's sign-off
-  predates the change to `rtl/pipe_link.sv`, which the partition's bench
-  reads.
+  predated the change to `rtl/pipe_link.sv`, which the partition's bench
+  reads. The partition's `signoff` was then run again on the new RTL (SIGNOFF
+  PASS, 29 passed, unchanged database) and `levels` alone passes on the top
+  (`--only levels`).
 - The ECO stage works in rounds on the routed database and routes again only
   what it changed. Its clock rounds, which now only pad the pipes' and
   memories' clock pins, route clean and took hold from -129.3 ps to -55.1 ps
