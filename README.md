@@ -127,12 +127,13 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r24, the same figures each time); the top of RTL 890e450 routed to GDS and
-run through `signoff` in full (run r23), with DRC, LVS, equivalence, RTL
+to r25, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
+run through `signoff` in full (run r25), with DRC, LVS, equivalence, RTL
 match, netlist simulation, crossings, structure, constraints, exceptions,
-grid, macros, placement, routing, power and static IR drop passing; the scan
-shift simulation through every chain of both levels, the floorplan check and
-the withdrawn-shape check on run r23's databases; the four-state reset
+grid, macros, placement, routing, power, static IR drop and port register
+skew passing; the scan shift simulation through every chain of the top, the
+floorplan check and the withdrawn-shape check on run r25's database (the
+partition's scan shift on its unchanged database since r23); the four-state reset
 simulation at both levels; `make handoff` at the partition and, once, at the top
 (trial r24b); and CI.
 
