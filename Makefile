@@ -133,7 +133,7 @@ build/$(1)/5_2_route.odb build/$(1)/5_2_route.def &: build/$(1)/stamps/5_2_route
 	$$(call run,$(1),5_2_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
 # A level may have an ECO stage of its own (flow/eco_LEVEL.tcl).
-$(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/clock_balance.tcl flow/eco_fill.tcl) $(wildcard flow/cts_$(1)_*.tcl) flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+$(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/clock_balance.tcl flow/eco_fill.tcl flow/eco_rounds.tcl flow/eco_$(1)_signal.tcl) $(wildcard flow/cts_$(1)_*.tcl) flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/stamps/5_3_eco.sha
 	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl))
 

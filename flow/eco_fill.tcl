@@ -9,6 +9,8 @@ load_corner_stage $::env(ECO_ODB) 1
 read_spef -corner SS $::env(ECO_SPEF)
 read_spef -corner FF $::env(ECO_SPEF)
 puts "eco_fill: filling $::env(ECO_ODB)"
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_after.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_hold_after.txt
 
 # Fill the rows
 # Filler only, because decap cells added after routing can break spacing to the wires. The placer

@@ -1,0 +1,84 @@
+# Top ECO signal round
+
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/config_$::env(LEVEL).tcl
+source flow/eco_rounds.tcl
+set out_dir $::env(BUILD_DIR)
+set reports $out_dir/reports
+set round $::env(ECO_ROUND)
+load_corner_stage $::env(ECO_ODB) 1
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set_global_routing_layer_adjustment M3-[lindex $routing_layers end] 0.25
+set_global_routing_layer_adjustment M2 0.50
+read_spef -corner SS $::env(ECO_SPEF)
+read_spef -corner FF $::env(ECO_SPEF)
+eco_figures "signal round $round starts on $::env(ECO_ODB)"
+
+# Keep the tree out of the signal rounds
+# Registers, clock gates and latches are barred from resizing, so that no clock net is torn up.
+# Marking them dont_touch instead stopped slew repair, which then could not buffer their D pins
+# (RSZ-3006 in trial r24a).
+set sequential {}
+foreach pattern {DFF* SDF* ICG* DHL* DLL* ASYNC_DFF*} {
+  set sequential [concat $sequential [get_lib_cells -quiet */$pattern]]
+}
+set_dont_use $sequential
+puts "eco: [llength $sequential] sequential library cells barred from resizing"
+
+# Repair on the extracted parasitics
+# Setup is repaired at the worst 30% of the failing endpoints. Hold repair keeps 20 ps of setup
+# slack at every path it delays, because a delay cell on an input's trunk in run r23 cost a quad
+# input 227 ps at an early-clocked enable register. Every move of repair_timing is allowed,
+# because the tree stage's hold cells on the quad inputs' trunks cost 105 ps of setup at the pipe 3
+# queue's enable registers and the stall gate drives qi_stall and 18 other loads (trial r24b).
+# Buffer removal and gate cloning need them, and the tear-up then finds their nets by their pins.
+set before [eco_note_cells]
+set incremental [expr {$round > 1}]
+if {$incremental} {
+  global_route -start_incremental
+}
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 30
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 20
+set_dont_use $delay_cells
+eco_figures "round $round repaired, on extracted and estimated parasitics"
+
+# Route the changed nets
+set changed [eco_legalize $before]
+set torn [eco_tear_up $before]
+puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
+if {[catch {eco_route signal$round $incremental} markers]} {
+  puts "eco: $markers"
+  set markers -1
+}
+
+# Route every signal net again where the changed nets did not route clean
+# The first round routes every net globally, so each net has a guide that agrees with the others.
+# Where the torn nets cannot be finished around the kept wires, every signal net's wires are torn
+# up and routed again along those guides, while the clock nets keep theirs.
+if {$markers != 0 && !$incremental} {
+  set torn 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr torn
+    }
+  }
+  puts "eco: round $round tears up every signal net ($torn) and routes them along their guides"
+  set markers [eco_detailed_route signal${round}_all]
+  puts "eco: round $round routed in full, $markers violations left"
+}
+if {$markers != 0} {
+  error "eco: signal round $round left [expr {$markers < 0 ? {a stopped route} : "$markers violations"}]"
+}
+
+# Extract and hand the figures to the stage
+eco_extract signal$round
+set figures [eco_figures "after round $round"]
+set result [open $out_dir/5_3_signal$round.figures w]
+puts $result [list $figures $markers]
+close $result
