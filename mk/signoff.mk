@@ -2,6 +2,8 @@
 
 SIGNOFF_LOGS := build/scripts_signoff
 SIGNOFF_JOBS := 8
+SIGNOFF_STEP_JOBS := 1
+SIGNOFF_RUN := unrecorded
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAT := FLAT_TOP=$(SIGNOFF_RUNS)/zrop FLAT_PIPE=$(SIGNOFF_RUNS)/stencil_pipe FLAT_THREADS=$(SIGNOFF_JOBS) FLAT_OUT=build/scripts_flat
 SIGNOFF_STA := sta -no_splash -exit
@@ -9,7 +11,7 @@ SIGNOFF_STA := sta -no_splash -exit
 SIGNOFF_STEPS := build_pipe signoff_stencil_pipe build_top bumps_current signoff_zrop \
   scan_shift_stencil_pipe scan_shift_zrop reset_four_state \
   flat_timing_func_SS flat_timing_func_FF flat_timing_shift_FF clock_skew_SS clock_skew_FF \
-  floorplan_stencil_pipe floorplan_zrop withdrawn
+  floorplan_stencil_pipe floorplan_zrop withdrawn handoff
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -33,9 +35,11 @@ define signoff_step
 endef
 
 # Run every step, then judge
+# SIGNOFF_STEP_JOBS runs independent steps side by side, for example the partition's sign-off
+# beside the top's build, each step still at SIGNOFF_JOBS threads.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j1 signoff-steps || true
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(SIGNOFF_STEP_JOBS) signoff-steps || true
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -f $(SIGNOFF_LOGS)/$$step.status ]; then read -r verdict seconds < $(SIGNOFF_LOGS)/$$step.status; \
@@ -50,10 +54,10 @@ signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 # Build both levels to GDS and their views
 signoff-build_pipe:
-	$(call signoff_step,build_pipe,$(MAKE) --no-print-directory pipe views,build)
+	$(call signoff_step,build_pipe,$(MAKE) --no-print-directory -j1 pipe views,build)
 
 signoff-build_top: signoff-build_pipe
-	$(call signoff_step,build_top,$(MAKE) --no-print-directory top,build)
+	$(call signoff_step,build_top,$(MAKE) --no-print-directory -j1 top,build)
 
 # Sign off each level, the partition first
 # The top's levels check reads the partition's run under build/signoff.
@@ -110,3 +114,9 @@ signoff-withdrawn: signoff-build_top
 .PHONY: bumps
 bumps: $(FLOW_TOP)/2_floorplan.odb
 	$(FLOW_PYTHON) scripts/bump_sources.py $(FLOW_TOP)/2_floorplan.odb signoff/zrop_bumps.toml
+
+# Write the hand-off views of both levels once both are judged
+# They are built whatever the verdict, because a release of a level that is not signed off goes
+# out from its best routed database. The manifest names SIGNOFF_RUN.
+signoff-handoff: signoff-signoff_stencil_pipe signoff-signoff_zrop
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j1 handoff HANDOFF_RUN="$(SIGNOFF_RUN)")
