@@ -76,33 +76,71 @@ write buffers of bank b sit in the central column between its two halves.
 The map in the testbench
 ------------------------
 
-The testbench sees the map only where it reaches the ports, because a bench
-that ``signoff`` runs must not reach inside ``dut``. No run reads the macros
-through hierarchical paths. Two checks depend on the map.
+The testbench that ``signoff`` runs must not reach inside ``dut``, so it sees
+the map only where the map reaches the ports. ``make bench`` builds the same
+testbench with one more module bound into it, the cache map check
+(``cache_map_check``), which reads every ``fakeram_256x64`` of the four pipes
+by hierarchical path. ``signoff`` builds its bench from the design file and
+never includes it.
 
-============= ===================================== ====================================
-part          check                                 result with a wrong map in the bench
-============= ===================================== ====================================
-word, beat    the memory check after a FLUSH in     ``test=flush`` with the two words of
-              every run, which compares each L2     every beat swapped fails with
-              beat with the reference model by      ``memory check: 2816 of 2816 beats
-              fingerprint                           differ``
-bank          the latency of 11 cycles of every     ``test=latency`` with the bank taken
-              uncontended row in ``test=latency``,  from ``{quad_y[1], quad_x[1]}`` fails
-              whose rows turn through the four      with ``uncontended row 43 took 13
-              banks of each pipe                    cycles from west to east register,
-                                                    not 11``
-============= ===================================== ====================================
+The check takes the pipe and slot of each tile from the L2 read requests since
+the last core reset. It compares the macros at every STATUS read that returns
+idle with flush busy low and that was requested after a FLUSH was
+acknowledged. A resident tile that no lane presented after that FLUSH request
+was raised is clean then, so each of its 16 words must be found at the bank,
+word address and macro half that the address formula gives, equal to the L2's
+copy. The memory check holds the L2's copy to the reference model. A
+difference fails the run, and every run ends with one of these lines:
 
-The memory check flushes every dirty tile first, so every word that a quad
-changed reaches the L2 by being read out of its bank. Reads and writes use the same bank,
-word address and macro half, so the place of a quad inside a pipe cannot be
-seen at the ports. If you swap banks 1 and 2 in the bench's map,
-``test=latency`` and ``test=protocol`` still pass, and RTL that swapped two
-banks or the two halves of a bank would show the same port behaviour. The
-bank numbers, word addresses and ``u_half`` names in the tables above
-therefore rest on ``stencil_bank`` and the bank select and address logic of
-``stencil_pipe``, which no run checks.
+============== ============================================================
+line           meaning
+============== ============================================================
+CACHE MAP PASS every compared tile was found where the map places it
+CACHE MAP FAIL at least one compared word differs
+CACHE MAP NONE no clean resident tile at any idle point after a FLUSH
+============== ============================================================
+
+``make bench`` fails on a FAIL, on a run without such a line, and when no run
+compared a tile. Every one of the twelve runs compares tiles, from 8 tiles in
+``test=forward`` and ``test=regs`` to 508 in ``test=flush``. To see the check
+fail, give it a wrong map of its own with ``make bench
+BENCH_PLUSARGS=+map_fault=banks`` (banks 1 and 2 exchanged), ``halves`` or
+``words`` (the two low word address bits exchanged).
+
+Three checks depend on the map.
+
+==================== ===================================== ======================================
+part                 check                                 result with a wrong map in the bench
+==================== ===================================== ======================================
+bank, address, half  the cache map check in every run of   ``+map_fault=banks`` fails all
+                     ``make bench``, which reads the       twelve runs, ``test=flush`` with
+                     macros of each clean resident tile    ``cache map: 96 of 96 clean tiles
+                     after a FLUSH                         differ from the macros``, and
+                                                           ``halves`` and ``words`` fail
+                                                           ``test=flush`` with the same line
+word, beat           the memory check after a FLUSH in     ``test=flush`` with the two words of
+                     every run, which compares each L2     every beat swapped fails with
+                     beat with the reference model by      ``memory check: 2816 of 2816 beats
+                     fingerprint                           differ``
+bank                 the latency of 11 cycles of every     ``test=latency`` with the bank taken
+                     uncontended row in ``test=latency``,  from ``{quad_y[1], quad_x[1]}`` fails
+                     whose rows turn through the four      with ``uncontended row 43 took 13
+                     banks of each pipe                    cycles from west to east register,
+                                                           not 11``
+==================== ===================================== ======================================
+
+Reads and writes use the same bank, word address and macro half, so the place
+of a word inside a pipe cannot be seen at the ports, and only the cache map
+check holds it. A scratch copy of the RTL in which ``stencil_pipe`` connects
+the bank 1 signals to ``u_bank2`` and the bank 2 signals to ``u_bank1`` passed
+every port check of ``test=flush``, ``test=latency`` and ``test=protocol``,
+and the cache map check failed each of them (``test=latency`` with ``cache
+map: 16 of 16 clean tiles differ from the macros``). The RTL as it stands
+places every compared word where the tables above say.
+
+The check compares only tiles that are clean at an idle point. A word that is
+written and then evicted before the next idle point, and the contents of a
+dirty tile, are held only by the port checks.
 
 The withdrawn shape
 -------------------

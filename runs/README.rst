@@ -150,30 +150,62 @@ Records
 Mutant survivors
 ----------------
 
-The r09 sign-off run left these mutants alive, each argued to change nothing
-at the ports. No equivalence proof has been run on them.
+The mutant check of both levels was run on the present RTL and testbench with
+``signoff run signoff/stencil_pipe.toml --only mutants -j 4``, and the same for
+``signoff/zrop.toml``, once before the cache map check was added to ``make
+bench`` and once after. Both levels pass their bars. The figures did not move,
+because ``signoff`` builds its bench without the cache map check and no port
+check was added, and every mutant kept its verdict.
 
-- Partition 4 and 95, top 91: ``transfer_valid`` in the tag table forced on.
-  Its only use is ``!filling || (valid && dirty)``, and a slot's dirty bit is
-  set only while its valid bit is set, so ``valid && dirty`` equals ``dirty``.
-- Partition 28: an extra lookup of a quad that is not held, behind a barrier.
-  Its slot is already dirty (a hit) or already being replaced (a waiter), so
-  the lookup sets nothing new.
-- Partition 103: the head register loads when the head empties. Every use of
-  its data is qualified by ``head_valid`` or a later stage's valid bit.
-- Partition 100: ``tr_valid`` without its reset may pulse in the first reset
-  cycle, but the top is already two edges into reset and ``pipe_link`` clears
-  the request, so nothing reaches the top's ports.
-- Top 107 (108 before commit 4c10ce8): the changed link-up count still takes
-  exactly eight steps.
+============ ================= ================================ ================================
+level        draw              before                           after
+============ ================= ================================ ================================
+stencil_pipe all (bar 85%)     28 of 30 caught, 93.3%, mutant 8 28 of 30 caught, 93.3%, mutant 8
+                               proved equivalent                proved equivalent
+stencil_pipe control (bar 70%) 17 of 20 caught, 85%, mutant 93  17 of 20 caught, 85%, mutant 93
+                               set aside                        set aside
+zrop         all (bar 85%)     29 of 30 caught, 96.7%           29 of 30 caught, 96.7%
+zrop         control (bar 70%) 18 of 20 caught, 90%             18 of 20 caught, 90%
+============ ================= ================================ ================================
+
+Eight mutants survive, partition 4, 28, 95, 100 and 103 and top 20, 91 and
+107. Each is argued below to change nothing that the ports give a meaning to,
+so no bench check at the ports can catch it. ``signoff``'s own proof attempt
+left each one undecided, and no other proof has been run on them.
+
+- Partition 4 and 95, top 91: ``transfer_valid`` in the tag table forced on,
+  or forced on for slot 33 alone (95). Its only use is ``!filling || (valid
+  && dirty)`` in ``tile_transfer``. A slot's dirty bit is set only while its
+  valid bit is set, and valid falls only in reset, so ``valid && dirty``
+  equals ``dirty``.
+- Partition 28: an extra lookup of a quad that is not held, as it moves to the
+  head behind a barrier. Its slot is already dirty (a hit) or already being
+  replaced (a waiter or a claim), so the lookup sets nothing new, and the head
+  status is taken from the quad's own status.
+- Partition 103: the head register loads when the head empties with nothing
+  to load. Every use of its data is qualified by ``head_valid`` or a later
+  stage's valid bit.
+- Partition 100: ``tr_valid`` without its reset may pulse in the pipe's first
+  reset cycle. The pipe's reset reaches it two edges after the pipe link's,
+  so the top is already in reset and ``pipe_link`` clears the request, and
+  nothing reaches the top's ports.
+- Top 107 (108 before commit 4c10ce8): with bit 2 of its decrement inverted,
+  the link-up count runs 8, 3, 6, 1, 4, 7, 2, 5, 0, so it still reaches zero
+  after exactly eight steps and not before.
 - Top 20 (from commit f2e6079 on): one bit of ``co_cov`` inverted on the
   east port's hold path, taken only in a cycle with no row ready and
   ``co_stall`` low. The east port's valid bits are then loaded low, and the
   interface document gives no meaning to the coverage of a lane that is not
   valid.
 
-Scratch copies of the RTL with mutants 4, 95, 28, 103 and 100 written in
-passed all twelve runs, with the mutated conditions reached.
+Each survivor was also simulated in all twelve runs on ``signoff``'s mutant
+build, with a scratch monitor (not kept) that hashed every output of ``zrop``
+in every ``clk`` and ``reg_clk`` cycle. Mutants 4, 28, 95, 100, 103, 91 and
+107 gave the hash of the design without a mutant in every run. Mutant 20
+changed it in every run, and gave the same hash once ``co_cov`` was masked by
+``co_valid``. An earlier pass with scratch copies of the RTL with mutants 4,
+95, 28, 103 and 100 written in passed all twelve runs, with the mutated
+conditions reached.
 
 Pictures
 --------

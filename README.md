@@ -202,12 +202,19 @@ Open, each with its figure in `signoff/pending`:
   model can grant one request credit in the cycle after an `l2_link_up`
   pulse, while the link is already low.
 - A swap of two banks or of the two macro halves of a bank is not visible at
-  the ports, so no bench run checks those parts of the cache map (see
-  `doc/cache_map.rst`).
+  the ports. `make bench` now binds a check into the testbench that reads
+  the 32 bank macros by hierarchical path and compares every clean resident
+  tile with the map at each idle point after a FLUSH; it fails every run
+  with a wrong map (`+map_fault=banks`). `signoff`'s bench, which stays at
+  the ports, does not run it, and dirty tiles are left to the port checks
+  (see `doc/cache_map.rst`).
 - Five mutants survive at the partition, and one mutant and two control
   mutants at the top; each is argued to change nothing at the ports (the
-  arguments are under "Mutant survivors" in `runs/README.rst`), which no
-  proof has confirmed.
+  arguments are under "Mutant survivors" in `runs/README.rst`). A monitor
+  that hashed every output of the top in every cycle of all 12 runs saw no
+  difference for seven of them and, for top mutant 20, only `co_cov` bits of
+  lanes whose `co_valid` is low, so no port check can kill them. No proof
+  has confirmed them.
 - Timing figures rest on the typical-only fakeram Liberty and are estimates.
 - The partition's global route does not repeat exactly from the same inputs
   at the same thread count: two databases appear, the signed-off one and
