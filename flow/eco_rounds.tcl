@@ -175,7 +175,11 @@ proc eco_detailed_route {name} {
   set reach [expr {2 * [$block getDbUnitsPerMicron]}]
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_${name}_drc.rpt -verbose 1} message]
+    set options {}
+    if {[info exists ::eco_end_iteration]} {
+      lappend options -droute_end_iter $::eco_end_iteration
+    }
+    set failed [catch {detailed_route -output_drc $reports/eco_${name}_drc.rpt -verbose 1 {*}$options} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return [drt::detailed_route_num_drvs]
@@ -225,7 +229,7 @@ proc eco_detailed_route {name} {
 # first signal round, which repairs the most, opens no session and routes every net globally as
 # the global route stage does. Either way the detailed router routes only the torn nets and keeps
 # every other net's wires.
-proc eco_route {name incremental} {
+proc eco_route {name incremental {passes 2} {pass_limit 1000000}} {
   global reports routing_layers congestion_iterations grt_resistance_aware
   set block [ord::get_db_block]
   if {$incremental} {
@@ -237,6 +241,10 @@ proc eco_route {name incremental} {
       lappend route_options -resistance_aware
     }
     puts "eco: round $name routes every net globally"
+
+    # Find every pin's access points first, as the global route stage does, so that the guides
+    # and the detailed route start from the same points
+    pin_access
     global_route -congestion_iterations $congestion_iterations -allow_congestion \
       -congestion_report_file $reports/eco_${name}_congestion.rpt {*}$route_options
   }
@@ -246,8 +254,8 @@ proc eco_route {name incremental} {
   # The detailed router keeps the unchanged nets' wires, so a torn net that it cannot finish without
   # a short to one of them stays in violation (256, mostly shorts of clock nets in the west column,
   # in trial r24a). Every net named in a violation is torn up and the route is run again, up to
-  # twice.
-  for {set pass 0} {$markers > 0 && $pass < 2} {incr pass} {
+  # the given number of passes and only below the given count of violations.
+  for {set pass 0} {$markers > 0 && $pass < $passes && $markers <= $pass_limit} {incr pass} {
     set named {}
     foreach {all net_name} [regexp -all -inline {net:(\S+)} [exec cat $reports/eco_${name}_drc.rpt]] {
       lappend named $net_name

@@ -179,8 +179,9 @@ report_clock_groups $reports/eco_clock_groups.txt
 # and updates only the cells that changed, so in run r25 the signal round, which followed two clock
 # rounds in the same session, met DRT-1231 on unchanged flops beside new cells and then stuck at
 # 3,754 violations that tearing up their nets twice did not clear. A new session computes the pin
-# access of every cell again.
-set limit 2
+# access of every cell again. A round takes about an hour, most of it in routing, so the stage
+# runs one and leaves what is left to the next run.
+set limit 1
 for {set round 1} {$round <= $limit} {incr round} {
   lassign $figures setup hold slews caps
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {

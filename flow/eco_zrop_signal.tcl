@@ -51,10 +51,15 @@ eco_figures "round $round repaired, on extracted and estimated parasitics"
 set changed [eco_legalize $before]
 set torn [eco_tear_up $before]
 puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
-if {[catch {eco_route signal$round $incremental} markers]} {
+# Violations in the thousands, as in run r25, came back exactly after each tear-up of their nets,
+# so a round tears up its named nets once and only for a few hundred violations. r25's stuck route
+# stopped improving at its fifteenth iteration, so the changed nets get 30.
+set ::eco_end_iteration 30
+if {[catch {eco_route signal$round $incremental 1 300} markers]} {
   puts "eco: $markers"
   set markers -1
 }
+unset ::eco_end_iteration
 
 # Route every signal net again where the changed nets did not route clean
 # The first round routes every net globally, so each net has a guide that agrees with the others.
