@@ -99,6 +99,18 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Report where the port budgets count from
+# Sign-off on the top leaves the partitions out of the mean, since they are blocks there, so the
+# flat mean and its reference register differ from sign-off's.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock reference
+  if {[catch {mean_clock_arrival $clock} mean]} {
+    puts "flat_timing: $clock budgets count from $reference, mean not read: $mean"
+  } else {
+    puts [format "flat_timing: %s budgets count from %s, mean register arrival %.1f ps" $clock $reference $mean]
+  }
+}
+
 # Derate the pipe's typical-only memories
 # The top's SDC derates only the staging buffers, and the pipe's own SDC widens its fakeram_256x64
 # delays by 10%, so the flat design does the same.
