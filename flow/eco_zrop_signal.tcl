@@ -43,7 +43,25 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 30
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
+
+# Keep hold cells off the input trunks
+# In run r26 and trial r26b each round's worst setup path ran through a new HB4xp67 on a quad
+# input's trunk, 76 um from the gates it drove and 226 to 253 ps routed, which the repair had kept
+# within its setup margin on estimates. The nets behind the input buffers are held for the hold
+# repair, so that its cells go on the branches toward the registers that need them.
+set trunks {}
+foreach port [get_ports -quiet {qi_* co_stall l2_*}] {
+  set net [get_nets -quiet [get_full_name $port]]
+  lappend trunks {*}$net
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    lappend trunks {*}[get_nets -quiet -of_objects $output]
+  }
+}
+set_dont_touch $trunks
+puts "eco: [llength $trunks] input trunks held for the hold repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 20
+unset_dont_touch $trunks
 set_dont_use $delay_cells
 eco_figures "round $round repaired, on extracted and estimated parasitics"
 
