@@ -10,18 +10,12 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r24). The top of RTL 890e450 (flow
-8e8fcaf) has been routed to GDS and run through sign-off in run r23, where it
-passes DRC, LVS, equivalence, the grid and IR drop but misses its setup,
-hold, clock skew and slew limits. The RTL has since changed twice, both times
-at the top. The first change, at the register port crossing (a2cf2d7), has
-been routed (runs r24 and r24b). The second (4c10ce8) makes each link
-register toward a pipe load its entry in every cycle, with ``q_valid``
-qualifying it. Run r25 routed it to GDS with no router violation, at
--91.3 ps of setup and -55.2 ps of hold by the flow's final report and with
-4,271 pins over the slew limit, because only the ECO stage's clock rounds
-could be kept. Every measured figure below names its run. Figures from run r23 that miss a limit are still
-open and are listed at the end.
+and again on every rebuild up to run r26). The top of RTL 4c10ce8 has been
+routed to GDS and run through sign-off in runs r25 and r26, with the same
+figures. It passes DRC, LVS, equivalence, the grid, IR drop and port register
+skew, and misses setup by 91.3 ps, hold by 55.2 ps, the slew limit on 4,271
+pins and the clock slew limit on one pin by 1 ps. Every measured figure below
+names its run. The misses are listed at the end.
 
 Outline and pins
 ----------------
@@ -31,14 +25,14 @@ The outline has been the same since run r12 and was fixed at RTL freeze.
 =============================== =============================================== =============
 item                            value                                           run
 =============================== =============================================== =============
-die                             528.07 x 329.94 um (1.60:1)                     r12 to r23
+die                             528.07 x 329.94 um (1.60:1)                     r12 to r26
 partitions                      four ``stencil_pipe`` of 94.99 x 215.73 um,     r09
                                 R0, in one row on the south strip
 channels between partitions     10.85 um                                        r20
 west column, east column        86.4 um and 27.0 um wide                        settings, r12
 north strip, south strip        86.1 um and 23.76 um high                       settings, r12
-signal routing                  M2 to M7                                        r23
-power on the sustained workload 250.5 mW, of which each partition 54.4 mW       r23, r09
+signal routing                  M2 to M7                                        r26
+power on the sustained workload 249.9 mW, of which each partition 54.4 mW       r26
                                 (48.9 mW of it in its eight macros)
 =============================== =============================================== =============
 
@@ -103,7 +97,7 @@ mesh on M8 (horizontal) and M9 (vertical). On both layers each rail has a
 pair of 2 um straps every 25 um, their centres 6 um apart, and the VSS pairs
 stand 12.5 um from the VDD pairs. The straps run the whole core.
 
-The IR analysis of run r23 fed the grid at bump pads of 16 um on a 50 um
+The IR analysis of runs r23 to r26 fed the grid at bump pads of 16 um on a 50 um
 pitch for each rail, each pad modelled as its footprint on both straps of
 one pair (feed points 2 um apart along the pad). In die coordinates, VDD
 pads are centred at x = 18.38 + 50i um and y = 25 + 50j um (66 pads), and
@@ -118,7 +112,7 @@ their drops add.
 level          share  measured                                        run
 ============== ====== =============================================== ============
 stencil_pipe   0.5%   0.43%                                           r09, r22
-zrop           2.5%   VDD 1.90% (13.3 mV at ``clkpad_6``),            r23
+zrop           2.5%   VDD 1.86% (13.0 mV at ``clkpad_4``),            r26
                       VSS 2.02% (14.2 mV at ``u_pipe3``)
 ============== ====== =============================================== ============
 
@@ -144,7 +138,7 @@ Every port budget counts from the mean clock arrival at the unit's port
 registers, not from the clock pin. Your clock tree must therefore deliver
 ``clk`` to the unit's pin earlier than to the neighbouring units' registers
 by the unit's insertion delay. The measured figures are as follows. The
-rows marked open come from run r23 and miss their limit.
+rows marked open miss their limit.
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +149,33 @@ rows marked open come from run r23 and miss their limit.
      - run
      - status
    * - ``clk`` pin to the top's port registers, mean
-     - 663.2 ps at SS
-     - r23
-     - open
+     - 710.6 ps at SS
+     - r26
+     - passes
    * - skew at the top's port registers (limit 45.5 ps)
-     - 108.0 ps SS, 113.5 ps TT, 117.9 ps FF, worst
-       ``u_core_reset.aligned_rst_n_reg`` at 771.2 ps, 3 of 1,642 over at SS
-     - r23
-     - open
+     - within the limit at SS, TT and FF
+     - r25, r26
+     - passes
    * - clock slew (limit 60 ps)
-     - 82.7 ps at TT on ``link_up_reg/CLK``, one pin
-     - r23
+     - 61.0 ps at TT on ``u_engine.g_fill_select[6].staged_reg/CLK``, one
+       pin of 15,213
+     - r26
      - open
    * - partitions' registers against the top's, flat (limit 45 ps)
-     - 63.3 to 178.4 ps early at SS, 69.8 to 140.8 ps early at FF, with the
-       top's registers at a mean of 707.6 ps at SS
-     - r23
+     - 32.0 to 47.2 ps early at SS, 60.7 to 75.5 ps early at FF
+     - r26
      - open
+   * - partitions' memories against the top's registers, flat
+     - 11.2 to 26.5 ps early at SS, 46.8 to 61.3 ps at FF
+     - r26
+     - open at FF
    * - staging buffer clock pins against the top's registers
-     - 10.7 ps early at SS, 11.0 ps at FF
-     - r23
+     - 2.3 ps late at SS
+     - r26
      - passes
    * - partition clock pin to its registers, from its timing view
      - 326.1 ps at SS, 200.4 ps at FF
-     - r10 to r17
+     - r10 to r26
      - passes
    * - partition latency, skew and port register skew
      - 309 ps, 69 ps and 42 ps at SS, clock slew 35 ps
@@ -186,11 +183,12 @@ rows marked open come from run r23 and miss their limit.
      - passes
    * - ``reg_clk`` insertion and skew
      - no figure in any run record, and no miss reported by sign-off
-     - r23
+     - r26
      - not measured
 
-Note that sign-off's port registers give the top a mean of 663.2 ps and flat
-timing over all its registers 707.6 ps. Both will change when the top
+Note that sign-off counts the top's port budgets from the mean over the
+top's own registers (710.6 ps at SS), while flat timing over every register,
+partitions included, reads a mean of 681.8 ps. Both will change when the top
 closes.
 
 Resets
@@ -299,14 +297,15 @@ exception assumes and not the timing.
      - ``scan_out`` carries only the last flop of each chain, and nothing
        reads it in functional mode. The shift mode times it at 10 ns. Hold
        stays.
-     - None. Run r23 still timed this setup (``scan_out[12]`` at -95.5 ps),
-       and no sign-off run has been made with the cut.
+     - None beyond the reasoning. Run r23 still timed this setup
+       (``scan_out[12]`` at -95.5 ps). Sign-off runs r25 and r26 read the
+       functional mode with the cut, and no scan port is among their misses.
    * - ``stencil_pipe``, functional (sign-off only)
      - ``set_false_path -setup -to scan_out*``
      - As at the top. Chain c of pipe p leaves the partition straight for
        the top's ``scan_out[4p+c]``.
-     - None. No run record shows a sign-off run of the partition with this
-       cut.
+     - None beyond the reasoning. The partition's sign-off runs r24 to r26
+       pass with the cut.
    * - ``zrop``, functional and shift
      - ``set_max_delay 909 -ignore_clock_latency`` from ``reg_clk`` to
        ``clk`` and from ``clk`` to ``reg_clk``, with
@@ -314,7 +313,7 @@ exception assumes and not the timing.
      - The clocks are asynchronous. Every crossing is a two-flop
        synchronizer or held data that a synchronized level qualifies, so
        each path is bounded to one core cycle and has no hold check.
-     - Sign-off's crossing check passes in run r23 against the listed
+     - Sign-off's crossing check passes in runs r23 to r26 against the listed
        synchronizers (request, done, busy, ready) and qualified held
        registers. The testbench, exercised by runs ``regs`` and
        ``reg_reset``, fails when ``reg_ack`` rises without a request or
@@ -326,8 +325,8 @@ exception assumes and not the timing.
      - Each reset reaches only the asynchronous pins of its synchronizer,
        which releases on the clock, so the path is bounded to one core cycle
        and has no hold check.
-     - Sign-off's crossing check (reset scheme) passes in run r23. The
-       four-state reset simulation passes at both levels (runs r22, r23).
+     - Sign-off's crossing check (reset scheme) passes in runs r23 to r26. The
+       four-state reset simulation passes at both levels (runs r22 to r26).
        The testbench, exercised by runs ``core_reset`` and ``reg_reset``,
        fails when ``qi_stall`` is low or ``co_valid``, ``l2_req_valid``,
        ``l2_rsp_credit`` or ``l2_link_up`` is high in a core reset, when
@@ -337,11 +336,11 @@ exception assumes and not the timing.
      - ``set_case_analysis 1`` on ``scan_en``, ``rst_n`` and ``reg_rst_n``
      - The shift mode holds scan on and both resets inactive.
      - The scan shift simulation flushed all 21 chains of the routed top
-       (run r23). You must hold both resets high while shifting.
+       (runs r23 to r26). You must hold both resets high while shifting.
    * - ``stencil_pipe``, shift
      - ``set_case_analysis 1`` on ``scan_en``
      - The shift mode holds scan on.
-     - The scan shift simulation flushed all four chains (runs r09, r23).
+     - The scan shift simulation flushed all four chains (runs r09 to r26).
 
 The functional budgets on the scan ports (450 ps in, 200 ps out) now serve
 the hold checks only, since setup to ``scan_out`` and from ``scan_in`` is cut
@@ -367,8 +366,8 @@ therefore rest on it and are estimates:
 - the partition's setup and hold slack (+0.7 ps and +4.6 ps, runs r09 to
   r23), whose paths include the SRAM read cycle around the 218 ps access
   and the hold of the memories' inputs,
-- the top's paths to and from the staging buffers (run r23),
-- flat timing across the hierarchy (run r23), which includes the
+- the top's paths to and from the staging buffers (run r26),
+- flat timing across the hierarchy (run r26), which includes the
   partitions' memory paths.
 
 IR drop does not use the memories' Liberty, but rests on the stated 3 mW and
@@ -380,8 +379,8 @@ macro power has not been traced to its source.
 Open items
 ----------
 
-These rows stand in ``signoff/pending``. All are from run r23 on the frozen
-RTL, and none has been re-measured since.
+These rows stand in ``signoff/pending``, with the figures of runs r25 and
+r26 (RTL 4c10ce8), which agree.
 
 .. list-table::
    :header-rows: 1
@@ -391,60 +390,39 @@ RTL, and none has been re-measured since.
      - figure
      - cause
    * - ``zrop:slack``
-     - setup -236.5 ps at SS (555 endpoints, TNS -23.2 ns), hold -50.9 ps
-       at FF (615 endpoints, TNS -15.2 ns), -40.7 ps at TT and -24.9 ps at
-       SS, the same in shift, and ``scan_out[12]`` output setup -95.5 ps
-       from ``u_pipe3/scan_out[0]`` (2 endpoints)
-     - The ECO stage repaired on wire-load estimates and then rerouted the
-       whole top. In that RTL each link register held its entry through a
-       select gate on its D pin. Pipe 3's link registers looped through a
-       select gate placed 320 um away in the west column, behind weak
-       buffers that the repair put on unrouted nets, and a hold delay cell
-       (227 ps at SS) sits on a
-       quad input into pipe 3's queue. Hold misses from ``u_pipe2`` into the
-       engine's ``evict_pair`` and ``g_link[2]`` registers, because pipe 2's
-       clock pin was padded on estimates. The ``scan_out[12]`` setup is now
-       cut in the SDC and has not been re-run.
+     - setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), ``qi_stall``
+       output setup -48.6 ps, hold -55.2 ps at FF (975 endpoints, TNS
+       -12.5 ns), -41.4 ps at TT and -42.6 ps at SS, the same in shift
+     - The final database has no signal repair after the clock tree. The ECO
+       stage's signal round routes clean, but its routed result put a slow
+       hold cell on a quad input trunk (-172.1 ps at one path) and was not
+       kept. The hold misses are paths from the partitions into the top's
+       registers, and quad and L2 inputs.
    * - ``zrop:clocks``
-     - port register skew 108.0 ps at SS, 113.5 ps at TT, 117.9 ps at FF
-       against 45.5 ps (3 of 1,642 registers at SS, the worst
-       ``u_core_reset.aligned_rst_n_reg``), clock slew 82.7 ps at TT on
-       ``link_up_reg/CLK`` against 60 ps
-     - Not traced in the run record.
+     - clock slew 61.0 ps at TT on one pin, against 60 ps
+     - A leaf of the engine's fill select, not repaired after the tree.
    * - ``zrop:electrical``
-     - 1,009 pins over the 320 ps slew limit at SS (worst 874 ps at
-       ``fanout29832/A``), 218 at TT and 182 at FF, in both modes
-     - Slew was repaired on estimates before the full reroute, which left
-       674 violations on its own global route.
+     - 4,271 pins over the 320 ps slew limit at SS (worst 872 ps at
+       ``wire25791/A``), 539 at TT and 207 at FF, and 4 pins over the
+       capacitance limit, in both modes
+     - No stage after placement repairs slew on routed parasitics that was
+       kept. The rejected signal round left 324 slew misses.
    * - ``zrop:record``
      - no passing run of the top to record
      - Follows from the rows above.
    * - ``flat_timing``
-     - setup -236.5 ps at SS, hold -59.7 ps at FF in the functional mode
-       and -54.5 ps at FF in shift, on run r23's databases with the nets
-       that cross a partition edge joined
-     - The paths of ``zrop:slack``, and the partitions' registers clocked
-       before the top's. Sign-off on the partition's view reads -50.9 ps,
-       because the view lumps the pipe's clock-pin load on the top's pad
-       buffer.
+     - setup -91.3 ps at SS, hold -70.6 ps at FF in the functional mode and
+       -59.0 ps at FF in shift
+     - The paths of ``zrop:slack``. The flat port budgets count from the
+       mean of every register, partitions included, which is earlier than
+       the top's own mean, so the inputs' hold reads worse than sign-off's.
    * - ``clock_skew``
-     - partitions' registers 63.3 to 178.4 ps (SS) and 69.8 to 140.8 ps
-       (FF) before the top's, pipe 2 the earliest, and their memories up to
-       148.9 ps (SS) before them, against 45 ps
-     - The ECO stage padded the partitions' clock pins for 655.5 ps on
-       estimates without the pads' wires, while the top's registers read a
-       mean of 707.6 ps at SS once routed.
-
-Of the fixes named after run r23, run r24 held the link's select gates in
-its link band. Its ECO stage now repairs in rounds on the routed database and
-tops up the clock-pin pads once their wires are routed, after trial r24a
-found pads up to 18 ps late, but its rounds did not finish within run r24.
-The RTL has since dropped those select gates, because each link
-register toward a pipe now loads its entry in every cycle and only its valid
-bit follows the queue. In run r25 the clock rounds padded each pipe's clock
-pin to within 8 ps of its target on routed wires and routed clean, and the
-first signal round's repair could not be routed clean (see the run r25
-record). The input hold budget of the quad inputs has not been tried.
+     - partitions' registers 32.0 to 47.2 ps (SS) and 60.7 to 75.5 ps (FF)
+       before the top's, against 45 ps
+     - The pipe clock pins are padded toward the top's mean at SS only. The
+       top's tree has more wire delay than the partitions' trees, and wire
+       delay does not scale with the corner, so the partitions come early at
+       FF.
 
 Hand-off views
 --------------
@@ -519,7 +497,7 @@ and fastest at FF. The reports are in ``build/handoff/reports/LEVEL/``.
 
 Note that ``write_timing_model`` writes the arcs without the OCV derate and
 the clock uncertainty of the block's own constraints. On the top's views of
-trial r24b the quad input's setup arc at SS is 58 ps, and its hold arc 41 ps,
+trial r24b the quad input's setup arc at SS was 58 ps, and its hold arc 41 ps,
 less pessimistic than the block's own timing with the 5% derate. Apply your
 own derate to the block's arcs, or time the block with its netlist and SPEF.
 The views are also written with ``scan_en`` free, so a setup arc from ``clk``
@@ -554,30 +532,30 @@ at SS names ``u_tags.valid[55]_reg``, whose clock arrives 33 ps later than that
 of ``s7_references[59]_reg``, which sign-off names. Until this is resolved, the
 shift budgets in these files count from a later clock edge than sign-off's.
 
-The top's views were built once, from trial r24b's routed database, which is
-not signed off (``make handoff-zrop HANDOFF_RUN=r24b``, 10 minutes 35 seconds
-at 2 threads). The LEF was read as a 528.066 x 329.940 um macro with 777
-``qi_`` pins on the west edge, 69 ``co_`` pins on the east edge, 555 ``l2_``
-pins on the north edge and 126 pins on the south edge (``clk``, ``reg_``,
-the resets and ``scan_``), on M4 and M5, and ``VDD`` and ``VSS`` on M9 (42
-shapes each). Each Liberty view has 1,529 pins (1,114 inputs and 415
-outputs), and ``clk`` and ``reg_clk`` are clock pins at every corner.
+The top's views were built by ``make signoff`` from run r26's routed
+database, which is not signed off (``make handoff HANDOFF_RUN=r26``, 819 s
+for both levels at 2 threads). The LEF was read as a 528.066 x 329.940 um
+macro with 777 ``qi_`` pins on the west edge, 69 ``co_`` pins on the east
+edge, 555 ``l2_`` pins on the north edge and 126 pins on the south edge
+(``clk``, ``reg_``, the resets and ``scan_``), on M4 and M5, and ``VDD`` and
+``VSS`` on M9 (42 shapes each). ``clk`` and ``reg_clk`` are clock pins at
+every corner.
 
 =============================== ========= ========= =========
-top read-back, r24b (ps)        SS        TT        FF
+top read-back, r26 (ps)         SS        TT        FF
 =============================== ========= ========= =========
-``co_stall`` setup, rise        -254.39   -204.97   -171.44
-``co_stall`` setup, fall        -244.73   -196.80   -162.05
-``clk`` to ``qi_stall``, rise   1227.44   947.35    786.29
-``clk`` to ``qi_stall``, fall   1191.73   911.11    750.53
+``co_stall`` setup, rise        -326.73   -268.41   -230.77
+``co_stall`` setup, fall        -299.94   -249.36   -214.48
+``clk`` to ``qi_stall``, rise   1212.47   927.94    762.78
+``clk`` to ``qi_stall``, fall   1228.86   934.79    767.92
 =============================== ========= ========= =========
 
 These arcs count from the ``clk`` pin through the top's whole clock tree, so
-the output arcs include its insertion delay (671 ps mean at SS). The top's
-own port budgets are missed on this database (quad inputs by 112.7 ps and
-``qi_stall`` by 90.8 ps at SS in a session with ``constraints/zrop.sdc``,
-not by ``signoff``), and the views show those misses. In every view,
-``VDD`` and ``VSS`` are plain input pins rather than supply pins, and
+the output arcs include its insertion delay (710.6 ps mean at SS). The top's
+own port budgets are missed on this database (``qi_stall`` output by 48.6 ps
+at SS, and quad inputs among the 570 setup endpoints that ``signoff``
+reports), and the views show those misses. In every view, ``VDD`` and
+``VSS`` are plain input pins rather than supply pins, and
 ``reg_wdata[31:24]`` and ``reg_rdata[31:24]`` have no arcs, because the
-register port does not use those bits. The Liberty area is the cells' area
-(59,786 um2), not the 174,234 um2 outline.
+register port does not use those bits. The Liberty area is the cells' area,
+not the 174,234 um2 outline.

@@ -18,7 +18,8 @@ before any repair and on its extracted routed database before the ECO
 rounds (stage "route"), and trial r24b's by the flow's final report on
 extracted parasitics after r23's ECO stage (stage "final"), and r25's top
 like r24's, by the final report after the ECO stage's clock rounds, and by
-``signoff`` on that database.
+``signoff`` on that database, and r26's like r25's, with its signal round
+(stage "eco rnd 1") on its extracted routed database, not kept.
 Hold is at FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -61,6 +62,11 @@ r25   zrop         grt       -57.0      -4.3       -17.9     0        n/a    59,
 r25   zrop         route     -91.3      -15.3      -129.3    0        0      59,036   4c10ce8
 r25   zrop         final     -91.3      -15.3      -55.2     0        0      59,061   4c10ce8
 r25   zrop         signoff   -91.3      -15.5      -55.2     0        0      59,061   4c10ce8
+r26   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   4c10ce8
+r26   zrop         grt       -57.0      -4.3       -17.9     0        n/a    59,036   4c10ce8
+r26   zrop         route     -91.3      -15.3      -129.3    0        0      59,036   4c10ce8
+r26   zrop         eco rnd 1 -172.1     -14.3      -33.2     0        0      n/a      4c10ce8
+r26   zrop         signoff   -91.3      -15.5      -55.2     0        0      59,061   4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -146,6 +152,12 @@ Records
   its first signal round's 3,754 router violations that do not clear, and
   the cause of the partition's unrepeatable global route.
 - ``pictures/zrop_route_r25.png``: run r25's final top.
+- ``r26_top_eco_session.rst``: run r26, one ``make signoff`` from an empty
+  build folder (r25's figures again, the partition signed off from its other
+  global route database), the signal round in a session of its own routed
+  clean but rejected for a hold cell on a quad input trunk (trials r26a to
+  r26c), and why flat timing reads input hold worse than ``signoff``.
+- ``pictures/zrop_route_r26.png``: run r26's final top.
 
 Mutant survivors
 ----------------

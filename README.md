@@ -11,27 +11,27 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed top](runs/pictures/zrop_route_r25.png)
+![Routed top](runs/pictures/zrop_route_r26.png)
 
-The routed top (run r25): the four `stencil_pipe` partitions (dark grey) in
+The routed top (run r26): the four `stencil_pipe` partitions (dark grey) in
 a row, the distributor in the west column (blue), the pipe links above their
 pipes (pink), the fill and evict engine (brown) and the collector (green) in
 the north strip with the two staging buffers in its north-east corner, the
 register port (purple) at the south end of the west column, and clock
 buffers in black.
 
-The design is **not signed off**. The partition passes `signoff` in full
-(SIGNOFF PASS, run r09, rebuilt from an empty build folder four times since
-with the same figures, and run again in r24 with its functional-mode scan
-exception). The top misses timing. Run r25 (RTL 4c10ce8, whose link
-registers toward the pipes no longer hold their entry through a select from
-the queue count) reaches GDS with no router violation and was run through `signoff` in
-full: DRC, LVS, equivalence, netlist simulation, crossings, the grid, IR
-drop, placement, routing and port register skew pass, and it misses setup
-by 91.3 ps, hold by 55.2 ps, the slew limit on 4,271 pins and the clock slew
-limit on one pin by 1 ps. The ECO stage's signal repair could not yet be
-routed cleanly, so only its clock rounds were kept.
-See "Status" below.
+The design is **not signed off**, and release 1.0 has not been declared.
+The partition passes `signoff` in full (SIGNOFF PASS, run r09, rebuilt from
+an empty build folder five times since with the same figures, the last in run
+r26). The top misses timing. Run r26 (RTL 4c10ce8, commit 87e782b) is one
+`make signoff` from an empty build folder: the top reaches GDS with no router
+violation and `signoff` passes 26 of its checks (DRC, LVS, equivalence,
+netlist simulation, crossings, the grid, IR drop, placement, routing and port
+register skew among them). It misses setup by 91.3 ps, hold by 55.2 ps, the
+slew limit on 4,271 pins and the clock slew limit on one pin by 1 ps, the
+same figures as run r25. The ECO stage's signal round now routes clean, but
+its routed result put a slow hold cell on a quad input trunk and was not
+kept. See "Status" below.
 
 ## Targets and measured results
 
@@ -40,15 +40,15 @@ See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's clock rounds: setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), hold -55.2 ps at FF (975 endpoints, TNS -12.5 ns), both modes (`signoff`, run r25); flat across the hierarchy -91.3 ps setup and -70.6 ps hold (`scripts/flat_timing.tcl`, r25); r23 read -236.5 ps and -50.9 ps | run r25 (RTL 4c10ce8), run r23 (RTL 890e450) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's clock rounds: setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), hold -55.2 ps at FF (975 endpoints, TNS -12.5 ns), both modes (`signoff`, runs r25 and r26); flat across the hierarchy -91.3 ps setup, -70.6 ps hold in func and -59.0 ps in shift (`scripts/flat_timing.tcl`, r26) | runs r25 and r26 (RTL 4c10ce8, commit 87e782b for r26) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 59,036 after the clock tree, 59,061 routed | run r25 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, routed) | runs r09, r25 |
+| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 59,036 after the clock tree, 59,061 routed | runs r25, r26 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, routed) | runs r09, r26 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r23 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.86% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r25 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r25 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.86% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09, r25 and r26 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r26 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
@@ -128,52 +128,49 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r25, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
-run through `signoff` in full (run r25), with DRC, LVS, equivalence, RTL
+to r26, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
+run through `signoff` in full (runs r25 and r26), with DRC, LVS, equivalence, RTL
 match, netlist simulation, crossings, structure, constraints, exceptions,
 grid, macros, placement, routing, power, static IR drop and port register
-skew passing; the scan shift simulation through every chain of the top, the
-floorplan check and the withdrawn-shape check on run r25's database (the
-partition's scan shift on its unchanged database since r23); the four-state reset
-simulation at both levels; `make handoff` at the partition and, once, at the top
-(trial r24b); and CI.
+skew passing; one `make signoff` from an empty build folder (run r26, 3 hours
+41 minutes with `SIGNOFF_STEP_JOBS=3`), in which the scan shift simulation
+through every chain of both levels, the four-state reset simulation, the
+floorplan checks, the withdrawn-shape check and `make handoff` at both
+levels pass; the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing. Run r25 (RTL 4c10ce8) ends at -91.3 ps of setup
-  at SS (TNS -15.3 ns) and -55.2 ps of hold at FF by the flow's final
-  report, with 4,271 pins over the slew limit and no router violation. The
-  link change took the extracted routed setup from -166.6 ps (r24) to
-  -91.3 ps. `signoff` on r25 agrees (-91.3 ps and -55.2 ps, 25 checks
-  passed), and its `levels` check failed because the partition's sign-off
-  predated the change to `rtl/pipe_link.sv`, which the partition's bench
-  reads. The partition's `signoff` was then run again on the new RTL (SIGNOFF
-  PASS, 29 passed, unchanged database) and `levels` alone passes on the top
-  (`--only levels`).
+- The top misses timing. Run r26 (RTL 4c10ce8, `make signoff` on commit
+  87e782b) ends at -91.3 ps of setup at SS (TNS -15.5 ns) and -55.2 ps of
+  hold at FF by `signoff`, with 4,271 pins over the slew limit, one clock
+  pin 1 ps over the clock slew limit and no router violation, the figures
+  of run r25. `signoff` ends SIGNOFF OPEN with 26 checks passed.
 - The ECO stage works in rounds on the routed database and routes again only
-  what it changed. Its clock rounds, which now only pad the pipes' and
-  memories' clock pins, route clean and took hold from -129.3 ps to -55.1 ps
-  in r25. Its first signal round repaired to -28.4 ps and -42.1 ps on
-  extracted and estimated parasitics, but its routed result kept 3,754
-  router violations that tearing up their 1,307 nets did not clear, so the
-  stage kept the clock round and the top has no signal repair after the
-  tree. The likely cause, not yet confirmed, is that unchanged cells beside
-  the new ones keep the access points of the full route. The stage also met
-  DRT-1231 three times in that round; the signal nets of flops beside
-  changed cells are now torn up before the route (commit 220a7c2, not yet
-  run in a signal round).
-- Flat timing now joins the two sides of every net that crosses a partition
-  edge, and on r23's databases reads -59.7 ps of hold against sign-off's
-  -50.9 ps (it read -113.7 ps before). `clock_skew.tcl` found the
-  partitions' registers 63 to 178 ps before the top's in r23 and has not
-  been run with the join.
+  what it changed. Its clock rounds pad the pipes' and memories' clock pins,
+  route clean and take hold from -129.3 ps to -55.2 ps. Its signal round
+  now runs in an OpenROAD session of its own, after `pin_access`, and in r26
+  routed its 10,697 torn nets with no violation and no DRT-1231 in 12
+  minutes (r25's stuck at 3,754). The routed round improved hold to
+  -33.2 ps, slew misses to 324 and setup TNS to -14.3 ns, but its worst
+  setup path fell to -172.1 ps through a new HB4xp67 hold cell on a quad
+  input trunk that drives a 76 um wire (226 ps), so the stage rejected it.
+  A second round by hand (trial r26b) routed clean as well and ended at
+  -183.5 ps for the same reason. The committed signal round now keeps hold
+  cells off the input trunks; trial r26c on r26's database gave
+  TRIAL_R26C_FIGURES, and the stage itself has not been run with it.
+- Flat timing (r26) reads -70.6 ps of hold in func and -59.0 ps in shift
+  against sign-off's -55.2 ps, because its port budgets count from the mean
+  of every register, partitions included (681.8 ps at SS), where sign-off,
+  which sees the partitions as blocks, counts the top's registers alone
+  (710.6 ps). `clock_skew.tcl` finds the partitions' registers 32.0 to
+  47.2 ps before the top's at SS and 60.7 to 75.5 ps at FF (limit 45 ps).
 - The top's registers sit at 669 to 812 ps of insertion at SS (mean
   710.6 ps, run r25) because they are balanced to the pipes' own 326 ps tree
   plus the pipe pins' arrival. A short trunk to the four pipe clock pins and
   a shallower pipe tree would lower it and the OCV pessimism that comes with
   it. Not tried.
-- `make handoff` has built and read back the partition's views, and the
-  top's from trial r24b's database (not r25's). The Liberty views carry no
+- `make handoff` has built and read back the views of both levels from run
+  r26's databases, which are not signed off at the top. The Liberty views carry no
   OCV derate or clock uncertainty, and the top's shift-mode SDC files name a
   later reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
@@ -221,9 +218,11 @@ Open, each with its figure in `signoff/pending`:
   another. The cause is in OpenROAD's pin access update, which numbers new
   cell patterns in the order of their memory addresses (run r25 record).
   One thread for the whole stage repeated the other database in 8 of 8 runs,
-  and no flow setting was found that repeats the signed-off one. A rebuild
-  can therefore give a partition that differs from the one signed off, and
-  its sign-off must then be run again.
+  and no flow setting was found that repeats the signed-off one. Run r26's
+  rebuild gave that other global route database, and its final database
+  reached the signed-off figures and passed `signoff` in full, so both
+  lead to the same sign-off figures; whether the routed databases are the
+  same byte for byte was not checked.
 
 The RTL was frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
