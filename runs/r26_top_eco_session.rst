@@ -2,11 +2,15 @@ Run r26: signal rounds in sessions of their own, rebuilt from an empty build fol
 ===================================================================================
 
 Run r26 is one ``make signoff SIGNOFF_STEP_JOBS=3 SIGNOFF_RUN=r26`` on a
-machine whose build folder started empty, on RTL 4c10ce8 and flow 0ce84ea
-(the ECO stage as it ran). The partition's stages had been built just
-before by ``make pipe views`` from commit 307ef22, whose partition inputs are
-the same, so ``make signoff`` found them current. Trials r26a and r26b ran
-the new signal round by hand beside it.
+machine whose build folder started empty, on RTL 4c10ce8. It started on
+commit 8f0b074, and the three commits that followed while it ran (10cf81a,
+0ce84ea and 87e782b) changed only bench files, the ECO stage's scripts
+before that stage began, and ``scripts/flat_timing.tcl`` before its step, so
+every step ran on the files of 87e782b, which the hand-off manifest names.
+The partition's stages had been built just before by ``make pipe views``
+from commit 307ef22, whose partition inputs are the same, so ``make
+signoff`` found them current. Trials r26a to r26c ran the signal round by
+hand beside it, at 6 threads, on copies outside the build folder.
 
 What changed since r25
 ----------------------
@@ -128,7 +132,60 @@ as ``dont_touch`` during its hold repair, so that hold cells go on the
 branches toward the registers that need them, as the trunk cells of the
 tree stage should have. Trial r26c ran that round on r26's database:
 
-TRIAL_R26C_PLACEHOLDER
+.. code-block:: text
+
+   eco: 2373 input trunks held for the hold repair
+   eco: round 1 repaired, on extracted and estimated parasitics, setup -28.4 ps (TNS -0.4 ns), hold -32.3 ps, 502 slew and 2 capacitance violations
+   eco: round 1, 3644 cells new or resized, 12528 nets to reroute
+   eco: round signal1 routed, 0 violations left
+   eco: after round 1, setup -121.2 ps (TNS -5.4 ns), hold -32.6 ps, 263 slew and 0 capacitance violations
+
+============================ ============ ============ ============
+extracted, routed            clock round  r26 round 1  trial r26c
+============================ ============ ============ ============
+setup at SS                  -91.3 ps     -172.1 ps    -121.2 ps
+setup TNS                    -15.3 ns     -14.3 ns     -5.4 ns
+hold at FF                   -55.2 ps     -33.2 ps     -32.6 ps
+slew misses at SS            4,271        324          263
+capacitance misses           4            0            0
+router violations            0            0            0
+============================ ============ ============ ============
+
+No quad input trunk is on a failing path any more, and the repair put 1,551
+hold cells on the branches instead. The round's hold estimate (-32.3 ps)
+held after routing. Its worst setup path is now the core reset's copy to
+``g_link[3].u_link.rst_n_reg``, through a new ``wire33953`` (BUFx2, SLVT)
+that the setup repair put at the head of a long reset wire (46 fF, 405 ps
+on the next buffer). It is the same fault in another form: a weak cell
+chosen on estimated parasitics for a net that is long once routed. The
+stage would still reject this round, because its worst setup is more than
+2 ps worse than the clock round's, although every other figure is better.
+
+What the next run needs
+-----------------------
+
+- Judge a round by more than its worst path. r26c is better than the kept
+  clock round in every figure but one, and a second round on its routed
+  parasitics can repair that one, as trial r26b showed the incremental
+  route working in a session of its own.
+- Keep the repair from choosing weak cells for long nets: size new buffers
+  on the routed length of the net they split, or bar the x1 and x2 buffers
+  and HB4xp67 from the signal rounds. Build the reset copies as placed
+  trees before the clock tree, so that no repair has to buffer them.
+- Padding the pipe clock pins at SS leaves the partitions 60 to 75 ps early
+  at FF (``clock_skew``). A short trunk to the four pipe clock pins and a
+  shallower pipe tree remain untried.
+
+Not run
+-------
+
+- The committed signal round (7f0a337) as a stage of ``make top``; only
+  trial r26c ran it, and ``signoff`` has not read any signal-repaired
+  database.
+- ``signoff run --release`` at either level, and a release run from a fresh
+  clone. Release 1.0 is not declared.
+- A byte comparison of the partition's routed databases from its two global
+  route databases.
 
 Final database and sign-off
 ---------------------------

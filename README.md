@@ -39,14 +39,14 @@ kept. See "Status" below.
 |---|---|---|---|
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
-| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09, r22 and r23 |
+| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r26 (r26 on a rebuild from an empty build folder) |
 | top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's clock rounds: setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), hold -55.2 ps at FF (975 endpoints, TNS -12.5 ns), both modes (`signoff`, runs r25 and r26); flat across the hierarchy -91.3 ps setup, -70.6 ps hold in func and -59.0 ps in shift (`scripts/flat_timing.tcl`, r26) | runs r25 and r26 (RTL 4c10ce8, commit 87e782b for r26) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
 | top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 59,036 after the clock tree, 59,061 routed | runs r25, r26 |
 | SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, routed) | runs r09, r26 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
-| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1), channels 10.85 um | floorplan of runs r12 to r17 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r23 |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r26 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r26 |
 | static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.86% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09, r25 and r26 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r26 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
@@ -156,8 +156,10 @@ Open, each with its figure in `signoff/pending`:
   input trunk that drives a 76 um wire (226 ps), so the stage rejected it.
   A second round by hand (trial r26b) routed clean as well and ended at
   -183.5 ps for the same reason. The committed signal round now keeps hold
-  cells off the input trunks; trial r26c on r26's database gave
-  TRIAL_R26C_FIGURES, and the stage itself has not been run with it.
+  cells off the input trunks; trial r26c on r26's database routed clean to
+  -121.2 ps of setup (TNS -5.4 ns), -32.6 ps of hold and 263 slew misses,
+  its worst path now a weak repair buffer on the core reset's long copy
+  wire. The stage would still reject it, and it has not been run as a stage.
 - Flat timing (r26) reads -70.6 ps of hold in func and -59.0 ps in shift
   against sign-off's -55.2 ps, because its port budgets count from the mean
   of every register, partitions included (681.8 ps at SS), where sign-off,
