@@ -101,7 +101,7 @@ all pass one new hold cell on a quad input's trunk:
 edge, and drives two gates at (69.5, 195) um. That 76 um wire gives it a
 266.7 ps slew and 225.7 ps of delay, which the repair, on estimated
 parasitics for the cells that it adds, kept within its 20 ps setup margin.
-This is the hazard that the issue named for the tree stage's hold cells,
+This is the hazard that trial r24b found in the tree stage's hold cells,
 now made by the ECO's own hold repair: a slow delay cell on an input's
 trunk, far from the loads that need the delay.
 
@@ -246,7 +246,7 @@ Flat timing reads -70.6 ps of hold at FF in the functional mode (and
 reads -55.2 ps. Its worst hold paths are inputs (``l2_rsp_tag[4]`` into
 ``u_engine.rsp_listed_reg``, quad inputs). Both read the same SDC, whose
 port budgets count from the register nearest the mean clock arrival
-(``at_mean_arrival``). The helper that measures that mean leaves out every
+(``at_mean_arrival``). The procedure that measures that mean leaves out every
 block master, so ``signoff`` on the top averages the top's registers alone,
 while the flat design has the partitions' registers as plain cells and
 counts them too. The new report line of ``scripts/flat_timing.tcl`` shows it:
