@@ -161,6 +161,23 @@ chosen on estimated parasitics for a net that is long once routed. The
 stage would still reject this round, because its worst setup is more than
 2 ps worse than the clock round's, although every other figure is better.
 
+Trial r26d ran a second round on trial r26c's routed database (7 threads).
+It met DRT-1231 once in its incremental detailed route, on a queue flop's
+scan enable beside a new cell, tore up the 135 nets around it and then
+routed clean:
+
+.. code-block:: text
+
+   eco: round 2, 449 cells new or resized, 2263 nets to reroute
+   eco: DRT-1231 on u_distributor.g_queue\[2\].u_queue.entry\[844\]_reg/SE
+   eco: round signal2 routed, 0 violations left
+   eco: after round 2, setup -94.7 ps (TNS -6.6 ns), hold -46.0 ps, 151 slew and 0 capacitance violations
+
+The second round took setup back to -94.7 ps (TNS -6.6 ns) and slew misses
+to 151, but hold fell from -32.6 ps to -46.0 ps, and its paths were not read.
+A session of its own therefore does not prevent DRT-1231 in an incremental
+round; the retry still does.
+
 What the next run needs
 -----------------------
 
