@@ -55,6 +55,12 @@ clock_tree_synthesis \
   -apply_ndr none
 report_cts -out_file $reports/cts_builder.txt
 
+# Run the level's own trunk step
+# A level may rebuild the head of the built tree before the memories are hung on it.
+if {[file exists flow/cts_$::env(LEVEL)_trunk.tcl]} {
+  source flow/cts_$::env(LEVEL)_trunk.tcl
+}
+
 # Hang the memories on the register tree
 # Each memory clock pin gets a leaf buffer of its own beside it. The buffer is driven from the net
 # two levels above the leaf buffer of the free flops nearest to the pin, because the wire out to

@@ -83,7 +83,8 @@ set insertion [view_insertion $extra_libs(SS)]
 set target [expr {$registers - $insertion}]
 set taps {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_memory_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_memory_* [$net getName]]
+      || [$net getName] eq "clknet_trunk"} {
     continue
   }
   set driver ""
@@ -113,7 +114,8 @@ puts [format "cts: %d free clock nets, top registers at %.1f ps, pipe insertion 
 # apart, which climb to the pipe row in the nearest channel. A tap deep in the built tree gave
 # 180 ps from the tap to the pin, most of it in one long wire. No cell may stand in a channel, so
 # a repeater that falls there moves to the nearer end of the channel, and the climb past the pipes
-# is one wire.
+# is one wire. Where the earliest free net is north of the pipe row, as behind the clock trunk, the
+# branch runs along the north strip to the pipe's buffer and climbs no channel.
 set channels {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -136,6 +138,7 @@ foreach west [lrange $pipes 0 end-1] east [lrange $pipes 1 end] {
   lappend climbs [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
 }
 lappend climbs [expr {([[[lindex $pipes end] getBBox] xMax] + [[$block getCoreArea] xMax]) / 2}]
+set row_top [tcl::mathfunc::max {*}[lmap pipe $pipes {[$pipe getBBox] yMax}]]
 set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set step [expr {80 * $dbu}]
 set index 0
@@ -148,8 +151,12 @@ foreach pin [get_pins u_pipe*/clk] {
   }
   set input [$buffer findITerm A]
   lassign [pin_location $input] x y
-  set climb [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $climbs] 0]
-  set corners [list [list $root_x $root_y] [list $climb $root_y] [list $climb $y] [list $x $y]]
+  if {$root_y > $row_top} {
+    set corners [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
+  } else {
+    set climb [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $climbs] 0]
+    set corners [list [list $root_x $root_y] [list $climb $root_y] [list $climb $y] [list $x $y]]
+  }
   set length 0
   foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
     set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]

@@ -175,50 +175,67 @@ report_clock_groups $reports/eco_clock_groups.txt
 
 # Signal rounds
 # Each signal round runs in an OpenROAD session of its own, on the database and parasitics of the
-# best round so far. The detailed router of one session keeps its pin access from its first call
+# round before it. The detailed router of one session keeps its pin access from its first call
 # and updates only the cells that changed, so in run r25 the signal round, which followed two clock
 # rounds in the same session, met DRT-1231 on unchanged flops beside new cells and then stuck at
 # 3,754 violations that tearing up their nets twice did not clear. A new session computes the pin
-# access of every cell again. A round takes about an hour, most of it in routing, so the stage
-# runs one and leaves what is left to the next run.
-set limit 1
+# access of every cell again. A round takes about an hour, most of it in routing.
+#
+# A round is judged on its routed and extracted figures, by the sum of its worst setup and worst
+# hold misses, and it counts only where it leaves no more slew and capacitance misses. The next
+# round starts from the round before it even where that round was not the best, because a first
+# round that repairs thousands of slew misses moves the worst path (run r26: -91.3 ps and -55.2 ps
+# with 4,271 slew misses went to -121.2 ps and -32.6 ps with 263, trial r26c) and the second round
+# repairs what the first one's routed wires showed (-94.7 ps and -46.0 ps with 151, trial r26d).
+# The stage keeps the best round of all.
+proc eco_score {figures} {
+  lassign $figures setup hold
+  return [expr {min($setup, 0.0) + min($hold, 0.0)}]
+}
+
+proc eco_better {figures than} {
+  set misses [expr {[lindex $figures 2] + [lindex $figures 3]}]
+  set than_misses [expr {[lindex $than 2] + [lindex $than 3]}]
+  return [expr {[eco_score $figures] > [eco_score $than] + 1.0 && $misses <= $than_misses}]
+}
+
+set limit 2
+set start [lindex $::eco_best 0]
 for {set round 1} {$round <= $limit} {incr round} {
   lassign $figures setup hold slews caps
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
     puts "eco: nothing left to repair"
     break
   }
-  lassign $::eco_best best
   set ::env(ECO_ROUND) $round
-  set ::env(ECO_ODB) [expr {$best eq "routed" ? "$out_dir/5_2_route.odb" : "$out_dir/5_3_$best.odb"}]
-  set ::env(ECO_SPEF) $out_dir/5_3_$best.spef
+  set ::env(ECO_ODB) [expr {$start eq "routed" ? "$out_dir/5_2_route.odb" : "$out_dir/5_3_$start.odb"}]
+  set ::env(ECO_SPEF) $out_dir/5_3_$start.spef
   if {[catch {exec openroad -no_splash -exit flow/eco_zrop_signal.tcl >@ stdout 2>@ stderr} message]} {
-    puts "eco: signal round $round stopped, the stage keeps round $best: $message"
+    puts "eco: signal round $round stopped, no more rounds: $message"
     break
   }
   if {![file exists $out_dir/5_3_signal$round.figures]} {
-    puts "eco: signal round $round gave no figures, the stage keeps round $best"
+    puts "eco: signal round $round gave no figures, no more rounds"
     break
   }
   set result [open $out_dir/5_3_signal$round.figures]
   lassign [read $result] round_figures round_markers
   close $result
-
-  # Keep the round only where it helped
-  # A round is worse when setup or hold is more than 2 ps worse than before it, slew misses grew,
-  # or it left more router violations.
-  lassign $round_figures new_setup new_hold new_slews
-  if {$new_setup < $setup - 2.0 || $new_hold < $hold - 2.0 || $new_slews > $slews || $round_markers > $markers} {
-    puts "eco: round $round made things worse, the stage keeps round $best"
+  if {$round_markers != 0} {
+    puts "eco: signal round $round left $round_markers router violations, no more rounds"
     break
   }
-  eco_keep signal$round $round_figures $round_markers
+  lassign $::eco_best best best_figures
+  if {[eco_better $round_figures $best_figures]} {
+    puts [format "eco: signal round %d is the best so far (%.1f ps of worst setup and hold against %.1f ps)" \
+      $round [eco_score $round_figures] [eco_score $best_figures]]
+    eco_keep signal$round $round_figures $round_markers
+  } else {
+    puts [format "eco: signal round %d is not better than round %s (%.1f ps of worst setup and hold against %.1f ps)" \
+      $round $best [eco_score $round_figures] [eco_score $best_figures]]
+  }
   set figures $round_figures
-  set markers $round_markers
-  if {$new_setup < $setup + 1.0 && $new_hold < $hold + 1.0 && $new_slews >= $slews} {
-    puts "eco: round $round gained less than 1 ps, no more rounds"
-    break
-  }
+  set start signal$round
 }
 lassign $::eco_best best best_figures best_markers
 puts "eco: best round $best, setup [lindex $best_figures 0] ps, hold [lindex $best_figures 1] ps, $best_markers router violations"

@@ -39,6 +39,11 @@ set incremental [expr {$round > 1}]
 if {$incremental} {
   global_route -start_incremental
 }
+# Keep the smallest buffers off routed wires
+# Repair sizes a new buffer on its net's placement estimate. In trial r26c a BUFx2 that slew repair
+# put on the core reset's copy wire drove 46 fF once routed, 405 ps, and became the worst path.
+set weak_buffers [get_lib_cells */BUFx2_ASAP7_75t_*]
+set_dont_use $weak_buffers
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 30
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
