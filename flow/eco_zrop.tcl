@@ -201,6 +201,9 @@ proc eco_better {figures than} {
 
 set limit 2
 set start [lindex $::eco_best 0]
+foreach path [glob -nocomplain $out_dir/5_3_signal*.figures] {
+  file delete $path
+}
 for {set round 1} {$round <= $limit} {incr round} {
   lassign $figures setup hold slews caps
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
