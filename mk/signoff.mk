@@ -4,6 +4,10 @@ SIGNOFF_LOGS := build/scripts_signoff
 SIGNOFF_JOBS := 8
 SIGNOFF_STEP_JOBS := 1
 SIGNOFF_RUN := unrecorded
+# SIGNOFF_RELEASE=1 runs both levels' sign-off with the release bars (signoff run --release), where
+# an item on the pending list fails rather than leaving the level open.
+SIGNOFF_RELEASE :=
+SIGNOFF_OPTIONS := -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_RELEASE), --release)
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAT := FLAT_TOP=$(SIGNOFF_RUNS)/zrop FLAT_PIPE=$(SIGNOFF_RUNS)/stencil_pipe FLAT_THREADS=$(SIGNOFF_JOBS) FLAT_OUT=build/scripts_flat
 SIGNOFF_STA := sta -no_splash -exit
@@ -62,14 +66,14 @@ signoff-build_top: signoff-build_pipe
 # Sign off each level, the partition first
 # The top's levels check reads the partition's run under build/signoff.
 signoff-signoff_stencil_pipe: signoff-build_pipe
-	$(call signoff_step,signoff_stencil_pipe,signoff run signoff/stencil_pipe.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,signoff_stencil_pipe,signoff run signoff/stencil_pipe.toml $(SIGNOFF_OPTIONS))
 
 # Check that the committed bump feed points follow the top's grid
 signoff-bumps_current: signoff-build_top
 	$(call signoff_step,bumps_current,$(FLOW_PYTHON) scripts/bump_sources.py $(FLOW_TOP)/2_floorplan.odb $(SIGNOFF_LOGS)/zrop_bumps.toml && diff -q signoff/zrop_bumps.toml $(SIGNOFF_LOGS)/zrop_bumps.toml)
 
 signoff-signoff_zrop: signoff-build_top signoff-signoff_stencil_pipe
-	$(call signoff_step,signoff_zrop,signoff run signoff/zrop.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,signoff_zrop,signoff run signoff/zrop.toml $(SIGNOFF_OPTIONS))
 
 # Flush every scan chain
 signoff-scan_shift_stencil_pipe: signoff-build_pipe
