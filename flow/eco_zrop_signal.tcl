@@ -35,7 +35,11 @@ puts "eco: [llength $sequential] sequential library cells barred from resizing"
 # queue's enable registers and the stall gate drives qi_stall and 18 other loads (trial r24b).
 # Buffer removal and gate cloning need them, and the tear-up then finds their nets by their pins.
 set before [eco_note_cells]
-set incremental [expr {$round > 1}]
+# Every round routes every net globally
+# In run r27 round 2's incremental route met DRT-1231 twice and ended with 332 violations, while
+# the same repair on the same database, with the sizing below, routed clean with a full global
+# route (trial r27a).
+set incremental 0
 if {$incremental} {
   global_route -start_incremental
 }
@@ -70,6 +74,63 @@ unset_dont_touch $trunks
 set_dont_use $delay_cells
 eco_figures "round $round repaired, on extracted and estimated parasitics"
 
+# Size up weak buffers on long nets
+# A new buffer is sized on its net's placement estimate, and routed wires here run longer: in run
+# r27 a BUFx3 that the first round put 200 um from its load drove 58 fF once routed, 313 ps. Every
+# buffer or inverter that the round added or resized and that drives a net longer than 40 um
+# (half the perimeter of its pins' box) gets the strongest buffer or inverter of its threshold
+# voltage's family that the repair may use.
+proc eco_upsize_long {before limit} {
+  set cells [lindex $before 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq $master} {
+      continue
+    }
+    if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(L|SL|R)$} $master -> kind size flavor]} {
+      continue
+    }
+    if {$size >= 6} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $limit} {
+      continue
+    }
+    set strong [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$flavor" : "INVx8_ASAP7_75t_$flavor"}]
+    set strong_master [[ord::get_db] findMaster $strong]
+    if {$strong_master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $strong_master
+    incr count
+  }
+  puts "eco: $count new or resized buffers and inverters on nets over $limit um sized up"
+}
+eco_upsize_long $before 40
+eco_figures "round $round after sizing up"
+
 # Route the changed nets
 set changed [eco_legalize $before]
 set torn [eco_tear_up $before]
@@ -85,7 +146,7 @@ if {[catch {eco_route signal$round $incremental 1 300} markers]} {
 unset ::eco_end_iteration
 
 # Route every signal net again where the changed nets did not route clean
-# The first round routes every net globally, so each net has a guide that agrees with the others.
+# The round routes every net globally, so each net has a guide that agrees with the others.
 # Where the torn nets cannot be finished around the kept wires, every signal net's wires are torn
 # up and routed again along those guides, while the clock nets keep theirs.
 if {$markers != 0 && !$incremental} {
