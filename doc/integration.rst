@@ -10,11 +10,13 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r26). The top of RTL 4c10ce8 has been
-routed to GDS and run through sign-off in runs r25 and r26, with the same
-figures. It passes DRC, LVS, equivalence, the grid, IR drop and port register
-skew, and misses setup by 91.3 ps, hold by 55.2 ps, the slew limit on 4,271
-pins and the clock slew limit on one pin by 1 ps. Every measured figure below
+and again on every rebuild up to run r27). The top of RTL 4c10ce8 has been
+routed to GDS and run through sign-off in runs r25 to r27. In run r27, with
+one clock trunk across the pipe row, it passes DRC, LVS, equivalence, the
+grid, IR drop and clock slew, and misses setup by 90.5 ps, hold by 24.5 ps
+(at SS; 10.1 ps at FF), the slew limit on 221 pins and the port register
+skew limit on one register by 5.7 ps. Figures below from runs r25 and r26
+come from the tree before the trunk. Every measured figure below
 names its run. The misses are listed at the end.
 
 Outline and pins
@@ -149,29 +151,28 @@ rows marked open miss their limit.
      - run
      - status
    * - ``clk`` pin to the top's port registers, mean
-     - 710.6 ps at SS
-     - r26
+     - 672.1 ps at SS, 522.8 ps at TT, 437.3 ps at FF
+     - r27
      - passes
    * - skew at the top's port registers (limit 45.5 ps)
-     - within the limit at SS, TT and FF
-     - r25, r26
-     - passes
+     - 51.1 ps at SS on ``link_up_reg``; 40.0 ps at TT, 34.1 ps at FF
+     - r27
+     - open at SS
    * - clock slew (limit 60 ps)
-     - 61.0 ps at TT on ``u_engine.g_fill_select[6].staged_reg/CLK``, one
-       pin of 15,213
-     - r26
-     - open
+     - 56.4 ps
+     - r27
+     - passes
    * - partitions' registers against the top's, flat (limit 45 ps)
-     - 32.0 to 47.2 ps early at SS, 60.7 to 75.5 ps early at FF
-     - r26
+     - 47.4 to 76.8 ps early at SS, 29.7 to 55.3 ps early at FF
+     - r27
      - open
    * - partitions' memories against the top's registers, flat
-     - 11.2 to 26.5 ps early at SS, 46.8 to 61.3 ps at FF
-     - r26
-     - open at FF
+     - 27.2 to 56.7 ps early at SS, 15.9 to 41.5 ps at FF
+     - r27
+     - open at SS
    * - staging buffer clock pins against the top's registers
-     - 2.3 ps late at SS
-     - r26
+     - 7.1 to 7.7 ps early
+     - r27
      - passes
    * - partition clock pin to its registers, from its timing view
      - 326.1 ps at SS, 200.4 ps at FF
@@ -187,8 +188,8 @@ rows marked open miss their limit.
      - not measured
 
 Note that sign-off counts the top's port budgets from the mean over the
-top's own registers (710.6 ps at SS), while flat timing over every register,
-partitions included, reads a mean of 681.8 ps. Both will change when the top
+top's own registers (672.1 ps at SS, run r27), while flat timing over every
+register, partitions included, reads a mean of 631.1 ps. Both will change when the top
 closes.
 
 Resets
@@ -534,7 +535,9 @@ shift budgets in these files count from a later clock edge than sign-off's.
 
 The top's views were built by ``make signoff`` from run r26's routed
 database, which is not signed off (``make handoff HANDOFF_RUN=r26``, 819 s
-for both levels at 2 threads). The LEF was read as a 528.066 x 329.940 um
+for both levels at 2 threads). Run r27 built them again from its own
+databases (745 s, step ``handoff`` passed); the figures read back below are
+r26's and were not read again from r27's views. The LEF was read as a 528.066 x 329.940 um
 macro with 777 ``qi_`` pins on the west edge, 69 ``co_`` pins on the east
 edge, 555 ``l2_`` pins on the north edge and 126 pins on the south edge
 (``clk``, ``reg_``, the resets and ``scan_``), on M4 and M5, and ``VDD`` and

@@ -19,8 +19,10 @@ rounds (stage "route"), and trial r24b's by the flow's final report on
 extracted parasitics after r23's ECO stage (stage "final"), and r25's top
 like r24's, by the final report after the ECO stage's clock rounds, and by
 ``signoff`` on that database, and r26's like r25's, with its signal round
-(stage "eco rnd 1") on its extracted routed database, not kept.
-Hold is at FF. Overflow is global route's total, DRC the router's count.
+(stage "eco rnd 1") on its extracted routed database, not kept, and r27's
+like r25's, its tree stage (stage "cts") after the tree's repair on
+placement parasitics.
+Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF). Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -67,6 +69,12 @@ r26   zrop         grt       -57.0      -4.3       -17.9     0        n/a    59,
 r26   zrop         route     -91.3      -15.3      -129.3    0        0      59,036   4c10ce8
 r26   zrop         eco rnd 1 -172.1     -14.3      -33.2     0        0      n/a      4c10ce8
 r26   zrop         signoff   -91.3      -15.5      -55.2     0        0      59,061   4c10ce8
+r27   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   4c10ce8
+r27   zrop         cts       -83.1      -6.830     -10.5     n/a      n/a    58,584   4c10ce8
+r27   zrop         grt       -51.1      -6.6       -14.6     0        n/a    58,584   4c10ce8
+r27   zrop         route     -95.7      -14.6      -21.0     0        0      58,584   4c10ce8
+r27   zrop         final     -90.5      -2.9       -18.2     0        0      59,615   4c10ce8
+r27   zrop         signoff   -90.5      -2.7       -24.5     0        0      59,615   4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -158,6 +166,13 @@ Records
   clean but rejected for a hold cell on a quad input trunk (trials r26a to
   r26c), and why flat timing reads input hold worse than ``signoff``.
 - ``pictures/zrop_route_r26.png``: run r26's final top.
+- ``r27_top_clock_trunk.rst``: run r27, the cause of the top's 710 ps of
+  clock insertion and of the skew between its register tree and its gate
+  tree (two unbuffered 218 um wires over the pipe row below the point where
+  the trees part), one clock trunk across the row (routed hold -129.3 ps to
+  -21.0 ps, insertion 710.6 ps to 665.0 ps), two chained signal rounds, and
+  the final top at -90.5 ps and -18.2 ps.
+- ``pictures/zrop_route_r27.png``: run r27's final top.
 
 Mutant survivors
 ----------------

@@ -11,9 +11,9 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed top](runs/pictures/zrop_route_r26.png)
+![Routed top](runs/pictures/zrop_route_r27.png)
 
-The routed top (run r26): the four `stencil_pipe` partitions (dark grey) in
+The routed top (run r27): the four `stencil_pipe` partitions (dark grey) in
 a row, the distributor in the west column (blue), the pipe links above their
 pipes (pink), the fill and evict engine (brown) and the collector (green) in
 the north strip with the two staging buffers in its north-east corner, the
@@ -22,16 +22,17 @@ buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
 The partition passes `signoff` in full (SIGNOFF PASS, run r09, rebuilt from
-an empty build folder five times since with the same figures, the last in run
-r26). The top misses timing. Run r26 (RTL 4c10ce8, commit 87e782b) is one
-`make signoff` from an empty build folder: the top reaches GDS with no router
-violation and `signoff` passes 26 of its checks (DRC, LVS, equivalence,
-netlist simulation, crossings, the grid, IR drop, placement, routing and port
-register skew among them). It misses setup by 91.3 ps, hold by 55.2 ps, the
-slew limit on 4,271 pins and the clock slew limit on one pin by 1 ps, the
-same figures as run r25. The ECO stage's signal round now routes clean, but
-its routed result put a slow hold cell on a quad input trunk and was not
-kept. See "Status" below.
+an empty build folder five times since with the same figures, and passed
+again in runs r26 and r27). The top misses timing. Run r27 (RTL 4c10ce8)
+rebuilt the top from its clock tree on the flow of commit 1f42c7b, with one
+clock trunk across the pipe row: the top reaches GDS with no
+router violation and `signoff` passes 26 of its checks (DRC, LVS,
+equivalence, netlist simulation, crossings, the grid, IR drop, placement,
+routing and clock slew among them). It misses setup by 90.5 ps at SS (147
+endpoints, TNS -2.7 ns), hold by 24.5 ps at SS and 10.1 ps at FF, the slew
+limit on 221 pins at SS and the port register skew limit on one register by
+5.7 ps (run r26: -91.3 ps, -55.2 ps at FF and 4,271 slew pins). See
+"Status" below.
 
 ## Targets and measured results
 
@@ -40,15 +41,15 @@ kept. See "Status" below.
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r26 (r26 on a rebuild from an empty build folder) |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's clock rounds: setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), hold -55.2 ps at FF (975 endpoints, TNS -12.5 ns), both modes (`signoff`, runs r25 and r26); flat across the hierarchy -91.3 ps setup, -70.6 ps hold in func and -59.0 ps in shift (`scripts/flat_timing.tcl`, r26) | runs r25 and r26 (RTL 4c10ce8, commit 87e782b for r26) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's first signal round: setup -90.5 ps at SS (147 endpoints, TNS -2.7 ns), hold -24.5 ps at SS, -9.4 ps at TT and -10.1 ps at FF, both modes (`signoff`, run r27); flat across the hierarchy -90.5 ps setup, -30.5 ps hold in func and -13.9 ps in shift (`scripts/flat_timing.tcl`, r27) | run r27 (RTL 4c10ce8, flow of commit 1f42c7b) |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 59,036 after the clock tree, 59,061 routed | runs r25, r26 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.6% (top, routed) | runs r09, r26 |
+| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 58,584 after the clock tree, 59,615 routed | run r27 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.7% (top, routed) | runs r09, r27 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
-| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r26 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r26 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 1.86% (VDD) and 2.02% (VSS) at the top, with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09, r25 and r26 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r26 |
+| top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r27 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r27 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 2.02% at the top (run r27; r26: 1.86% VDD, 2.02% VSS), with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09, r26 and r27 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r27 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
@@ -128,51 +129,54 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r26, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
-run through `signoff` in full (runs r25 and r26), with DRC, LVS, equivalence, RTL
+to r27, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
+run through `signoff` in full (runs r25 to r27), with DRC, LVS, equivalence, RTL
 match, netlist simulation, crossings, structure, constraints, exceptions,
-grid, macros, placement, routing, power, static IR drop and port register
-skew passing; one `make signoff` from an empty build folder (run r26, 3 hours
+grid, macros, placement, routing, power, static IR drop and clock slew
+passing; one `make signoff` from an empty build folder (run r26, 3 hours
 41 minutes with `SIGNOFF_STEP_JOBS=3`), in which the scan shift simulation
 through every chain of both levels, the four-state reset simulation, the
 floorplan checks, the withdrawn-shape check and `make handoff` at both
-levels pass; the cache map check in `make bench`; and CI.
+levels pass (again in run r27); the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing. Run r26 (RTL 4c10ce8, `make signoff` on commit
-  87e782b) ends at -91.3 ps of setup at SS (TNS -15.5 ns) and -55.2 ps of
-  hold at FF by `signoff`, with 4,271 pins over the slew limit, one clock
-  pin 1 ps over the clock slew limit and no router violation, the figures
-  of run r25. `signoff` ends SIGNOFF OPEN with 26 checks passed.
-- The ECO stage works in rounds on the routed database and routes again only
-  what it changed. Its clock rounds pad the pipes' and memories' clock pins,
-  route clean and take hold from -129.3 ps to -55.2 ps. Its signal round
-  now runs in an OpenROAD session of its own, after `pin_access`, and in r26
-  routed its 10,697 torn nets with no violation and no DRT-1231 in 12
-  minutes (r25's stuck at 3,754). The routed round improved hold to
-  -33.2 ps, slew misses to 324 and setup TNS to -14.3 ns, but its worst
-  setup path fell to -172.1 ps through a new HB4xp67 hold cell on a quad
-  input trunk that drives a 76 um wire (226 ps), so the stage rejected it.
-  A second round by hand (trial r26b) routed clean as well and ended at
-  -183.5 ps for the same reason. The committed signal round now keeps hold
-  cells off the input trunks; trial r26c on r26's database routed clean to
-  -121.2 ps of setup (TNS -5.4 ns), -32.6 ps of hold and 263 slew misses,
-  its worst path now a weak repair buffer on the core reset's long copy
-  wire. The stage would still reject it, and it has not been run as a stage.
-- Flat timing (r26) reads -70.6 ps of hold in func and -59.0 ps in shift
-  against sign-off's -55.2 ps, because its port budgets count from the mean
-  of every register, partitions included (681.8 ps at SS), where sign-off,
-  which sees the partitions as blocks, counts the top's registers alone
-  (710.6 ps). `clock_skew.tcl` finds the partitions' registers 32.0 to
-  47.2 ps before the top's at SS and 60.7 to 75.5 ps at FF (limit 45 ps).
-- The top's registers sit at 669 to 812 ps of insertion at SS (mean
-  710.6 ps, run r25) because they are balanced to the pipes' own 326 ps tree
-  plus the pipe pins' arrival. A short trunk to the four pipe clock pins and
-  a shallower pipe tree would lower it and the OCV pessimism that comes with
-  it. Not tried.
+- The top misses timing. Run r27 (RTL 4c10ce8, flow of commit 1f42c7b, the
+  top rebuilt from its clock tree stage, `make signoff` for the sign-off
+  steps) ends at -90.5 ps of setup at SS (147 endpoints, TNS -2.7 ns) and
+  -24.5 ps of hold at SS (-10.1 ps at FF) by `signoff`, with 221 pins over
+  the slew limit, `link_up_reg` 51.1 ps early on the port registers' mean
+  (limit 45.45 ps) and no router violation. `signoff` ends SIGNOFF OPEN with
+  26 checks passed. Run r26 read -91.3 ps, -55.2 ps and 4,271 slew pins.
+- Clock tree. The routed r26 tree drove its register tree and its gate tree
+  over the pipe row by two unbuffered 218 um wires below the point where
+  they part (245 ps and 159 ps), which left the free registers 45 to 60 ps
+  after the gated ones. The tree stage now builds one trunk across the row
+  (`flow/cts_zrop_trunk.tcl`): the routed top's registers sit at 607 to
+  729 ps (mean 665.0 ps, from 710.6 ps, 2% to 98% within 45 ps, from 63 ps),
+  and routed hold before any ECO went from -129.3 ps to -21.0 ps. The trunk
+  wire itself still takes 167 ps, and the tree below it is 511 ps deep to a
+  free flop, so the 5% derates still cost about 50 ps on paths between
+  branches. A wide or repeated trunk and a shallower tree are not tried.
+- ECO stage. Its signal rounds now run twice, each on the round before, and
+  the stage keeps the best. In r27 round 1 routed clean (-90.5 ps, 221 slew
+  misses); round 2's incremental detailed route left 332 violations and was
+  dropped. Its worst path is a BUFx3 that the repair put 200 um from its
+  load (313 ps). The committed round (838c061) sizes new buffers by the
+  length of their nets and routes every net globally in every round; trial
+  r27a, that round by hand on r27's final database, routed clean to -66.5 ps
+  of setup and 92 slew misses. The stage has not run with it. Its hold repair
+  changed nothing in either round, for a reason not yet found.
+- Flat timing (r27) reads -30.5 ps of hold in func and -13.9 ps in shift
+  against sign-off's -10.1 ps at FF, because its port budgets count from the
+  mean of every register, partitions included (631.1 ps at SS), where
+  sign-off, which sees the partitions as blocks, counts the top's registers
+  alone (672.1 ps). `clock_skew.tcl` finds the partitions' registers 47.4 to
+  76.8 ps before the top's at SS and 29.7 to 55.3 ps at FF (limit 45 ps):
+  the pipe pins are padded against the view's maximum clock tree path, which
+  lies above the mean of the partition's registers.
 - `make handoff` has built and read back the views of both levels from run
-  r26's databases, which are not signed off at the top. The Liberty views carry no
+  r27's databases, which are not signed off at the top. The Liberty views carry no
   OCV derate or clock uncertainty, and the top's shift-mode SDC files name a
   later reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
