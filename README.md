@@ -74,7 +74,7 @@ holds the floorplan, scan and withdrawn-shape rules with
 |---|---|
 | `make pipe` | partition: platform copy, synthesis, floorplan, scan swap, grid, placement, clock tree, routing, ECO, GDS and its hand-off views (LEF, Liberty at SS, TT and FF) |
 | `make top` | top level on the partition's views, to GDS |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the project's own scripts below and `make handoff`; hours, not in CI. `SIGNOFF_STEP_JOBS=3` runs independent steps side by side, `SIGNOFF_JOBS` sets each step's threads (8), and `SIGNOFF_RUN` names the run in the hand-off manifest |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the project's own scripts below and `make handoff`; hours, not in CI. `SIGNOFF_STEP_JOBS=3` runs independent steps side by side, `SIGNOFF_JOBS` sets each step's threads (8), `SIGNOFF_RUN` names the run in the hand-off manifest, and `SIGNOFF_RELEASE=1` runs both levels' sign-off with `--release`, where any pending item fails |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of both levels, read back and listed in a manifest, under `build/handoff` |
 | `make bench` | every testbench run in Verilator, outside `signoff` |
 | `make cases` | regenerate `tests/cases/` from the reference model |
