@@ -57,7 +57,13 @@ signoff:
 signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 # Build both levels to GDS and their views
-signoff-build_pipe:
+# Unpack the cell library first, so that steps that read it alone (the reset simulation) never
+# race the build for it on an empty build folder
+.PHONY: signoff-platform
+signoff-platform:
+	@$(MAKE) --no-print-directory -j1 platform
+
+signoff-build_pipe: signoff-platform
 	$(call signoff_step,build_pipe,$(MAKE) --no-print-directory -j1 pipe views,build)
 
 signoff-build_top: signoff-build_pipe
@@ -83,7 +89,7 @@ signoff-scan_shift_zrop: signoff-build_top
 	$(call signoff_step,scan_shift_zrop,python3 scripts/scan_shift.py zrop --odb $(FLOW_TOP)/6_final.odb --pipe-odb $(FLOW_PIPE)/6_final.odb --threads $(SIGNOFF_JOBS))
 
 # Simulate resets in four states
-signoff-reset_four_state:
+signoff-reset_four_state: signoff-platform
 	$(call signoff_step,reset_four_state,python3 scripts/reset_four_state.py stencil_pipe zrop)
 
 # Time the flat design on signoff's netlists and parasitics
