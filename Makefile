@@ -31,7 +31,7 @@ FLOW_THREADS_stencil_pipe_5_3_eco := 12
 FLOW_PIPE := build/stencil_pipe
 FLOW_TOP := build/zrop
 FLOW_VIEWS := $(FLOW_PIPE)/views
-FLOW_VIEW_FILES := $(FLOW_VIEWS)/stencil_pipe.lef $(FLOW_VIEWS)/stencil_pipe_SS.lib $(FLOW_VIEWS)/stencil_pipe_TT.lib $(FLOW_VIEWS)/stencil_pipe_FF.lib
+FLOW_VIEW_FILES := $(FLOW_VIEWS)/stencil_pipe.lef $(foreach corner,SS TT FF,$(FLOW_VIEWS)/stencil_pipe_$(corner).lib $(FLOW_VIEWS)/stencil_pipe_$(corner).clock)
 FLOW_PLATFORM_READY := $(PLATFORM_DIR)/.ready
 FLOW_COMMON := flow/platform.tcl flow/settings.py flow/pins.py
 

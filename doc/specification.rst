@@ -478,7 +478,10 @@ At the top, each pipe's leaf buffer is fed instead from a branch of its own.
 It starts at the earliest free clock net of the built tree and runs through
 ``BUFx12f`` repeaters at most 80 um apart, which climb to the pipe row in the
 nearest channel. The target for a pipe clock pin is the mean arrival at the
-top's registers less the insertion delay that the pipe's timing view gives. A
+top's registers less the mean clock arrival at the pipe's own registers,
+which the pipe's views stage writes beside each corner's Liberty view. The
+view's ``max_clock_tree_path`` is the latest register, 51 ps past the mean at
+SS (326.1 against 275.4 ps, run r28), and must not be used as the target. A
 pipe still more than 10 ps early gets up to eight ``BUFx4`` pad buffers in
 front of its pin. The ECO stage pads again on the routed tree with ``BUFx2``
 buffers, each pipe toward the same target and each staging buffer toward the

@@ -1,11 +1,12 @@
 # Pipe and memory clock pins at the top
 
-# Read a pipe view's insertion delay
-# The view gives it as max_clock_tree_path on clk, the latency of the pipe's own tree.
+# Read a pipe's insertion delay
+# The views stage writes the mean clock arrival of the pipe's registers beside each corner's Liberty.
 proc view_insertion {path} {
-  set text [exec cat $path]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path in $path"
+  set clock_file [file rootname $path].clock
+  set text [exec cat $clock_file]
+  if {![regexp {^clk mean_register_arrival ([-0-9.]+)\s*$} $text -> value]} {
+    error "no mean register arrival in $clock_file"
   }
   return $value
 }

@@ -22,6 +22,16 @@ read_spef $::env(BUILD_DIR)/6_final.spef
 write_timing_model -library_name stencil_pipe_$corner $out_dir/stencil_pipe_$corner.lib
 puts "views: wrote $out_dir/stencil_pipe_$corner.lib"
 
+# Write the mean clock arrival of the registers
+# The top pads its pipe clock pins to this figure. The view's max_clock_tree_path is the latest
+# register, 51 ps past the mean at SS in run r28, and pads aimed at it left every pipe's registers
+# 47 to 77 ps before the top's (run r27).
+set mean [mean_clock_arrival clk]
+set clock_file [open $out_dir/stencil_pipe_$corner.clock w]
+puts $clock_file [format "clk mean_register_arrival %.2f" $mean]
+close $clock_file
+puts [format "views: registers' mean clock arrival at %s %.2f ps" $corner $mean]
+
 # Write the physical view once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/stencil_pipe.lef
