@@ -57,14 +57,21 @@ unset_dont_use $delay_cells
 # In run r26 and trial r26b each round's worst setup path ran through a new HB4xp67 on a quad
 # input's trunk, 76 um from the gates it drove and 226 to 253 ps routed, which the repair had kept
 # within its setup margin on estimates. The nets behind the input buffers are held for the hold
-# repair, so that its cells go on the branches toward the registers that need them.
+# repair, so that its cells go on the branches toward the registers that need them. A net behind an
+# input buffer that drives one pin is already that branch and stays free. In run r28 the worst hold
+# miss at SS (-24.4 ps) ran from l2_rsp_data[0] through its input buffer into the one register on
+# that buffer's net, both nets were held, and the repair could not delay it at all.
 set trunks {}
 foreach port [get_ports -quiet {qi_* co_stall l2_*}] {
   set net [get_nets -quiet [get_full_name $port]]
   lappend trunks {*}$net
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
-    lappend trunks {*}[get_nets -quiet -of_objects $output]
+    foreach branch [get_nets -quiet -of_objects $output] {
+      if {[llength [get_pins -quiet -of_objects $branch -filter "direction == input"]] > 1} {
+        lappend trunks $branch
+      }
+    }
   }
 }
 set_dont_touch $trunks
