@@ -15,7 +15,9 @@ routed to GDS and run through sign-off in runs r25 to r27. In run r27, with
 one clock trunk across the pipe row, it passes DRC, LVS, equivalence, the
 grid, IR drop and clock slew, and misses setup by 90.5 ps, hold by 24.5 ps
 (at SS; 10.1 ps at FF), the slew limit on 221 pins and the port register
-skew limit on one register by 5.7 ps. Figures below from runs r25 and r26
+skew limit on one register by 5.7 ps. Run r28, the release run, signed
+off the partition again and was stopped in the top's ECO stage, so the
+top's figures below are still r27's. Figures from runs r25 and r26
 come from the tree before the trunk. Every measured figure below
 names its run. The misses are listed at the end.
 
@@ -174,10 +176,14 @@ rows marked open miss their limit.
      - 7.1 to 7.7 ps early
      - r27
      - passes
-   * - partition clock pin to its registers, from its timing view
+   * - partition clock pin to its latest register, from its timing view
      - 326.1 ps at SS, 200.4 ps at FF
-     - r10 to r26
+     - r10 to r28
      - passes
+   * - partition clock pin to its registers, mean
+     - 275.4 ps at SS, 204.1 ps at TT, 163.1 ps at FF
+     - r28
+     - figure only
    * - partition latency, skew and port register skew
      - 309 ps, 69 ps and 42 ps at SS, clock slew 35 ps
      - r09
@@ -367,8 +373,8 @@ therefore rest on it and are estimates:
 - the partition's setup and hold slack (+0.7 ps and +4.6 ps, runs r09 to
   r23), whose paths include the SRAM read cycle around the 218 ps access
   and the hold of the memories' inputs,
-- the top's paths to and from the staging buffers (run r26),
-- flat timing across the hierarchy (run r26), which includes the
+- the top's paths to and from the staging buffers (run r27),
+- flat timing across the hierarchy (run r27), which includes the
   partitions' memory paths.
 
 IR drop does not use the memories' Liberty, but rests on the stated 3 mW and
@@ -380,8 +386,8 @@ macro power has not been traced to its source.
 Open items
 ----------
 
-These rows stand in ``signoff/pending``, with the figures of runs r25 and
-r26 (RTL 4c10ce8), which agree.
+These rows stand in ``signoff/pending`` with the figures of run r27 (RTL
+4c10ce8), the last run in which the top went through sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -391,39 +397,41 @@ r26 (RTL 4c10ce8), which agree.
      - figure
      - cause
    * - ``zrop:slack``
-     - setup -91.3 ps at SS (570 endpoints, TNS -15.5 ns), ``qi_stall``
-       output setup -48.6 ps, hold -55.2 ps at FF (975 endpoints, TNS
-       -12.5 ns), -41.4 ps at TT and -42.6 ps at SS, the same in shift
-     - The final database has no signal repair after the clock tree. The ECO
-       stage's signal round routes clean, but its routed result put a slow
-       hold cell on a quad input trunk (-172.1 ps at one path) and was not
-       kept. The hold misses are paths from the partitions into the top's
-       registers, and quad and L2 inputs.
+     - setup -90.5 ps at SS (147 endpoints, TNS -2.7 ns), hold -24.5 ps at
+       SS, -9.4 ps at TT and -10.1 ps at FF, the same in shift
+     - The worst setup path runs through a repair buffer that the ECO put
+       200 um from its load. The worst hold paths at SS run from
+       ``l2_rsp_data`` inputs into their capture registers, which the ECO's
+       hold repair has not delayed. It held both nets of each input (found
+       in run r28, changed in the flow since), and with the net free it
+       still left the worst at -24.3 ps in trial r28b, for a reason not yet
+       found. At FF the worst is a
+       scan path into ``u_core_reset.aligned_rst_n_reg``.
    * - ``zrop:clocks``
-     - clock slew 61.0 ps at TT on one pin, against 60 ps
-     - A leaf of the engine's fill select, not repaired after the tree.
+     - port register skew 51.1 ps at SS on ``link_up_reg``, against
+       45.45 ps
+     - ``link_up_reg`` stands beside its pin on the north edge, and its
+       branch comes out early; not yet looked into.
    * - ``zrop:electrical``
-     - 4,271 pins over the 320 ps slew limit at SS (worst 872 ps at
-       ``wire25791/A``), 539 at TT and 207 at FF, and 4 pins over the
-       capacitance limit, in both modes
-     - No stage after placement repairs slew on routed parasitics that was
-       kept. The rejected signal round left 324 slew misses.
+     - 221 pins over the 320 ps slew limit at SS (worst 717.6 ps), 55 at TT
+       and 37 at FF, in both modes
+     - Left by the ECO stage's kept first signal round.
    * - ``zrop:record``
      - no passing run of the top to record
      - Follows from the rows above.
    * - ``flat_timing``
-     - setup -91.3 ps at SS, hold -70.6 ps at FF in the functional mode and
-       -59.0 ps at FF in shift
+     - setup -90.5 ps at SS, hold -30.5 ps at FF in the functional mode and
+       -13.9 ps at FF in shift
      - The paths of ``zrop:slack``. The flat port budgets count from the
        mean of every register, partitions included, which is earlier than
        the top's own mean, so the inputs' hold reads worse than sign-off's.
    * - ``clock_skew``
-     - partitions' registers 32.0 to 47.2 ps (SS) and 60.7 to 75.5 ps (FF)
+     - partitions' registers 47.4 to 76.8 ps (SS) and 29.7 to 55.3 ps (FF)
        before the top's, against 45 ps
-     - The pipe clock pins are padded toward the top's mean at SS only. The
-       top's tree has more wire delay than the partitions' trees, and wire
-       delay does not scale with the corner, so the partitions come early at
-       FF.
+     - The pipe clock pins were padded toward the top's mean less the
+       partition's latest register (326.1 ps at SS), which lies 51 ps past
+       the mean of its registers (275.4 ps). The flow now pads to the mean;
+       no sign-off run has used it yet.
 
 Hand-off views
 --------------

@@ -21,8 +21,10 @@ like r24's, by the final report after the ECO stage's clock rounds, and by
 ``signoff`` on that database, and r26's like r25's, with its signal round
 (stage "eco rnd 1") on its extracted routed database, not kept, and r27's
 like r25's, its tree stage (stage "cts") after the tree's repair on
-placement parasitics.
-Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF). Overflow is global route's total, DRC the router's count.
+placement parasitics, and r28's like r27's, its routed row by the ECO
+stage's extraction, trial r28a's tree stage like r27's, and trial r28b's
+after its ECO stage's second clock round, on that round's extraction.
+Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in r28's routed row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -75,6 +77,12 @@ r27   zrop         grt       -51.1      -6.6       -14.6     0        n/a    58,
 r27   zrop         route     -95.7      -14.6      -21.0     0        0      58,584   4c10ce8
 r27   zrop         final     -90.5      -2.9       -18.2     0        0      59,615   4c10ce8
 r27   zrop         signoff   -90.5      -2.7       -24.5     0        0      59,615   4c10ce8
+r28   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   4c10ce8
+r28   zrop         cts       -83.1      -6.830     -10.5     n/a      n/a    58,584   4c10ce8
+r28   zrop         grt       -48.1      -6.3       -16.1     0        n/a    58,584   4c10ce8
+r28   zrop         route     -107.9     -19.4      -24.4     0        0      58,584   4c10ce8
+r28a  zrop         cts       -83.1      -6.831     -10.5     n/a      n/a    58,491   4c10ce8
+r28b  zrop         eco clk 2 -100.9     -8.1       -24.3     n/a      16     n/a      4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -173,6 +181,12 @@ Records
   -21.0 ps, insertion 710.6 ps to 665.0 ps), two chained signal rounds, and
   the final top at -90.5 ps and -18.2 ps.
 - ``pictures/zrop_route_r27.png``: run r27's final top.
+- ``r28_release_attempt.rst``: run r28, the release run from a fresh clone
+  (the partition signed off with the release bars, the top stopped in its
+  ECO stage), why the pipes' registers were clocked early (pads aimed at the
+  view's latest register, not the mean), why hold repair left the L2
+  response inputs (both of their nets held), and trials r28a and r28b of
+  the fixes.
 
 Mutant survivors
 ----------------

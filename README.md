@@ -22,8 +22,10 @@ buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
 The partition passes `signoff` in full (SIGNOFF PASS, run r09, rebuilt from
-an empty build folder five times since with the same figures, and passed
-again in runs r26 and r27). The top misses timing. Run r27 (RTL 4c10ce8)
+an empty build folder six times since with the same figures, and passed
+again in runs r26 to r28, in r28 with the release bars). Run r28, the
+release run from a fresh clone, was stopped in the top's ECO stage because
+the top's sign-off could not finish in the time left. The top misses timing. Run r27 (RTL 4c10ce8)
 rebuilt the top from its clock tree on the flow of commit 1f42c7b, with one
 clock trunk across the pipe row: the top reaches GDS with no
 router violation and `signoff` passes 26 of its checks (DRC, LVS,
@@ -165,16 +167,36 @@ Open, each with its figure in `signoff/pending`:
   load (313 ps). The committed round (838c061) sizes new buffers by the
   length of their nets and routes every net globally in every round; trial
   r27a, that round by hand on r27's final database, routed clean to -66.5 ps
-  of setup and 92 slew misses. The stage has not run with it. Its hold repair
-  changed nothing in either round, for a reason not yet found.
+  of setup and 92 slew misses. Run r28 ran it as a stage for the first time:
+  its incremental detailed route met DRT-1231 twice and left 3,295
+  violations, and the run was stopped during the full reroute that
+  followed. The hold repair could not reach the L2 response inputs, since it
+  held both of their nets (the port's and the one behind its input buffer, which
+  drives the capture register alone); commit 9076973 leaves such a net free.
+  In trial r28b, that stage by hand on r28's routed top, the held nets fell
+  from 2,373 to 1,347 and hold TNS from -1.18 to -0.18 ns before routing,
+  but `u_engine.rsp_data[0]_reg/D` stayed at -24.3 ps with 154 ps of setup
+  slack, for a reason in the repair not yet found. The trial was stopped
+  before its signal round routed.
 - Flat timing (r27) reads -30.5 ps of hold in func and -13.9 ps in shift
   against sign-off's -10.1 ps at FF, because its port budgets count from the
   mean of every register, partitions included (631.1 ps at SS), where
   sign-off, which sees the partitions as blocks, counts the top's registers
   alone (672.1 ps). `clock_skew.tcl` finds the partitions' registers 47.4 to
   76.8 ps before the top's at SS and 29.7 to 55.3 ps at FF (limit 45 ps):
-  the pipe pins are padded against the view's maximum clock tree path, which
-  lies above the mean of the partition's registers.
+  the pipe pins were padded against the view's maximum clock tree path
+  (326.1 ps at SS), which lies 51 ps past the mean of the partition's
+  registers (275.4 ps, read on run r28's partition). Commit badf34e pads to
+  the mean, which the views stage now writes; trial r28a's tree stage and
+  trial r28b's ECO stage ran with it, and no sign-off or flat run has.
+- Release 1.0 is not declared. Its run (r28, `make signoff` with
+  `SIGNOFF_RELEASE=1` from a fresh clone of 8f27149) signed off the
+  partition with the release bars and was stopped after 2 hours 24 minutes
+  in the top's ECO stage, whose detailed routes (each restart after
+  DRT-1231, and a full reroute where the incremental one fails) put the
+  whole run beyond the time left. The top's global route did not repeat
+  run r27's from a tree stage with the same figures (-48.1 ps against
+  -51.1 ps).
 - `make handoff` has built and read back the views of both levels from run
   r27's databases, which are not signed off at the top. The Liberty views carry no
   OCV derate or clock uncertainty, and the top's shift-mode SDC files name a
