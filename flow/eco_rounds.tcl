@@ -167,8 +167,8 @@ proc eco_tear_up {before} {
 # An unchanged pin next to a changed cell can lose its access point in the incremental detailed
 # route, which then stops (DRT-1231, on a flop's scan pin in trial r23a and on a queue flop's scan
 # enable in trial r24a). The nets of that cell and of its neighbours within 2 um are torn up too
-# and the route is run again, which computes the pin access anew, up to six times. In r24a the
-# second attempt ran through, and in run r25 the fourth.
+# and the route is run again, which computes the pin access anew, up to six times unless the
+# round sets ::eco_attempt_limit. In r24a the second attempt ran through, and in run r25 the fourth.
 proc eco_detailed_route {name} {
   global reports
   set block [ord::get_db_block]
@@ -185,7 +185,8 @@ proc eco_detailed_route {name} {
       return [drt::detailed_route_num_drvs]
     }
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
-    if {$attempt >= 6 || ![llength $pins]} {
+    set attempt_limit [expr {[info exists ::eco_attempt_limit] ? $::eco_attempt_limit : 6}]
+    if {$attempt >= $attempt_limit || ![llength $pins]} {
       error "eco: detailed route of round $name stopped: $message"
     }
     set torn 0

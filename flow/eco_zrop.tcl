@@ -199,7 +199,10 @@ proc eco_better {figures than} {
   return [expr {[eco_score $figures] > [eco_score $than] + 1.0 && $misses <= $than_misses}]
 }
 
-set limit 2
+# One signal round
+# A second round never routed clean (332 violations in run r27, not reached in run r28), and a round
+# with its retries takes one to two hours, which a release build cannot spend.
+set limit 1
 set start [lindex $::eco_best 0]
 foreach path [glob -nocomplain $out_dir/5_3_signal*.figures] {
   file delete $path

@@ -144,13 +144,16 @@ set torn [eco_tear_up $before]
 puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
 # Violations in the thousands, as in run r25, came back exactly after each tear-up of their nets,
 # so a round tears up its named nets once and only for a few hundred violations. r25's stuck route
-# stopped improving at its fifteenth iteration, so the changed nets get 30.
-set ::eco_end_iteration 30
+# stopped improving at its fifteenth iteration and r28's at its fifth (3,295 violations, left to run
+# to 30), so the changed nets get 15. Two pin access retries are allowed, since run r28's third
+# attempt stuck and each costs about 15 minutes, and the full reroute below follows.
+set ::eco_end_iteration 15
+set ::eco_attempt_limit 2
 if {[catch {eco_route signal$round $incremental 1 300} markers]} {
   puts "eco: $markers"
   set markers -1
 }
-unset ::eco_end_iteration
+unset ::eco_end_iteration ::eco_attempt_limit
 
 # Route every signal net again where the changed nets did not route clean
 # The round routes every net globally, so each net has a guide that agrees with the others.
