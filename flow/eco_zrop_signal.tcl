@@ -78,6 +78,47 @@ set_dont_touch $trunks
 puts "eco: [llength $trunks] input trunks held for the hold repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 20
 unset_dont_touch $trunks
+
+# Delay the endpoints that the repair left
+# repair_timing -hold left u_engine.rsp_data[0]_reg/D at -24.3 ps in trial r28b, with 154 ps of
+# setup slack on a free net (RSZ-0064). Each register or memory data pin still under the hold
+# margin gets delay cells in front of it alone, one at a time and up to eight, while it keeps 20 ps
+# of setup slack. Three HB1xp67 mended that pin on r28b's database (+9.8 ps at FF).
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set dbu [$block getDbUnitsPerMicron]
+set inserted 0
+set left {}
+foreach pin [all_registers -data_pins] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= $hold_margin} {
+    continue
+  }
+  set count 0
+  while {$hold < $hold_margin && $count < 8} {
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 20 + $hold_margin - $hold} {
+      break
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                  -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted} message]} {
+      puts "eco: no delay cell at [get_full_name $pin]: $message"
+      break
+    }
+    incr inserted
+    incr count
+    set hold [get_property $pin slack_min]
+  }
+  if {$hold < $hold_margin} {
+    lappend left [format "%s at %.1f ps, setup slack %.1f ps, after %d cells" [get_full_name $pin] $hold \
+      [get_property $pin slack_max] $count]
+  }
+}
+puts "eco: $inserted delay cells in front of the hold misses that the repair left, [llength $left] endpoints still under the margin"
+foreach line [lrange $left 0 19] {
+  puts "eco: hold left at $line"
+}
 set_dont_use $delay_cells
 eco_figures "round $round repaired, on extracted and estimated parasitics"
 
