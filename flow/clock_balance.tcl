@@ -24,8 +24,8 @@ proc clock_node_output {inst} {
 }
 
 # Latest sink below each node
-# Fills ::clock_children (node to child nodes), ::clock_latest (node to latest sink arrival) and
-# ::clock_sinks (node to sink count).
+# Fills ::clock_children (node to child nodes), ::clock_latest (node to latest sink arrival),
+# ::clock_sinks (node to sink count) and ::clock_direct (node to its own sinks and their arrivals).
 proc clock_subtree {node net arrivals} {
   set latest ""
   set sinks 0
@@ -51,6 +51,7 @@ proc clock_subtree {node net arrivals} {
     } elseif {[dict exists $arrivals $iterm]} {
       set child [dict get $arrivals $iterm]
       incr sinks
+      dict lappend ::clock_direct $node [list $iterm $child]
     } else {
       continue
     }
@@ -92,28 +93,48 @@ proc clock_percentile {values percent} {
 # From the root down, a node whose latest sink is early of the target by more than the tolerance
 # gets a chain of delay buffers in front of its input, sized by the delay of one buffer. Its
 # children are then judged with that delay added, so a subtree is delayed once, as high as it can be.
+proc clock_pad_chain {input count cell x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  for {set step 0} {$step < $count} {incr step} {
+    set name clkpad_${::clock_pads}
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::clock_pads
+  }
+}
+
 proc clock_pad_subtree {node added target unit tolerance cell} {
   set early [expr {$target - [dict get $::clock_latest $node] - $added}]
   if {$early > $tolerance} {
     set count [expr {int(round($early / $unit))}]
-    set input [clock_node_input $node]
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
     lassign [$node getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set name clkpad_${::clock_pads}
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr ::clock_pads
-    }
+    clock_pad_chain [clock_node_input $node] $count $cell $x $y
     set added [expr {$added + $count * $unit}]
+  }
+
+  # Delay early sinks of an inner node
+  # The tree builder hangs a few registers straight on inner nodes, whose latest sink lies in a
+  # deeper child, so padding the node leaves them early. In run r27 link_up_reg on
+  # clknet_4_12_0_clk_regs sat 51 ps before the port registers' mean and failed their skew limit.
+  # Such a register gets delay buffers of its own, beside it. A leaf node's sinks are left to its
+  # pad, and the pipes and memories to their own pads.
+  if {[llength [dict get $::clock_children $node]] && [dict exists $::clock_direct $node]} {
+    foreach sink [dict get $::clock_direct $node] {
+      lassign $sink iterm arrival
+      set early [expr {$target - $arrival - $added}]
+      if {$early > $tolerance && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [[$iterm getInst] getLocation] x y
+        clock_pad_chain $iterm [expr {int(round($early / $unit))}] $cell $x $y
+      }
+    }
   }
   foreach child [dict get $::clock_children $node] {
     clock_pad_subtree $child $added $target $unit $tolerance $cell
@@ -126,6 +147,7 @@ proc clock_balance_pass {clock corner percent unit tolerance cell} {
   set ::clock_latest [dict create]
   set ::clock_sinks [dict create]
   set ::clock_children [dict create]
+  set ::clock_direct [dict create]
   set before $::clock_pads
   set root_net [[ord::get_db_block] findNet $clock]
   foreach iterm [$root_net getITerms] {
