@@ -133,7 +133,15 @@ proc clock_pad_pins {round short} {
     }
     set pin [get_pins "[$inst getName]/clk"]
     set before [clock_arrival $pin SS]
-    set count [pad_clock_pin $pin $registers BUFx2_ASAP7_75t_L clkbuf_eco_${round}_memory_$index 8 {}]
+
+    # Pad a memory only where it is early by more than half a pad
+    # A BUFx2 in front of a staging buffer's clock pin adds about 46 ps. Aimed within 10 ps, run
+    # r29's second round took the two memories from 656.9 and 653.8 ps to 703.1 and 700.0 ps for
+    # a mean of 669.7 ps. Trial r28b's came out at 698 to 701 ps for 666 ps, and hold into the
+    # evict buffer's data pins then missed by up to 21.5 ps at FF with too little setup slack to
+    # delay them (trial r29a). The target is set 13 ps short, so a pad goes in only below 23 ps
+    # early.
+    set count [pad_clock_pin $pin [expr {$registers - 13.0}] BUFx2_ASAP7_75t_L clkbuf_eco_${round}_memory_$index 8 {}]
     if {$count} {
       puts [format "eco: %s at %.1f ps, %.1f ps after %d buffers, wanted %.1f ps" [get_full_name $pin] \
         $before [clock_arrival $pin SS] $count $registers]
