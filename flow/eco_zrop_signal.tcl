@@ -186,10 +186,12 @@ puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to 
 # Violations in the thousands, as in run r25, came back exactly after each tear-up of their nets,
 # so a round tears up its named nets once and only for a few hundred violations. r25's stuck route
 # stopped improving at its fifteenth iteration and r28's at its fifth (3,295 violations, left to run
-# to 30), so the changed nets get 15. Two pin access retries are allowed, since run r28's third
-# attempt stuck and each costs about 15 minutes, and the full reroute below follows.
+# to 30), so the changed nets get 15. No pin access retry is made: the same two pins lost their
+# access points in run r28, trial r29a and run r29 (entry[136]_reg/D of the pipe 2 queue, then
+# u_engine.evict_pair[1198]_reg/SI after the retry), each attempt cost about 20 minutes, and the
+# third stuck at about 3,300 violations, so the full reroute below follows at once.
 set ::eco_end_iteration 15
-set ::eco_attempt_limit 2
+set ::eco_attempt_limit 0
 if {[catch {eco_route signal$round $incremental 1 300} markers]} {
   puts "eco: $markers"
   set markers -1
