@@ -1,10 +1,11 @@
 # Clock skew and insertion delay across the hierarchy
 
 # Load the flat design when run on its own
+# flat_timing.tcl measures the skew and exits 1 on a miss, so reaching the end here is a pass.
 if {![info exists flat_loaded]} {
   set ::env(FLAT_CHECKS) skew
   source scripts/flat_timing.tcl
-  return
+  exit 0
 }
 
 # Limit on level means
