@@ -10,16 +10,18 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r27). The top of RTL 4c10ce8 has been
-routed to GDS and run through sign-off in runs r25 to r27. In run r27, with
-one clock trunk across the pipe row, it passes DRC, LVS, equivalence, the
-grid, IR drop and clock slew, and misses setup by 90.5 ps, hold by 24.5 ps
-(at SS; 10.1 ps at FF), the slew limit on 221 pins and the port register
-skew limit on one register by 5.7 ps. Run r28, the release run, signed
-off the partition again and was stopped in the top's ECO stage, so the
-top's figures below are still r27's. Figures from runs r25 and r26
-come from the tree before the trunk. Every measured figure below
-names its run. The misses are listed at the end.
+and again on every rebuild up to run r29). The top of RTL 4c10ce8 has been
+routed to GDS and run through sign-off in runs r25 to r29. Run r29, the
+latest, built both levels from an empty build folder, but its top went out
+of the ECO stage without the signal round (the round was killed by the
+out-of-memory killer), so its slew figures are those of a top without
+repair on routed parasitics. On run r29's top, sign-off passes DRC, LVS,
+equivalence, the grid, IR drop and clock slew, and misses setup by 84.8 ps,
+hold by 27.0 ps at SS and 40.2 ps at FF, the slew limit on 4,005 pins and
+the port register skew limit on one register by 7.6 ps. Run r27, with its
+signal round, missed setup by 90.5 ps, hold by 24.5 ps and slew on 221
+pins. Every measured figure below names its run. The misses are listed at
+the end.
 
 Outline and pins
 ----------------
@@ -153,28 +155,28 @@ rows marked open miss their limit.
      - run
      - status
    * - ``clk`` pin to the top's port registers, mean
-     - 672.1 ps at SS, 522.8 ps at TT, 437.3 ps at FF
-     - r27
+     - 669.7 ps at SS, 520.9 ps at TT, 435.6 ps at FF
+     - r29
      - passes
    * - skew at the top's port registers (limit 45.5 ps)
-     - 51.1 ps at SS on ``link_up_reg``; 40.0 ps at TT, 34.1 ps at FF
-     - r27
+     - 53.1 ps at SS on ``link_up_reg``; 41.3 ps at TT, 34.9 ps at FF
+     - r29
      - open at SS
    * - clock slew (limit 60 ps)
-     - 56.4 ps
-     - r27
+     - 48.6 ps
+     - r29
      - passes
    * - partitions' registers against the top's, flat (limit 45 ps)
-     - 47.4 to 76.8 ps early at SS, 29.7 to 55.3 ps early at FF
-     - r27
-     - open
+     - 1.6 to 33.2 ps late at SS, 4.8 ps early to 8.1 ps late at FF
+     - r29
+     - passes
    * - partitions' memories against the top's registers, flat
-     - 27.2 to 56.7 ps early at SS, 15.9 to 41.5 ps at FF
-     - r27
+     - 21.8 to 54.0 ps late at SS (pipes 0 and 2 over), 9.4 to 22.2 ps late at FF
+     - r29
      - open at SS
    * - staging buffer clock pins against the top's registers
-     - 7.1 to 7.7 ps early
-     - r27
+     - 31.5 ps late at SS, 8.8 ps late at FF (padded past the mean in r29's ECO)
+     - r29
      - passes
    * - partition clock pin to its latest register, from its timing view
      - 326.1 ps at SS, 200.4 ps at FF

@@ -23,8 +23,11 @@ like r24's, by the final report after the ECO stage's clock rounds, and by
 like r25's, its tree stage (stage "cts") after the tree's repair on
 placement parasitics, and r28's like r27's, its routed row by the ECO
 stage's extraction, trial r28a's tree stage like r27's, and trial r28b's
-after its ECO stage's second clock round, on that round's extraction.
-Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in r28's routed row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
+after its ECO stage's second clock round, on that round's extraction, and
+r29's like r28's, with its ECO stage's second clock round (the round its
+final database was written from) on that round's extraction, and trial
+r29b's tree and global route like r27's.
+Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in the routed rows of r28 and r29 and r29's "eco clk 2" row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 run   level        stage     WNS (ps)   TNS (ns)   hold (ps) overflow DRC    cells    RTL
@@ -83,6 +86,14 @@ r28   zrop         grt       -48.1      -6.3       -16.1     0        n/a    58,
 r28   zrop         route     -107.9     -19.4      -24.4     0        0      58,584   4c10ce8
 r28a  zrop         cts       -83.1      -6.831     -10.5     n/a      n/a    58,491   4c10ce8
 r28b  zrop         eco clk 2 -100.9     -8.1       -24.3     n/a      16     n/a      4c10ce8
+r29   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   4c10ce8
+r29   zrop         cts       -83.1      -6.831     -10.5     n/a      n/a    58,491   4c10ce8
+r29   zrop         grt       -61.7      -6.6       -13.8     0        n/a    58,491   4c10ce8
+r29   zrop         route     -122.8     -19.3      -40.2     0        0      58,491   4c10ce8
+r29   zrop         eco clk 2 -84.8      -8.2       -40.2     n/a      0      58,496   4c10ce8
+r29   zrop         signoff   -84.8      -8.0       -40.2     0        0      58,496   4c10ce8
+r29b  zrop         cts       -90.4      -9.032     -22.8     n/a      n/a    58,283   4c10ce8
+r29b  zrop         grt       -53.1      -6.1       -22.8     0        n/a    58,283   4c10ce8
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -187,6 +198,14 @@ Records
   view's latest register, not the mean), why hold repair left the L2
   response inputs (both of their nets held), and trials r28a and r28b of
   the fixes.
+- ``pictures/zrop_route_r29.png``: run r29's final top (no signal round).
+- ``r29_release_attempt.rst``: run r29, the second release run from a fresh
+  clone, run through every step but with the top's ECO signal round killed
+  by the out-of-memory killer (trials beside it), so release 1.0 is not
+  declared; the top's sign-off on its clock round database, the pins that
+  lose their access points in every ECO detailed route, delay cells in
+  front of the hold misses that the repair leaves (trial r29a), and pads
+  for early registers on inner tree nodes (trial r29b).
 
 Mutant survivors
 ----------------

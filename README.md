@@ -11,9 +11,9 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed top](runs/pictures/zrop_route_r27.png)
+![Routed top](runs/pictures/zrop_route_r29.png)
 
-The routed top (run r27): the four `stencil_pipe` partitions (dark grey) in
+The routed top (run r29): the four `stencil_pipe` partitions (dark grey) in
 a row, the distributor in the west column (blue), the pipe links above their
 pipes (pink), the fill and evict engine (brown) and the collector (green) in
 the north strip with the two staging buffers in its north-east corner, the
@@ -22,19 +22,20 @@ buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
 The partition passes `signoff` in full (SIGNOFF PASS, run r09, rebuilt from
-an empty build folder six times since with the same figures, and passed
-again in runs r26 to r28, in r28 with the release bars). Run r28, the
-release run from a fresh clone, was stopped in the top's ECO stage because
-the top's sign-off could not finish in the time left. The top misses timing. Run r27 (RTL 4c10ce8)
-rebuilt the top from its clock tree on the flow of commit 1f42c7b, with one
-clock trunk across the pipe row: the top reaches GDS with no
-router violation and `signoff` passes 26 of its checks (DRC, LVS,
-equivalence, netlist simulation, crossings, the grid, IR drop, placement,
-routing and clock slew among them). It misses setup by 90.5 ps at SS (147
-endpoints, TNS -2.7 ns), hold by 24.5 ps at SS and 10.1 ps at FF, the slew
-limit on 221 pins at SS and the port register skew limit on one register by
-5.7 ps (run r26: -91.3 ps, -55.2 ps at FF and 4,271 slew pins). See
-"Status" below.
+an empty build folder eight times since with the same figures, in runs r28
+and r29 with the release bars). Run r29, the second release run
+(`make signoff` from a fresh clone of commit f10145f), ran every step, but
+the top's ECO signal round was killed by the kernel's out-of-memory killer,
+because trials ran beside it, so the top's final database is the ECO's
+clock round database, which a rebuild of the commit would not give; the
+release is therefore not declared on it. On that database the top reaches
+GDS with no router violation and `signoff` passes its DRC, LVS,
+equivalence, netlist simulation, crossings, grid, IR drop, placement and
+power checks, and misses setup by 84.8 ps at SS (402 endpoints, TNS
+-8.0 ns), hold by 27.0 ps at SS and 40.2 ps at FF, and the slew limit on
+4,005 pins at SS. The best top so far, run r27's, missed setup by 90.5 ps,
+hold by 24.5 ps and slew on 221 pins. See "Status" below and
+`runs/r29_release_attempt.rst`.
 
 ## Targets and measured results
 
@@ -43,15 +44,15 @@ limit on 221 pins at SS and the port register skew limit on one register by
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r26 (r26 on a rebuild from an empty build folder) |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO stage's first signal round: setup -90.5 ps at SS (147 endpoints, TNS -2.7 ns), hold -24.5 ps at SS, -9.4 ps at TT and -10.1 ps at FF, both modes (`signoff`, run r27); flat across the hierarchy -90.5 ps setup, -30.5 ps hold in func and -13.9 ps in shift (`scripts/flat_timing.tcl`, r27) | run r27 (RTL 4c10ce8, flow of commit 1f42c7b) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, ECO clock rounds only (signal round killed): setup -84.8 ps at SS (402 endpoints, TNS -8.0 ns), `l2_req_addr[26]` output -7.3 ps, hold -27.0 ps at SS, -29.5 ps at TT and -40.2 ps at FF, both modes (`signoff`, run r29); best with a signal round: setup -90.5 ps, hold -24.5 ps at SS and -10.1 ps at FF (run r27); flat across the hierarchy -84.8 ps setup and -40.2 ps hold in both modes (`scripts/flat_timing.tcl`, r29) | run r29 (RTL 4c10ce8, commit f10145f); run r27 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 58,584 after the clock tree, 59,615 routed | run r27 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.7% (top, routed) | runs r09, r27 |
+| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 58,491 after the clock tree, 58,496 routed | run r29 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.5% (top, routed) | runs r09, r29 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r27 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r27 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 2.02% at the top (run r27; r26: 1.86% VDD, 2.02% VSS), with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09, r26 and r27 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r27 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r29 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 2.02% at the top (14.2 mV), with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r29 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r29 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
@@ -143,13 +144,14 @@ levels pass (again in run r27); the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing. Run r27 (RTL 4c10ce8, flow of commit 1f42c7b, the
-  top rebuilt from its clock tree stage, `make signoff` for the sign-off
-  steps) ends at -90.5 ps of setup at SS (147 endpoints, TNS -2.7 ns) and
-  -24.5 ps of hold at SS (-10.1 ps at FF) by `signoff`, with 221 pins over
-  the slew limit, `link_up_reg` 51.1 ps early on the port registers' mean
-  (limit 45.45 ps) and no router violation. `signoff` ends SIGNOFF OPEN with
-  26 checks passed. Run r26 read -91.3 ps, -55.2 ps and 4,271 slew pins.
+- The top misses timing. Run r29 (RTL 4c10ce8, commit f10145f, every step
+  from an empty build folder) ends, on its ECO clock round database, at
+  -84.8 ps of setup at SS (402 endpoints, TNS -8.0 ns), -27.0 ps of hold at
+  SS and -40.2 ps at FF, 4,005 pins over the slew limit, 4 over the
+  capacitance limit, and `link_up_reg` 53.1 ps early on the port registers'
+  mean (limit 45.45 ps), with no router violation. `signoff` ends SIGNOFF
+  FAIL with the release bars and 25 checks passed. Run r27, whose ECO
+  signal round ran, read -90.5 ps, -24.5 ps and 221 slew pins.
 - Clock tree. The routed r26 tree drove its register tree and its gate tree
   over the pipe row by two unbuffered 218 um wires below the point where
   they part (245 ps and 159 ps), which left the free registers 45 to 60 ps
@@ -160,46 +162,41 @@ Open, each with its figure in `signoff/pending`:
   wire itself still takes 167 ps, and the tree below it is 511 ps deep to a
   free flop, so the 5% derates still cost about 50 ps on paths between
   branches. A wide or repeated trunk and a shallower tree are not tried.
-- ECO stage. Its signal rounds now run twice, each on the round before, and
-  the stage keeps the best. In r27 round 1 routed clean (-90.5 ps, 221 slew
-  misses); round 2's incremental detailed route left 332 violations and was
-  dropped. Its worst path is a BUFx3 that the repair put 200 um from its
-  load (313 ps). The committed round (838c061) sizes new buffers by the
-  length of their nets and routes every net globally in every round; trial
-  r27a, that round by hand on r27's final database, routed clean to -66.5 ps
-  of setup and 92 slew misses. Run r28 ran it as a stage for the first time:
-  its incremental detailed route met DRT-1231 twice and left 3,295
-  violations, and the run was stopped during the full reroute that
-  followed. The hold repair could not reach the L2 response inputs, since it
-  held both of their nets (the port's and the one behind its input buffer, which
-  drives the capture register alone); commit 9076973 leaves such a net free.
-  In trial r28b, that stage by hand on r28's routed top, the held nets fell
-  from 2,373 to 1,347 and hold TNS from -1.18 to -0.18 ns before routing,
-  but `u_engine.rsp_data[0]_reg/D` stayed at -24.3 ps with 154 ps of setup
-  slack, for a reason in the repair not yet found. The trial was stopped
-  before its signal round routed.
-- Flat timing (r27) reads -30.5 ps of hold in func and -13.9 ps in shift
-  against sign-off's -10.1 ps at FF, because its port budgets count from the
-  mean of every register, partitions included (631.1 ps at SS), where
-  sign-off, which sees the partitions as blocks, counts the top's registers
-  alone (672.1 ps). `clock_skew.tcl` finds the partitions' registers 47.4 to
-  76.8 ps before the top's at SS and 29.7 to 55.3 ps at FF (limit 45 ps):
-  the pipe pins were padded against the view's maximum clock tree path
-  (326.1 ps at SS), which lies 51 ps past the mean of the partition's
-  registers (275.4 ps, read on run r28's partition). Commit badf34e pads to
-  the mean, which the views stage now writes; trial r28a's tree stage and
-  trial r28b's ECO stage ran with it, and no sign-off or flat run has.
-- Release 1.0 is not declared. Its run (r28, `make signoff` with
-  `SIGNOFF_RELEASE=1` from a fresh clone of 8f27149) signed off the
-  partition with the release bars and was stopped after 2 hours 24 minutes
-  in the top's ECO stage, whose detailed routes (each restart after
-  DRT-1231, and a full reroute where the incremental one fails) put the
-  whole run beyond the time left. The top's global route did not repeat
-  run r27's from a tree stage with the same figures (-48.1 ps against
-  -51.1 ps).
-- `make handoff` has built and read back the views of both levels from run
-  r27's databases, which are not signed off at the top. The Liberty views carry no
-  OCV derate or clock uncertainty, and the top's shift-mode SDC files name a
+- ECO stage. One signal round (f10145f). In r29 its incremental detailed
+  route lost the access point of `u_distributor.g_queue[2].u_queue.entry[136]_reg/D`,
+  as in run r28 and trial r29a, which next lose `u_engine.evict_pair[1198]_reg/SI`
+  and then stick near 3,300 violations, and the round was killed by the
+  out-of-memory killer during its retry (trials ran beside it). The cause of
+  the lost access points is not found; the round now goes to the full
+  signal reroute at the first DRT-1231 (10dddf4, not run). `repair_timing
+  -hold` leaves `u_engine.rsp_data[0]_reg/D` (RSZ-0064); the round now puts
+  delay cells in front of each such pin (f1d84a1), which in trial r29a took
+  the worst hold before routing from -24.3 ps to +4.7 ps, not routed. The
+  clock rounds padded a staging buffer's clock 30 ps past the mean with one
+  BUFx2; b304690 pads a memory only when it is early by more than half a
+  pad (not run).
+- Flat timing (r29) agrees with sign-off: -84.8 ps of setup, -40.2 ps of
+  hold in both modes. `clock_skew.tcl` (r29) finds every partition's
+  registers within 45 ps of the top's (+1.6 to +33.2 ps at SS), so padding
+  the pipe pins to the mean of the partition's registers (badf34e) closed
+  that miss, but the memories of pipes 0 and 2 sit 54.0 and 49.0 ps late at
+  SS, because the second clock round padded those two pins 11 to 16 ps past
+  its target.
+- `link_up_reg` hangs straight on an inner node of the tree, whose latest
+  sink lies deeper, so the balancing left it early. Commit 4e3c904 pads
+  such registers on their own (trial r29b: on the tree estimate from 579.9
+  to 622.9 ps against a mean of 624.2 ps; tree and global route only).
+- Release 1.0 is not declared. Two release runs were made: r28 was stopped
+  in the top's ECO stage for time, and r29 ran every step (about 5 hours
+  25 minutes: partition build 2,214 s, top build 9,434 s, top `signoff`
+  7,191 s) but its top's final database came from the ECO's clock rounds
+  after the out-of-memory killer stopped the signal round, so a rebuild of
+  its commit would not give it. The top's global route again did not repeat
+  an earlier run's from the same tree figures.
+- `make handoff` built the views of both levels from run r29's databases,
+  which are not signed off at the top; the read-back figures in the
+  integration notes are still run r26's. The Liberty views carry no OCV
+  derate or clock uncertainty, and the top's shift-mode SDC files name a
   later reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
   keep attribute. With the register fixed beside its pin the output path
