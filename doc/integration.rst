@@ -543,31 +543,29 @@ at SS names ``u_tags.valid[55]_reg``, whose clock arrives 33 ps later than that
 of ``s7_references[59]_reg``, which sign-off names. Until this is resolved, the
 shift budgets in these files count from a later clock edge than sign-off's.
 
-The top's views were built by ``make signoff`` from run r26's routed
-database, which is not signed off (``make handoff HANDOFF_RUN=r26``, 819 s
-for both levels at 2 threads). Run r27 built them again from its own
-databases (745 s, step ``handoff`` passed); the figures read back below are
-r26's and were not read again from r27's views. The LEF was read as a 528.066 x 329.940 um
-macro with 777 ``qi_`` pins on the west edge, 69 ``co_`` pins on the east
-edge, 555 ``l2_`` pins on the north edge and 126 pins on the south edge
-(``clk``, ``reg_``, the resets and ``scan_``), on M4 and M5, and ``VDD`` and
-``VSS`` on M9 (42 shapes each). ``clk`` and ``reg_clk`` are clock pins at
-every corner.
+The top's views were built by ``make signoff`` from run r29's routed
+database, which is not signed off and had no ECO signal round (step
+``handoff``, 836 s for both levels, manifest naming commit f10145f and run
+r29). The LEF was read back as a 528.066 x 329.940 um macro with 777
+``qi_`` pins on the west edge, 69 ``co_`` pins on the east edge, 555 ``l2_``
+pins on the north edge and 126 pins on the south edge (``clk``, ``reg_``,
+the resets and ``scan_``), on M4 and M5, and ``VDD`` (POWER) and ``VSS``
+(GROUND) on M9 (42 shapes each). ``clk`` and ``reg_clk`` are clock pins at
+every corner, with 3.68 fF and 2.50 fF at SS.
 
 =============================== ========= ========= =========
-top read-back, r26 (ps)         SS        TT        FF
+top read-back, r29 (ps)         SS        TT        FF
 =============================== ========= ========= =========
-``co_stall`` setup, rise        -326.73   -268.41   -230.77
-``co_stall`` setup, fall        -299.94   -249.36   -214.48
-``clk`` to ``qi_stall``, rise   1212.47   927.94    762.78
-``clk`` to ``qi_stall``, fall   1228.86   934.79    767.92
+``co_stall`` setup, rise        -256.13   -207.16   -173.26
+``co_stall`` setup, fall        -227.32   -189.44   -160.47
+``clk`` to ``qi_stall``, rise   1113.26   842.66    684.30
+``clk`` to ``qi_stall``, fall   1129.56   850.37    689.67
 =============================== ========= ========= =========
 
 These arcs count from the ``clk`` pin through the top's whole clock tree, so
-the output arcs include its insertion delay (710.6 ps mean at SS). The top's
-own port budgets are missed on this database (``qi_stall`` output by 48.6 ps
-at SS, and quad inputs among the 570 setup endpoints that ``signoff``
-reports), and the views show those misses. In every view, ``VDD`` and
+the output arcs include its insertion delay (669.7 ps mean at SS). The
+views show the setup misses of this database (402 endpoints in
+``signoff``). In every Liberty view, ``VDD`` and
 ``VSS`` are plain input pins rather than supply pins, and
 ``reg_wdata[31:24]`` and ``reg_rdata[31:24]`` have no arcs, because the
 register port does not use those bits. The Liberty area is the cells' area,

@@ -194,8 +194,8 @@ Open, each with its figure in `signoff/pending`:
   its commit would not give it. The top's global route again did not repeat
   an earlier run's from the same tree figures.
 - `make handoff` built the views of both levels from run r29's databases,
-  which are not signed off at the top; the read-back figures in the
-  integration notes are still run r26's. The Liberty views carry no OCV
+  which are not signed off at the top, and read them back (figures in the
+  integration notes). The Liberty views carry no OCV
   derate or clock uncertainty, and the top's shift-mode SDC files name a
   later reference register than `signoff` does (see the integration notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
