@@ -32,6 +32,7 @@ module l2_link_model
   int grant_chance = 256;
   int response_chance = 256;
   int depth = 16;
+  int early_faults = 0;
 
   // State
   logic [255:0] memory [logic [26:0]];
@@ -44,6 +45,20 @@ module l2_link_model
   bit seeded = 0;
   bit link_before = 0;
   longint link_rise = 0;
+
+  // Early faulty responses
+  // With early_faults set, each read of beat 0 to 6 arms a faulty response with the tag of the
+  // next beat, which is presented two cycles after the next request credit. That is the cycle
+  // before the unit presents the read of that beat when the L2 grants one credit at a time, so
+  // the tag names no read the L2 has been sent. A fault whose read the L2 takes first is not sent.
+  bit early_asked = 0;
+  bit early_armed = 0;
+  logic [4:0] early_tag;
+  longint early_at = -1;
+  logic [4:0] early_sent_tag;
+  longint early_sent_cycle = -10;
+  int early_sent = 0;
+  int early_exercised = 0;
 
   // Counts
   int errors = 0;
@@ -83,6 +98,12 @@ module l2_link_model
       L2_GRANT_CHANCE: grant_chance = value;
       L2_RESPONSE_CHANCE: response_chance = value;
       L2_DEPTH: depth = value;
+      L2_EARLY_FAULTS: begin
+        early_faults = value;
+        early_asked = early_asked || value > 0;
+        early_armed = 0;
+        early_at = -1;
+      end
       default: fail($sformatf("unknown setting %0d", setting));
     endcase
   endfunction
@@ -109,7 +130,11 @@ module l2_link_model
     return pending.size() + spurious.size();
   endfunction
 
+  // +l2_trace prints every request taken and every response sent
+  bit trace = 0;
+
   initial begin
+    trace = $test$plusargs("l2_trace");
     l2_req_credit = 0;
     l2_rsp_valid = 0;
     l2_rsp_tag = 0;
@@ -121,6 +146,8 @@ module l2_link_model
     int pick;
     logic [4:0] expected_tag;
     bit respond;
+    bit grant;
+    logic [4:0] sent_tag;
 
     if (!seeded) begin
       random_state = seed ^ 64'h9e3779b97f4a7c15;
@@ -158,6 +185,9 @@ module l2_link_model
     end else begin
 
       // Take a request
+      if (l2_req_valid && trace)
+        $display("L2 link: cycle %0d, %s 0x%07h tag 0x%02h", cycle - 1, l2_req_write ? "write" : "read",
+                 l2_req_addr, l2_req_tag);
       if (l2_req_valid) begin
         if (request_credits == 0)
           fail($sformatf("request to 0x%07h without a credit", l2_req_addr));
@@ -177,6 +207,21 @@ module l2_link_model
           foreach (pending[i])
             if (pending[i].tag == l2_req_tag)
               fail($sformatf("second read with tag 0x%02h outstanding", l2_req_tag));
+          // The read was presented in the cycle before this edge
+          if (l2_req_tag == early_sent_tag && cycle - 1 == early_sent_cycle + 1) begin
+            early_exercised++;
+            $display("L2 link: cycle %0d, read with tag 0x%02h presented the cycle after the faulty response with its tag",
+                     cycle - 1, l2_req_tag);
+          end
+          // A fault whose read is taken before it is sent would name an outstanding read
+          if (l2_req_tag == early_tag) begin
+            early_armed = 0;
+            early_at = -1;
+          end
+          if (early_faults > 0 && l2_req_tag[2:0] != 3'd7) begin
+            early_armed = 1;
+            early_tag = {l2_req_tag[4:3], l2_req_tag[2:0] + 3'd1};
+          end
           pending.push_back('{l2_req_tag, beat(l2_req_addr),
                               cycle + longint'(latency_min + draw(latency_max - latency_min + 1))});
           reads++;
@@ -195,14 +240,29 @@ module l2_link_model
       end
 
       // Grant a request credit
-      l2_req_credit <= cycle >= withhold_until && request_credits < depth
-                       && draw(256) < grant_chance;
+      grant = cycle >= withhold_until && request_credits < depth && draw(256) < grant_chance;
+      l2_req_credit <= grant;
+      if (grant && early_armed) begin
+        early_at = cycle + 2;
+        early_armed = 0;
+      end
 
       // Send a response
       respond = 0;
-      if (response_credits > 0 && draw(256) < response_chance) begin
+      if (cycle == early_at && early_faults > 0 && response_credits > 0) begin
+        l2_rsp_tag <= early_tag;
+        sent_tag = early_tag;
+        l2_rsp_data <= junk();
+        respond = 1;
+        early_faults--;
+        early_sent++;
+        early_sent_tag = early_tag;
+        early_sent_cycle = cycle;
+        $display("L2 link: cycle %0d, faulty response with tag 0x%02h", cycle, early_tag);
+      end else if (response_credits > 0 && draw(256) < response_chance) begin
         if (spurious.size() > 0) begin
-          l2_rsp_tag <= spurious.pop_front();
+          sent_tag = spurious.pop_front();
+          l2_rsp_tag <= sent_tag;
           l2_rsp_data <= junk();
           respond = 1;
         end else begin
@@ -212,12 +272,15 @@ module l2_link_model
           if (ready.size() > 0) begin
             pick = ready[reorder ? draw(ready.size()) : 0];
             l2_rsp_tag <= pending[pick].tag;
+            sent_tag = pending[pick].tag;
             l2_rsp_data <= pending[pick].data;
             pending.delete(pick);
             respond = 1;
           end
         end
       end
+      if (respond && trace)
+        $display("L2 link: cycle %0d, response tag 0x%02h", cycle, sent_tag);
       if (respond) begin
         response_credits--;
         responses++;

@@ -213,6 +213,11 @@ module zrop_tb;
       $display("ERROR: the scheduled core resets need at least one before, as and after l2_link_up rose, and L2 reads owed at a fall");
       total++;
     end
+    if (u_l2.early_asked && u_l2.early_exercised == 0) begin
+      $display("ERROR: no early faulty response came in the cycle before the read of its tag (%0d sent)",
+               u_l2.early_sent);
+      total++;
+    end
     foreach (read_expects[i]) begin
       $display("ERROR: row %0d never came out to be checked against its fill read",
                read_expects[i].row);
@@ -638,6 +643,7 @@ module zrop_tb;
               armed_offset = int'(arg[1]);
               armed_length = int'(arg[2]);
             end
+            STALL_SHOWN: stall_mode = STALL_SHOWN;
             default: fail($sformatf("unknown co_stall mode %0d", arg[0]));
           endcase
         end
@@ -737,10 +743,13 @@ module zrop_tb;
   end
 
   // Stall the east port
+  // STALL_SHOWN holds co_stall high in every cycle in which co_valid shows a row, so that a row
+  // stays in the east port register until the mode is turned off.
   always @(negedge clk) begin
     if (stall_mode == STALL_RANDOM && stall_left == 0 && draw(256) < stall_chance)
       stall_left = 1 + draw(stall_longest);
-    co_stall = stall_left > 0 || (cycle >= stall_from && cycle <= stall_to);
+    co_stall = stall_left > 0 || (cycle >= stall_from && cycle <= stall_to)
+               || (stall_mode == STALL_SHOWN && co_valid != '0);
     if (stall_left > 0)
       stall_left--;
   end

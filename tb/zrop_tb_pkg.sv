@@ -39,6 +39,7 @@ package zrop_tb_pkg;
   localparam int STALL_RANDOM = 1;
   localparam int STALL_BURST = 2;
   localparam int STALL_AFTER_ROW = 3;
+  localparam int STALL_SHOWN = 4;
 
   // L2 settings
   localparam int L2_LATENCY_MIN = 0;
@@ -48,6 +49,7 @@ package zrop_tb_pkg;
   localparam int L2_GRANT_CHANCE = 4;
   localparam int L2_RESPONSE_CHANCE = 5;
   localparam int L2_DEPTH = 6;
+  localparam int L2_EARLY_FAULTS = 7;
 
   // Link sizes
   localparam int FILL_CREDITS = 64;

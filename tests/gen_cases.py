@@ -45,6 +45,7 @@ STALL_OFF = 0
 STALL_RANDOM = 1
 STALL_BURST = 2
 STALL_AFTER_ROW = 3
+STALL_SHOWN = 4
 
 # L2 settings
 L2_LATENCY_MIN = 0
@@ -54,6 +55,7 @@ L2_WITHHOLD = 3
 L2_GRANT_CHANCE = 4
 L2_RESPONSE_CHANCE = 5
 L2_DEPTH = 6
+L2_EARLY_FAULTS = 7
 
 STATUS_QUIET = 0x5
 
@@ -313,6 +315,59 @@ def pipe_rows(case, quads):
 
 def resident_set(slots_per_pipe, tag=0):
     return {pipe: [tile(pipe, slot, tag) for slot in range(slots_per_pipe)] for pipe in range(4)}
+
+
+def early_responses(case):
+    """Faulty L2 responses presented in the cycle before the read of their tag.
+
+    The L2 grants one request credit at a time and answers each read 5 cycles after it takes it.
+    After each fill read of beat b below 7 it presents a response with the tag of beat b + 1 and
+    junk data two cycles after the next credit, the cycle before the unit presents that read. The
+    interface drops a response whose tag names no outstanding read and returns its credit, so the
+    correct answer must fill the beat. Each row updates every sample of its quad, so each tile is
+    written back at the flush and the memory check reads every beat.
+    """
+    rng = case.rng
+    case.set_face(0, 0, Face(ALWAYS, INCR_WRAP, INCR_WRAP, INCR_WRAP))
+    case.set_face(0, 1, Face(ALWAYS, DECR_WRAP, DECR_WRAP, DECR_WRAP))
+    case.l2(L2_LATENCY_MIN, 5)
+    case.l2(L2_LATENCY_MAX, 5)
+    case.l2(L2_REORDER, 0)
+    case.l2(L2_GRANT_CHANCE, 256)
+    case.l2(L2_DEPTH, 1)
+    case.l2(L2_EARLY_FAULTS, 1000)
+    for pipe in range(4):
+        for k in range(3):
+            address = tile(pipe, 2 * k + 1, 0x120 + k)
+            lanes = [None] * 4
+            lanes[rng.randrange(4)] = Quad(address[0], address[1], rng.randrange(16), 0xFFFF,
+                                           rng.getrandbits(16))
+            case.row(lanes)
+            case.drain(status=False)
+    case.l2(L2_EARLY_FAULTS, 0)
+    case.memory_check()
+
+
+def held_row_status(case):
+    """STATUS idle stays low while an accepted row waits in the east port register.
+
+    With every tile resident, one row of one lane is presented, and co_stall is held high in
+    every cycle in which co_valid shows it. STATUS must read idle 0 until the colour ROP takes the
+    row, and idle 1 once it has.
+    """
+    rng = case.rng
+    tiles = [tile(pipe, 3, 0x040) for pipe in range(4)]
+    warm(case, tiles)
+    for lane in range(4):
+        address = tiles[(lane + 1) % 4]
+        lanes = [None] * 4
+        lanes[lane] = Quad(address[0], address[1], rng.randrange(16), 0xFFFF, rng.getrandbits(16))
+        case.co_stall(STALL_SHOWN)
+        case.row(lanes)
+        case.idle(40 + 10 * lane)
+        case.read(REG_STATUS, 0x0, 0x1)
+        case.co_stall(STALL_OFF)
+        case.drain()
 
 
 # Cases
@@ -858,6 +913,9 @@ def case_regs():
         case.row([case.random_quad(tiles[pipe][0], rng.randrange(4), [i % 8]) for pipe in range(4)])
     case.memory_check()
     case.read(REG_STATUS, STATUS_QUIET)
+
+    # Hold one row in the east port register and read STATUS
+    held_row_status(case)
     return case
 
 
@@ -1169,6 +1227,9 @@ def case_protocol():
             pipe_rows(case, [update(rng.choice(fresh[pipe]), quad_in_bank(b, rng)) for b in banks])
             case.require_rate(0.97 * len(banks) / (len(banks) + 12))
     case.memory_check()
+
+    # Present faulty responses the cycle before their reads
+    early_responses(case)
     return case
 
 
