@@ -213,12 +213,11 @@ module fill_evict_engine
   assign rsp_beat = rsp_tag[2:0];
 
   // Look up the outstanding bit of a response as it is captured
-  // The bit can still change at the capture edge, by the fill read picked and the response
-  // matched in that cycle, so both are kept for one cycle and applied here in the same order
-  // as the update of the outstanding bits.
+  // The bit can still be cleared at the capture edge by the response matched in that cycle, so
+  // that response is kept for one cycle and applied here. A read picked in the capture cycle sets
+  // its bit at the same edge but reaches the L2 only in the next cycle, so a response presented
+  // then names no outstanding read and is dropped.
   logic                rsp_listed;
-  logic                issued_fill;
-  logic [L2_TAG_W-1:0] issued_tag;
   logic                matched;
   logic [L2_TAG_W-1:0] matched_tag;
 
@@ -229,8 +228,7 @@ module fill_evict_engine
       rsp_listed <= fill_outstanding[l2_rsp_tag[4:3]][l2_rsp_tag[2:0]];
   end
 
-  assign rsp_match = rsp_valid
-    && ((issued_fill && issued_tag == rsp_tag) || (rsp_listed && !(matched && matched_tag == rsp_tag)));
+  assign rsp_match = rsp_valid && rsp_listed && !(matched && matched_tag == rsp_tag);
 
   // Decide from registers whether a matching response could pass straight to its pipe
   logic rsp_ready;
@@ -418,19 +416,15 @@ module fill_evict_engine
     evict_read_beat <= evict_sent[pick_pipe][2:0];
   end
 
-  // Keep the last read issued and the last response matched
+  // Keep the last response matched
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issued_fill <= 1'b0;
+    if (!rst_n)
       matched <= 1'b0;
-    end else begin
-      issued_fill <= pick_fill;
+    else
       matched <= rsp_match;
-    end
   end
 
   always_ff @(posedge clk) begin
-    issued_tag <= {pick_pipe, fill_requested[pick_pipe][2:0]};
     matched_tag <= rsp_tag;
   end
 
