@@ -11,7 +11,8 @@ module east_port
   input  logic                     co_stall,
   output logic [LANES-1:0]         co_valid,
   output logic [LANES*SAMPLES-1:0] co_cov,
-  output logic                     co_stall_held
+  output logic                     co_stall_held,
+  output logic                     idle
 );
 
   logic [LANES-1:0] east_valid;
@@ -47,6 +48,9 @@ module east_port
   end
 
   assign co_valid = east_rst_n ? east_valid : '0;
+
+  // Empty once the colour ROP has taken the row held here
+  assign idle = east_valid == '0;
 
   // Pass the stall to the west port one cycle later
   // This register is placed near the middle of the die, so both of its wires fit in a cycle.

@@ -352,6 +352,7 @@ module zrop
   logic [LANES-1:0]         row_valid;
   logic [LANES*SAMPLES-1:0] row_cover;
   logic                     collector_idle;
+  logic                     east_idle;
 
   collector u_collector (
     .clk(clk),
@@ -379,7 +380,8 @@ module zrop
     .co_stall(co_stall),
     .co_valid(co_valid),
     .co_cov(co_cov),
-    .co_stall_held(co_stall_held)
+    .co_stall_held(co_stall_held),
+    .idle(east_idle)
   );
 
   // Fill and evict engine
@@ -475,7 +477,7 @@ module zrop
     .token_payload(token_payload),
     .token_done(token_done),
     .flush_start(flush_start),
-    .unit_idle(distributor_idle && collector_idle && engine_idle),
+    .unit_idle(distributor_idle && collector_idle && east_idle && engine_idle),
     .flush_busy(flush_busy),
     .link_up(link_up)
   );
