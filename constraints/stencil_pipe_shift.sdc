@@ -5,8 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan enables of flops and clock gates are timed
+# here at 10 ns, and the functional paths with them.
 
 # Drive inputs and load outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -8,8 +8,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 120 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Hold scan on and both resets inactive
-set_case_analysis 1 [get_ports scan_en]
+# Hold both resets inactive
+# scan_en is left free, so that its paths to the scan enables of flops and clock gates are timed
+# here at 10 ns, and the functional paths with them.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
@@ -57,3 +58,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# scan_en is budgeted on clk and also reaches the scan enables of chain 20's flops on reg_clk. It
+# changes only between shift and capture, so that path is timed at the shift period, not the core
+# cycle.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

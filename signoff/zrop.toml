@@ -22,7 +22,7 @@ sdc = ["constraints/zrop_shift.sdc"]
 # The specification budgets only the four interfaces. Scan inputs keep half a core cycle outside,
 # and scan outputs 200 ps. In the functional mode the SDC cuts setup to and from the scan ports,
 # because nothing reads scan_out and scan_en holds every scan input off, so these budgets serve the
-# hold checks there. The shift mode times the scan ports at 10 ns. Every input is driven as the
+# hold checks there. The shift mode times every scan port, scan_en included, at 10 ns. Every input is driven as the
 # others are.
 [[timing.port]]
 name = "*"
