@@ -342,25 +342,32 @@ exception assumes and not the timing.
        ``l2_link_up`` rises before its low time, and when ``reg_ack`` is
        high in a register reset. No formal proof.
    * - ``zrop``, shift
-     - ``set_case_analysis 1`` on ``scan_en``, ``rst_n`` and ``reg_rst_n``
-     - The shift mode holds scan on and both resets inactive.
+     - ``set_case_analysis 1`` on ``rst_n`` and ``reg_rst_n``
+     - The shift mode holds both resets inactive. ``scan_en`` is left free,
+       so its paths to the scan enables of flops and clock gates are timed at
+       10 ns, together with the functional paths.
      - The scan shift simulation flushed all 21 chains of the routed top
        (runs r23 to r26). You must hold both resets high while shifting.
-   * - ``stencil_pipe``, shift
-     - ``set_case_analysis 1`` on ``scan_en``
-     - The shift mode holds scan on.
-     - The scan shift simulation flushed all four chains (runs r09 to r26).
+   * - ``zrop``, shift
+     - ``set_max_delay 10000 -ignore_clock_latency`` from ``scan_en`` to
+       ``reg_clk``
+     - ``scan_en`` is budgeted on ``clk`` and also reaches the scan enables
+       of chain 20's flops on ``reg_clk``. It changes only between shift and
+       capture, so this path is timed at the shift period and not at the core
+       cycle that bounds the other crossings.
+     - None beyond the reasoning. The flow applies the same bound.
 
 The functional budgets on the scan ports (450 ps in, 200 ps out) now serve
 the hold checks only, since setup to ``scan_out`` and from ``scan_in`` is cut
 at the top and, in sign-off's functional mode, to ``scan_out`` at the
 partition.
 
-The flow itself, and not the SDC, adds a multicycle path from ``scan_en``
-(11 cycles for setup, 10 for hold) and a 10 ns bound from ``scan_en`` to
-``reg_clk``, so that repair treats ``scan_en`` at the shift period. These
-are not in the SDC files, and sign-off times ``scan_en`` in the shift mode
-only.
+Sign-off times ``scan_en`` in the shift mode only, at both levels, at the
+10 ns shift period and with its 3.0 ns input budget. The functional mode
+holds it at 0. The flow reads the functional SDC with ``scan_en`` free and
+adds a multicycle path from it (11 cycles for setup, 10 for hold) and a
+10 ns bound from it to ``reg_clk``, so that repair treats ``scan_en`` at the
+shift period. That multicycle path is not in the SDC files.
 
 Estimates from the typical-only SRAM Liberty
 --------------------------------------------

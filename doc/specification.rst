@@ -31,7 +31,8 @@ core clock          ``clk``                    909 ps in ``func``, 10 ns in ``sh
 register clock      ``reg_clk``                4.0 ns in ``func``, 10 ns in ``shift``, asynchronous to
                                                ``clk``
 resets              ``rst_n``, ``reg_rst_n``   active low, one per clock domain
-modes               ``func``, ``shift``        ``shift`` holds ``scan_en`` high and both resets inactive
+modes               ``func``, ``shift``        ``func`` holds ``scan_en`` low, ``shift`` leaves it free and
+                                               holds both resets inactive
 top port prefixes   ``qi_``, ``co_``,          quad input, coverage output, L2 link, register port, scan
                     ``l2_``, ``reg_``,
                     ``scan_``
@@ -615,35 +616,41 @@ One self-checking testbench ``zrop_tb``, written from this document and the
 interface document by someone other than the RTL's author, tests the whole
 unit. A Python reference model gives the expected coverage of every row and
 the final stencil memory. The partition is tested where it stands inside the
-top. The bench has at most 12 runs, together under 40 s, and the following
-runs are planned.
+top. The bench has 12 runs, the most that sign-off allows.
 
-==================== ============================================================
-run                  what it checks
-==================== ============================================================
-``test=workload``    the sustained workload, printing ``FIGURE quads_per_cycle``,
-                     with coverage and final memory checked
-``test=latency``     full input with ``co_stall`` bursts of 1 to 3 cycles and
-                     COMMIT writes, printing ``FIGURE latency_cycles`` for rows
-                     without contention
-``test=forward``     updates of one word at distances 1 to 4, with tokens and
-                     empty cycles between them
-``test=collide``     rows whose lanes meet on one pipe, and ``co_stall`` at every
-                     offset of a quad's passage through a pipe
-``test=slots``       tiles A, B, A on one slot, misses and evicts across many
-                     tags, with a memory check
-``test=flush``       flush under traffic and while the L2 withholds credits
-``test=random``      random rows with ``co_stall`` and L2 back-pressure, responses
-                     out of order
-``test=regs``        every register read back, COMMIT and FLUSH against rows,
-                     STATUS
-``test=core_reset``  ``rst_n`` alone in mid-traffic with reads outstanding, at
-                     every cycle from 1 to 128 after another reset ends (before,
-                     as and after ``l2_link_up`` rises), and a row and a
-                     register access in the first cycle after it
-``test=reg_reset``   ``reg_rst_n`` alone in mid-handshake, and an access in the
-                     first cycle after it
-==================== ============================================================
+======================== ============================================================
+run                      what it checks
+======================== ============================================================
+``test=workload``        the sustained workload, printing ``FIGURE quads_per_cycle``,
+                         with coverage and final memory checked
+``test=latency``         full input with ``co_stall`` bursts of 1 to 3 cycles and
+                         COMMIT writes, printing ``FIGURE latency_cycles`` for rows
+                         without contention
+``test=forward``         updates of one word at distances 1 to 4, with tokens and
+                         empty cycles between them
+``test=collide``         rows whose lanes meet on one pipe, and ``co_stall`` at every
+                         offset of a quad's passage through a pipe
+``test=slots``           tiles A, B, A on one slot, misses and evicts across many
+                         tags, with a memory check
+``test=flush``           flush under traffic and while the L2 withholds credits
+``test=random``          random rows with ``co_stall`` and L2 back-pressure, responses
+                         out of order
+``test=regs``            every register read back, COMMIT and FLUSH against rows,
+                         STATUS, also while ``co_stall`` holds a row in the east
+                         port register (idle must read 0)
+``test=core_reset``      ``rst_n`` alone in mid-traffic with reads outstanding, at
+                         every cycle from 1 to 128 after another reset ends (before,
+                         as and after ``l2_link_up`` rises), and a row and a
+                         register access in the first cycle after it
+``test=reg_reset``       ``reg_rst_n`` alone in mid-handshake, and an access in the
+                         first cycle after it
+``test=protocol``        refills behind evicts, flushes with credits held back,
+                         same-word updates around stalls, bank patterns after a
+                         fill, a reset with reads in flight, and faulty L2
+                         responses presented in the cycle before the read of their
+                         tag (dropped, credit returned), with memory checks and
+                         rate windows
+======================== ============================================================
 
 ``FIGURE latency_cycles`` is printed only by the latency run, and its maximum
 must be at most 12. The sustained run gives the activity for power. Mutants
