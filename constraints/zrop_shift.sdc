@@ -10,7 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Hold both resets inactive
 # scan_en is left free, so that its paths to the scan enables of flops and clock gates are timed
-# here at 10 ns, and the functional paths with them.
+# here at 10 ns, and the functional paths with them. Its paths to chain 20's flops on reg_clk fall
+# under the one-cycle crossing bound below.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
@@ -58,7 +59,3 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# scan_en is budgeted on clk and also reaches the scan enables of chain 20's flops on reg_clk. It
-# changes only between shift and capture, so that path is timed at the shift period, not the core
-# cycle.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

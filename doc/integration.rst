@@ -348,14 +348,6 @@ exception assumes and not the timing.
        10 ns, together with the functional paths.
      - The scan shift simulation flushed all 21 chains of the routed top
        (runs r23 to r26). You must hold both resets high while shifting.
-   * - ``zrop``, shift
-     - ``set_max_delay 10000 -ignore_clock_latency`` from ``scan_en`` to
-       ``reg_clk``
-     - ``scan_en`` is budgeted on ``clk`` and also reaches the scan enables
-       of chain 20's flops on ``reg_clk``. It changes only between shift and
-       capture, so this path is timed at the shift period and not at the core
-       cycle that bounds the other crossings.
-     - None beyond the reasoning. The flow applies the same bound.
 
 The functional budgets on the scan ports (450 ps in, 200 ps out) now serve
 the hold checks only, since setup to ``scan_out`` and from ``scan_in`` is cut
@@ -364,7 +356,9 @@ partition.
 
 Sign-off times ``scan_en`` in the shift mode only, at both levels, at the
 10 ns shift period and with its 3.0 ns input budget. The functional mode
-holds it at 0. The flow reads the functional SDC with ``scan_en`` free and
+holds it at 0. Its paths to the scan enables of chain 20's flops, which run
+on ``reg_clk``, fall under the one-cycle bound of the clock crossings, which
+the 3.0 ns budget alone exceeds. The flow reads the functional SDC with ``scan_en`` free and
 adds a multicycle path from it (11 cycles for setup, 10 for hold) and a
 10 ns bound from it to ``reg_clk``, so that repair treats ``scan_en`` at the
 shift period. That multicycle path is not in the SDC files.
