@@ -207,6 +207,15 @@ module reg_block
       read_data[2:0] = {link_up, flush_busy, status_idle};
   end
 
+  // Register the idle terms of the whole unit
+  // They come from both ends of the die, so they get a cycle of their own. Every term is late by
+  // the same cycle, so STATUS idle only rises a cycle later.
+  logic unit_idle_held;
+
+  always_ff @(posedge clk) begin
+    unit_idle_held <= unit_idle;
+  end
+
   // Report idle once the unit has been empty long enough for a token to leave a pipe
   logic [3:0] idle_count;
 
@@ -215,7 +224,7 @@ module reg_block
   always_ff @(posedge clk) begin
     if (!rst_n)
       idle_count <= '0;
-    else if (!unit_idle)
+    else if (!unit_idle_held)
       idle_count <= '0;
     else if (!status_idle)
       idle_count <= idle_count + 4'd1;
