@@ -10,9 +10,11 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r29). The top of RTL 4c10ce8 has been
-routed to GDS and run through sign-off in runs r25 to r29. Run r29, the
-latest, built both levels from an empty build folder, but its top went out
+and again on every rebuild up to run r30, whose shift mode times
+``scan_en``). The top of RTL 4c10ce8 has been routed to GDS and run through
+sign-off in runs r25 to r29. The top of the current RTL, which mends the L2
+response match and the STATUS idle term, has not been routed or signed off
+yet. Run r29 built both levels from an empty build folder, but its top went out
 of the ECO stage without the signal round (the round was killed by the
 out-of-memory killer), so its slew figures are those of a top without
 repair on routed parasitics. On run r29's top, sign-off passes DRC, LVS,
@@ -537,12 +539,13 @@ all on the north edge, and ``VDD`` and ``VSS`` on M6 (39 and 40 shapes).
 The ``func`` files name the same reference registers as sign-off's reading of
 the same database at SS, TT and FF. The ``shift`` files name other registers.
 In the kit's Liberty, the clock arcs of the clock gates carry a ``when``
-condition on ``SE``. Under the shift mode's case analysis on ``scan_en``, this
-reading leaves every register behind a clock gate without a clock, and the
-mean clock arrival at SS comes to 342.3 ps instead of 309.2 ps. The shift file
-at SS names ``u_tags.valid[55]_reg``, whose clock arrives 33 ps later than that
-of ``s7_references[59]_reg``, which sign-off names. Until this is resolved, the
-shift budgets in these files count from a later clock edge than sign-off's.
+condition on ``SE``. These views were written while the shift mode still held
+``scan_en`` at 1 by case analysis. That reading left every register behind a
+clock gate without a clock, and the mean clock arrival at SS came to 342.3 ps
+instead of 309.2 ps. The shift file at SS named ``u_tags.valid[55]_reg``, whose
+clock arrives 33 ps later than that of ``s7_references[59]_reg``, which
+sign-off names. The shift mode now leaves ``scan_en`` free, and its hand-off
+files have not been written or read back since.
 
 The top's views were built by ``make signoff`` from run r29's routed
 database, which is not signed off and had no ECO signal round (step

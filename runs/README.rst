@@ -26,7 +26,8 @@ stage's extraction, trial r28a's tree stage like r27's, and trial r28b's
 after its ECO stage's second clock round, on that round's extraction, and
 r29's like r28's, with its ECO stage's second clock round (the round its
 final database was written from) on that round's extraction, and trial
-r29b's tree and global route like r27's.
+r29b's tree and global route like r27's, and r30's like r28's, trial t30a's
+tree stage like r27's.
 Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in the routed rows of r28 and r29 and r29's "eco clk 2" row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -94,6 +95,11 @@ r29   zrop         eco clk 2 -84.8      -8.2       -40.2     n/a      0      58,
 r29   zrop         signoff   -84.8      -8.0       -40.2     0        0      58,496   4c10ce8
 r29b  zrop         cts       -90.4      -9.032     -22.8     n/a      n/a    58,283   4c10ce8
 r29b  zrop         grt       -53.1      -6.1       -22.8     0        n/a    58,283   4c10ce8
+r30   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   87064c1
+r30   zrop         cts       -120.6     -8.278     -24.7     n/a      n/a    58,162   87064c1
+r30   zrop         grt       -63.3      -7.2       -26.1     0        n/a    58,162   87064c1
+r30   zrop         route     -139.6     -17.4      -97.8     0        0      58,162   87064c1
+t30a  zrop         cts       -67.4      -5.948     +0.3      n/a      n/a    58,699   80fba99
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -206,6 +212,11 @@ Records
   lose their access points in every ECO detailed route, delay cells in
   front of the hold misses that the repair leaves (trial r29a), and pads
   for early registers on inner tree nodes (trial r29b).
+- ``r30_scan_en_and_idle.rst``: run r30, the partition signed off with
+  ``scan_en`` timed in the shift mode (record renewed), the top rebuilt on
+  the mended L2 response match and STATUS idle, the idle term that failed
+  setup at its tree stage and its register (trial t30a), and ``scan_en``'s
+  shift paths into ``reg_clk``, which the locked limits cannot meet.
 
 Mutant survivors
 ----------------
@@ -215,7 +226,9 @@ The mutant check of both levels was run on the present RTL and testbench with
 ``signoff/zrop.toml``, once before the cache map check was added to ``make
 bench`` and once after. Both levels pass their bars. The figures did not move,
 because ``signoff`` builds its bench without the cache map check and no port
-check was added, and every mutant kept its verdict.
+check was added, and every mutant kept its verdict. CI's mutant check on
+80fba99, after the RTL changes and bench sections of run r30, lists the same
+survivors at both levels.
 
 ============ ================= ================================ ================================
 level        draw              before                           after

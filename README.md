@@ -21,21 +21,21 @@ register port (purple) at the south end of the west column, and clock
 buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
-The partition passes `signoff` in full (SIGNOFF PASS, run r09, rebuilt from
-an empty build folder eight times since with the same figures, in runs r28
-and r29 with the release bars). Run r29, the second release run
-(`make signoff` from a fresh clone of commit f10145f), ran every step, but
-the top's ECO signal round was killed by the kernel's out-of-memory killer,
-because trials ran beside it, so the top's final database is the ECO's
-clock round database, which a rebuild of the commit would not give; the
-release is therefore not declared on it. On that database the top reaches
-GDS with no router violation and `signoff` passes its DRC, LVS,
-equivalence, netlist simulation, crossings, grid, IR drop, placement and
-power checks, and misses setup by 84.8 ps at SS (402 endpoints, TNS
+The partition passes `signoff` in full with the release bars (SIGNOFF PASS,
+run r30), now with its shift mode timing `scan_en` at 10 ns, and with the
+same timing figures as in run r09. Run r30 also rebuilt the top on the RTL
+that drops an L2 response presented before the read of its tag and keeps
+STATUS idle low while a row waits in the east port register (commit
+87064c1). Its tree stage showed the new idle term failing setup at the
+register block, which commit 80fba99 mends by registering the unit's idle
+terms; trial t30a takes that RTL through the tree stage. The top of the
+current RTL has therefore not been routed or signed off. The last top
+sign-off, run r29's (RTL 4c10ce8, on its ECO clock round database), passed
+DRC, LVS, equivalence, netlist simulation, crossings, grid, IR drop,
+placement and power, and missed setup by 84.8 ps at SS (402 endpoints, TNS
 -8.0 ns), hold by 27.0 ps at SS and 40.2 ps at FF, and the slew limit on
-4,005 pins at SS. The best top so far, run r27's, missed setup by 90.5 ps,
-hold by 24.5 ps and slew on 221 pins. See "Status" below and
-`runs/r29_release_attempt.rst`.
+4,005 pins at SS. See "Status" below, `runs/r29_release_attempt.rst` and
+`runs/r30_scan_en_and_idle.rst`.
 
 ## Targets and measured results
 
@@ -43,7 +43,7 @@ hold by 24.5 ps and slew on 221 pins. See "Status" below and
 |---|---|---|---|
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
-| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r26 (r26 on a rebuild from an empty build folder) |
+| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r30 (each a rebuild from an empty build folder since r26; r30 with `scan_en` timed in the shift mode) |
 | top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, ECO clock rounds only (signal round killed): setup -84.8 ps at SS (402 endpoints, TNS -8.0 ns), `l2_req_addr[26]` output -7.3 ps, hold -27.0 ps at SS, -29.5 ps at TT and -40.2 ps at FF, both modes (`signoff`, run r29); best with a signal round: setup -90.5 ps, hold -24.5 ps at SS and -10.1 ps at FF (run r27); flat across the hierarchy -84.8 ps setup and -40.2 ps hold in both modes (`scripts/flat_timing.tcl`, r29) | run r29 (RTL 4c10ce8, commit f10145f); run r27 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
 | top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 58,491 after the clock tree, 58,496 routed | run r29 |
@@ -132,7 +132,7 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r27, the same figures each time); the top of RTL 4c10ce8 routed to GDS and
+to r30, the same timing figures each time); the top of RTL 4c10ce8 routed to GDS and
 run through `signoff` in full (runs r25 to r27), with DRC, LVS, equivalence, RTL
 match, netlist simulation, crossings, structure, constraints, exceptions,
 grid, macros, placement, routing, power, static IR drop and clock slew
@@ -144,6 +144,10 @@ levels pass (again in run r27); the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
+- The top of the current RTL (80fba99) has not been routed. Run r30 built
+  the top of 87064c1, the RTL before it, to the ECO stage (figures in
+  `runs/r30_scan_en_and_idle.rst`) but was not signed off in this session;
+  trial t30a took 80fba99 through the tree stage.
 - The top misses timing. Run r29 (RTL 4c10ce8, commit f10145f, every step
   from an empty build folder) ends, on its ECO clock round database, at
   -84.8 ps of setup at SS (402 endpoints, TNS -8.0 ns), -27.0 ps of hold at
@@ -168,10 +172,13 @@ Open, each with its figure in `signoff/pending`:
   and then stick near 3,300 violations, and the round was killed by the
   out-of-memory killer during its retry (trials ran beside it). The cause of
   the lost access points is not found; the round now goes to the full
-  signal reroute at the first DRT-1231 (10dddf4, not run). `repair_timing
+  signal reroute at the first DRT-1231 (10dddf4). In run r30 the
+  incremental route lost `fd_data[230]_reg/SI` instead, and the round went
+  to the full reroute, which had not ended when the session did. `repair_timing
   -hold` leaves `u_engine.rsp_data[0]_reg/D` (RSZ-0064); the round now puts
-  delay cells in front of each such pin (f1d84a1), which in trial r29a took
-  the worst hold before routing from -24.3 ps to +4.7 ps, not routed. The
+  delay cells in front of each such pin (f1d84a1), which took the worst hold
+  before routing from -24.3 ps to +4.7 ps in trial r29a and from -97.8 ps
+  to +1.8 ps in run r30; neither has been routed to the end. The
   clock rounds padded a staging buffer's clock 30 ps past the mean with one
   BUFx2; b304690 pads a memory only when it is early by more than half a
   pad (not run).
@@ -192,7 +199,9 @@ Open, each with its figure in `signoff/pending`:
   7,191 s) but its top's final database came from the ECO's clock rounds
   after the out-of-memory killer stopped the signal round, so a rebuild of
   its commit would not give it. The top's global route again did not repeat
-  an earlier run's from the same tree figures.
+  an earlier run's from the same tree figures. Run r30 started as a third
+  release run, but its working tree was moved to the mending commits before
+  their steps read them, and its top did not finish in the session.
 - `make handoff` built the views of both levels from run r29's databases,
   which are not signed off at the top, and read them back (figures in the
   integration notes). The Liberty views carry no OCV
@@ -204,8 +213,16 @@ Open, each with its figure in `signoff/pending`:
 - Setup to and from the scan ports is cut in the functional mode at both
   levels (at the partition only in sign-off's functional mode), because
   nothing reads `scan_out` and `scan_en` holds every scan input off there.
-  Hold stays on every scan port, and the shift mode times them at 10 ns. No
-  proof or bench assertion stands behind the cut beyond that reasoning.
+  Hold stays on every scan port, and the shift mode times every scan port,
+  `scan_en` included, at 10 ns. No proof or bench assertion stands behind
+  the cut beyond that reasoning.
+- In the shift mode `scan_en` also reaches the scan enables of chain 20's
+  flops on `reg_clk`. Those paths fall under the 909 ps bound that the
+  locked limits allow for every clock crossing, and the locked 3.0 ns shift
+  budget of the port alone exceeds it, so they miss by about 3.4 ns (run
+  r30's tree database, placement parasitics). A 10 ns bound is refused by
+  the limits, and a budget on each clock with the other cut leaves the
+  crossing unbounded, which the constraint check refuses too.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
   clock-gate groups, and the top's tree stage adds 4,312 hold cells on
   estimates. The reorder of the scan chains by clock skew that cut the top's
@@ -251,9 +268,14 @@ Open, each with its figure in `signoff/pending`:
 
 The RTL was frozen at commit 890e450. A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
-(see "RTL freeze" in the specification). Two such changes followed. The first, a2cf2d7,
+(see "RTL freeze" in the specification). Five such changes followed. The first, a2cf2d7,
 keeps the register port crossing's done phase and read data across a core
 reset, after the bench's new reset sweep failed on the frozen RTL. A second,
 4c10ce8, loads each link register toward a pipe in every cycle, after trial
 r24b's worst 169 setup endpoints (-146.0 ps) were those registers' select
-from the queue count.
+from the queue count. The third, 2bcb558, drops an L2 response presented in
+the cycle before the read of its tag, which had been written into the tile
+(failing run `protocol`). The fourth, 87064c1, keeps STATUS idle low while a
+row waits in the east port register (failing run `regs`). The fifth,
+80fba99, gives the unit's idle terms a register of their own, after run
+r30's tree stage missed setup by 120.6 ps at the idle count.
