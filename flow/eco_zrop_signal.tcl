@@ -180,29 +180,39 @@ eco_upsize_long $before 40
 eco_figures "round $round after sizing up"
 
 # Route the changed nets
+# With incremental global routing the changed nets alone are torn up and routed around the kept
+# wires. Without it, every net is routed globally and every signal net's wires are torn up and
+# routed again along those guides, while the clock nets keep theirs. The changed nets' own
+# incremental detailed route stopped on DRT-1231 (an unchanged pin without an access point) in
+# four runs in a row (r28, trial r29a, r29 and r30: entry[136]_reg/D, evict_pair[1198]_reg/SI and
+# fd_data[230]_reg/SI), about 35 minutes in, before the full reroute followed, so a round without
+# incremental global routing goes to the full reroute at once.
 set changed [eco_legalize $before]
-set torn [eco_tear_up $before]
-puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
-# Violations in the thousands, as in run r25, came back exactly after each tear-up of their nets,
-# so a round tears up its named nets once and only for a few hundred violations. r25's stuck route
-# stopped improving at its fifteenth iteration and r28's at its fifth (3,295 violations, left to run
-# to 30), so the changed nets get 15. No pin access retry is made: the same two pins lost their
-# access points in run r28, trial r29a and run r29 (entry[136]_reg/D of the pipe 2 queue, then
-# u_engine.evict_pair[1198]_reg/SI after the retry), each attempt cost about 20 minutes, and the
-# third stuck at about 3,300 violations, so the full reroute below follows at once.
-set ::eco_end_iteration 15
-set ::eco_attempt_limit 0
-if {[catch {eco_route signal$round $incremental 1 300} markers]} {
-  puts "eco: $markers"
-  set markers -1
-}
-unset ::eco_end_iteration ::eco_attempt_limit
-
-# Route every signal net again where the changed nets did not route clean
-# The round routes every net globally, so each net has a guide that agrees with the others.
-# Where the torn nets cannot be finished around the kept wires, every signal net's wires are torn
-# up and routed again along those guides, while the clock nets keep theirs.
-if {$markers != 0 && !$incremental} {
+if {$incremental} {
+  set torn [eco_tear_up $before]
+  puts "eco: round $round, $changed cells new or resized, [llength $torn] nets to reroute"
+  # Violations in the thousands, as in run r25, came back exactly after each tear-up of their
+  # nets, so a round tears up its named nets once and only for a few hundred violations. r25's
+  # stuck route stopped improving at its fifteenth iteration and r28's at its fifth, so the
+  # changed nets get 15, and no pin access retry is made.
+  set ::eco_end_iteration 15
+  set ::eco_attempt_limit 0
+  if {[catch {eco_route signal$round $incremental 1 300} markers]} {
+    puts "eco: $markers"
+    set markers -1
+  }
+  unset ::eco_end_iteration ::eco_attempt_limit
+} else {
+  puts "eco: round $round, $changed cells new or resized, every net routed globally"
+  set route_options {}
+  if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+    lappend route_options -resistance_aware
+  }
+  # Find every pin's access points first, as the global route stage does, so that the guides and
+  # the detailed route start from the same points
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/eco_signal${round}_congestion.rpt {*}$route_options
   set torn 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
@@ -211,7 +221,10 @@ if {$markers != 0 && !$incremental} {
     }
   }
   puts "eco: round $round tears up every signal net ($torn) and routes them along their guides"
-  set markers [eco_detailed_route signal${round}_all]
+  if {[catch {eco_detailed_route signal${round}_all} markers]} {
+    puts "eco: $markers"
+    set markers -1
+  }
   puts "eco: round $round routed in full, $markers violations left"
 }
 if {$markers != 0} {
