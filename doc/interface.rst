@@ -34,9 +34,12 @@ one at the second edge, and the plain flops add two edges. The core logic is
 therefore in reset from the second ``clk`` edge after ``rst_n`` falls until the
 fourth edge after it rises. Held outputs and the partitions take the reset
 from a register of their own, one edge later, so every output has its reset
-value by the fourth edge after ``rst_n`` falls.
+value by the fourth edge after ``rst_n`` falls. Until then, ``l2_req_``
+presents only requests issued before the fall, each with a credit and its
+correct data.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` low for at
-least 8 ``reg_clk`` cycles.
+least 8 ``reg_clk`` cycles. ``reg_clk`` can be stopped between register
+accesses; the ``clk`` domain does not need it.
 
 Scan chains 0 to 15 run through the partitions (chain 4p+c is chain c of
 pipe p), chains 16 to 19 through the top's ``clk`` registers and chain 20
@@ -114,9 +117,12 @@ earlier backlog in its pipe's queue (for example from lanes of one row that
 meet on one pipe). A state token inserted in a row slot adds no latency to
 later rows. The one exception is a row presented on ``qi_`` in a cycle with
 ``co_stall`` high. It is accepted, because ``qi_stall`` follows ``co_stall``
-one cycle later, and it is in the east port register in cycle t+12 although
-no stall cycle finds it inside the unit. The bound that the color ROP is
-matched to is 12 cycles.
+one cycle later, and it can be in the east port register as late as cycle
+t+12, when the rows ahead of it were held by that stall, although no stall
+cycle finds it inside the unit. The bound that the color ROP is
+matched to is 12 cycles. Under contention there is no fixed bound: every
+accepted row comes back and every register access is acknowledged as long as
+the L2 grants request credits and answers every read, and ``co_stall`` falls.
 
 L2 credit link, north edge
 --------------------------
@@ -211,7 +217,9 @@ way. STATUS flush busy is then high until every tile that was dirty at the
 token, with every update from rows accepted before it, has been sent to the
 L2 and taken with a credit. Rows accepted after the FLUSH are processed after
 the write-back. Idle is high when no accepted row, token, fill or evict is
-still inside the unit.
+still inside the unit. A row shown on ``co_valid`` is inside until the color
+ROP takes it. Idle and flush busy take their new value within 16 ``clk``
+cycles of the change inside the unit.
 
 Codes
 -----
@@ -353,7 +361,10 @@ input queue depth (8), ``c_`` at the collector's per-pipe queue depth (16),
 ``fd_`` at the pipe's fill word queue depth (4) and ``ed_`` at the engine's
 per-pipe evict word depth (4). One pulse returns one credit.
 
-A state token's ``q_data`` holds the draw slot in [2:0], the front face in
+A quad's ``q_data`` holds ``tile_x`` in [11:0], ``tile_y`` in [23:12], the
+quad in [27:24], coverage in [43:28], zpass in [59:44], back in [60], the
+draw slot in [63:61], ``ref_sel`` in [64] and sample i's reference in
+[65+8i +: 8]. A state token's ``q_data`` holds the draw slot in [2:0], the front face in
 [38:3] and the back face in [74:39]. Each face is
 ``{write_mask, read_mask, ref, zpass_op, zfail_op, sfail_op, func}`` from bit
 35 down to 0. A flush token carries no data.

@@ -201,9 +201,6 @@ unit, and the model treats a response that names no open read as an error.
 The RTL is more lenient than the model: it drops such a response and returns
 its credit, as the interface document states, because a faulty L2 that sends
 one has spent a credit on it. The RTL holds ``l2_link_up`` low for 8 cycles.
-Note that the interface returns a credit for such a response. The L2 has
-already zeroed its response credits at that point, so the RTL should drop the
-response without a credit.
 
 Results
 -------

@@ -164,7 +164,7 @@ row presented  west register  co_stall inside   east register  latency
 
 The row presented in cycle 20 is accepted, because ``qi_stall`` rises only in
 cycle 21, and it leaves one cycle late although no stall cycle finds it inside
-the unit. It is the only kind of row that takes 12 cycles without contention.
+the unit. It is the only kind of row that can take 12 cycles without contention.
 With a stall of two or more cycles, the row presented in the first stall
 cycle is inside during the second, and the rows presented in the later stall
 cycles and in the cycle after the stall are refused.
