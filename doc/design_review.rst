@@ -73,10 +73,10 @@ Second review
 id   severity failing case                          fix                                   covered by
 ==== ======== ===================================== ===================================== ===================================
 S1   high     A write-buffer entry was held from    No entry is held from scheduling. A   queue model, 0.994 quads a cycle
-              the schedule cycle until its drain.   read issues only when an entry will   per pipe with rotating banks at
-              With ``WB_ENTRIES`` 1 the entry was   be free when its write arrives,       ``WB_ENTRIES`` 1, 2 and 3;
-              still held when the bank's next read  counting the drains the scheduler     ``test=workload``
-              in a four-bank rotation came up, so   can force.
+              the schedule cycle until its drain.   read is refused only when its bank's  per pipe with rotating banks at
+              With ``WB_ENTRIES`` 1 the entry was   buffer is full and a quad write to    ``WB_ENTRIES`` 1, 2 and 3;
+              still held when the bank's next read  the bank arrives in the same cycle    ``test=workload``
+              in a four-bank rotation came up, so   (rule S2 of the protocol models).
               the pipe fell below one quad a
               cycle.
 S2   high     A flush had no place in the order of  The flush is a token in row order to  ``test=flush`` and

@@ -94,7 +94,8 @@ Nothing after the schedule stage ever stalls. The model reports an error when:
 - a write or fill word reaches a full write buffer;
 - a hit quad is refused by the write-buffer check although no tile request is
   open and no quad of its bank was issued in the previous cycle or three
-  cycles before (the bank rate, see rule S3);
+  cycles before (the model's bank rate, see `How the RTL implements the
+  rules`_);
 - the pipe can no longer drain (liveness at the default size), or no cycle
   changes the state (deadlock, at every size).
 
@@ -102,9 +103,10 @@ Rules fixed by the models
 -------------------------
 
 These rules are part of the specification, and the RTL of the tag table,
-scheduler and engine must follow them. Both models pass with all of them. Each
-rule that has a fault run makes its model fail when it is cleared (see
-`Counterexamples and directed tests`_).
+scheduler and engine must follow them. Both models pass with all of them,
+``pipe.m`` with rules S2 and S3 in its own form (see `How the RTL implements
+the rules`_). Each rule that has a fault run makes its model fail when it is
+cleared (see `Counterexamples and directed tests`_).
 
 Tag table and input queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,23 +152,27 @@ Scheduler and write buffers
 S1. The read-data register loads in every cycle after a read. No stage after
 schedule stalls.
 
-S2. A read of bank b is issued in cycle t only if the write buffer of b never
-exceeds ``WB_ENTRIES`` at the edges t+1 to t+5 under this projection: start
-from the entries held in cycle t, drain one entry in cycle t unless b is read
-in cycle t, add each write in flight to b at its fixed edge (write-back
-register at t+1, output register at t+2, ALU at t+3, read stage at t+4, the
-new quad at t+5), and drain one entry in every cycle from t+2 on, as if no
-further read of b were issued. The same check, without the arrival at t+5,
-covers an evict read, and a fill word is checked as an arrival at t+1 together
-with the read issued in the same cycle. The scheduler refuses the read when
-the check fails. That refusal is the drain cycle it forces.
+S2. The write of a quad issued in cycle t is in the write-back register in
+cycle t+4 and arrives at the write buffer of its bank b in that cycle. A fill
+word arrives in the cycle in which it is taken. In every cycle in which b is
+not read, the port register of b takes the oldest entry of the buffer, or the
+arriving quad write if the buffer is empty. Every other arriving word enters
+the buffer at the end of its cycle, so a quad write that is not written at
+once is held from edge t+5. The write-buffer check refuses a read of b, by a
+quad or an evict, in cycle t exactly when the buffer of b is full and a quad
+write to b arrives in cycle t. A fill word for b is taken only when the
+buffer has a free entry and no quad write to b arrives. With these checks no
+buffer exceeds ``WB_ENTRIES``, and each refusal is the drain cycle that the
+check forces.
 
-S3. Each bank drains its oldest entry in every cycle in which it is not read.
-With rule S2, and no tile request open, a hit is never refused when no quad of
-its bank was issued in the previous cycle or three cycles before. Two banks
-in rotation therefore take one quad a cycle, and one bank takes one quad every
-two cycles, at ``WB_ENTRIES`` of 1 and 2. A reservation that counts every
-buffered and in-flight write loses this rate at ``WB_ENTRIES`` of 1.
+S3. A read of bank b is therefore refused only in the cycle in which the
+write of a quad of b issued four cycles before arrives, and only while the
+buffer of b is full. With no tile request open, two banks in rotation take
+one quad a cycle, and one bank takes one quad every two cycles on average, at
+``WB_ENTRIES`` of 1, 2 and 3. A run of one bank issues ``WB_ENTRIES`` + 4
+quads back to back and then four quads in every eight cycles. A reservation
+that counts every buffered and in-flight write loses this rate at
+``WB_ENTRIES`` of 1.
 
 S4. The ALU takes its operand from the newest match on slot and word: the
 output register, then the write-back register, then the write-buffer entries
@@ -229,9 +235,9 @@ did not finish within five minutes at those sizes. Each fault run of
 `Counterexamples and directed tests`_ finds its error in under a second and
 fewer than 250,000 states.
 
-``WB_ENTRIES`` of 3 was not run. Rule S2 keeps a buffer from overflowing at
-any size, because it projects the occupancy against the size itself, but the
-data, deadlock and rate checks at 3 are not done.
+``WB_ENTRIES`` of 3 was not run. The model's projection keeps a buffer from
+overflowing at any size, because it checks the occupancy against the size
+itself, but the data, deadlock and rate checks at 3 are not done.
 
 Counterexamples and directed tests
 ----------------------------------
@@ -354,12 +360,12 @@ form that the models have not checked in that form:
   hit, no quad in flight and no buffered write names the slot, which is the
   same zero test. A hit sets dirty one cycle after its lookup, at least two
   cycles before the earliest reader of the bit.
-- S2 and S3. A read is refused when the entries held plus a write arriving in
-  this cycle would exceed ``WB_ENTRIES``, which is simpler than the model's
-  projection over five edges. The bank pattern 2 2 2 2 2 x 2 x 2 on one pipe
-  (x another bank) is refused at its ninth quad, where S3 says it must not be,
-  and that quad takes 12 cycles instead of 11. The interface counts a bank
-  conflict as contention, so the bound holds, but rule S3 is not met and stays
-  open.
+- S2 and S3. ``pipe.m`` refuses a read when a projection of the buffer over
+  the edges t+1 to t+5 overflows, with each write in flight added at its edge
+  and no further read of the bank. Its rate check differs from rule S3 and
+  requires that a hit is never refused when no quad of its bank was issued
+  one or three cycles before. The RTL refuses by rule S2 alone and does not
+  meet that check. A run of one bank is refused in the fourth cycle of each
+  pause (issue gaps 1 1 1 1 5 at ``WB_ENTRIES`` of 1).
 - T8. Quads held behind a flush look up one at a time as each reaches the
   head, in the rule's order.

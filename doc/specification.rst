@@ -222,15 +222,19 @@ Write buffers and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has a single port, so a quad costs one read cycle and one write
-cycle of its bank. A write enters the bank's write buffer (``WB_ENTRIES``
-entries) two cycles after its read and is written to the SRAM in any cycle in
-which the bank is not read, including the cycle it arrives in. No entry is
-held from scheduling. The scheduler issues a read only when an entry of that
-bank will be free when the write arrives, counting the drain cycles it can
-still force by holding a later quad that wants the same bank. With four banks
-in rotation this reaches one quad a cycle per pipe for ``WB_ENTRIES`` of 1, 2
-and 3 (0.994 in the queue model, the rest being pipeline fill). Reads that all
-go to one bank are limited to one quad every two cycles at any buffer size.
+cycle of its bank. A quad's write arrives at the bank's write buffer
+(``WB_ENTRIES`` entries) from the write-back register in cycle 8 (see
+`Pipeline and latency`_). In every cycle in which the bank is not read, its
+port register takes the oldest buffered word, or the arriving write if the
+buffer is empty. Any other write is held in the buffer from the next cycle.
+No entry is held from scheduling. A read is refused for its bank's write
+buffer only when that buffer is full and a quad write to the bank arrives in
+the same cycle, because the read leaves the bank no cycle to write. With two
+or four banks in rotation a pipe takes one quad a cycle for ``WB_ENTRIES`` of
+1, 2 and 3 (0.994 in the queue model, the rest being pipeline fill). Reads
+that all go to one bank take one quad every two cycles on average, which is
+the limit of a single port. Rule S2 of the protocol models document gives the
+exact rule, with fill words and evict reads.
 
 A read that matches a buffered word takes the buffer's data. Forwarding covers
 every distance between two updates of one word, newest first: the ALU output

@@ -228,9 +228,6 @@ Open, each with its figure in `signoff/pending`:
   estimates. The reorder of the scan chains by clock skew that cut the top's
   hold buffers (run r19) has not been applied to the partition, whose flow
   is kept as signed off.
-- The partition RTL meets rule S3 of the protocol models only in outcome at
-  the ports: one bank pattern is refused a read that S3 allows, which costs a
-  cycle of contention.
 - The core-reset sweep of the bench starts a second reset at every cycle from
   1 to 128 after the first, around link-up. `make bench` uses the kit's
   synchronizer cell model, which releases two edges earlier than `signoff`'s
