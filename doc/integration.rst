@@ -10,20 +10,17 @@ on its south edge. This guide gives you what the block needs from the chip
 around it.
 
 The unit is not signed off. The partition passes sign-off in full (run r09,
-and again on every rebuild up to run r30, whose shift mode times
-``scan_en``). The top of RTL 4c10ce8 has been routed to GDS and run through
-sign-off in runs r25 to r29. The top of the current RTL, which mends the L2
-response match and the STATUS idle term, has not been routed or signed off
-yet. Run r29 built both levels from an empty build folder, but its top went out
-of the ECO stage without the signal round (the round was killed by the
-out-of-memory killer), so its slew figures are those of a top without
-repair on routed parasitics. On run r29's top, sign-off passes DRC, LVS,
-equivalence, the grid, IR drop and clock slew, and misses setup by 84.8 ps,
-hold by 27.0 ps at SS and 40.2 ps at FF, the slew limit on 4,005 pins and
-the port register skew limit on one register by 7.6 ps. Run r27, with its
-signal round, missed setup by 90.5 ps, hold by 24.5 ps and slew on 221
-pins. Every measured figure below names its run. The misses are listed at
-the end.
+and again on every rebuild up to run r31, whose shift mode times
+``scan_en``). Run r31 took the top of the current RTL, which mends the L2
+response match and the STATUS idle term, through layout with no router
+violation and into sign-off, whose verdict was not reached in that session.
+Its timing reports read setup -115.5 ps at SS on one path (-34.6 ps next),
+hold -2.6 ps at FF and 229 pins over the slew limit. The last complete top
+sign-off, run r29's on RTL 4c10ce8, passed DRC, LVS, equivalence, the grid,
+IR drop and clock slew, and missed setup by 84.8 ps, hold by 27.0 ps at SS
+and 40.2 ps at FF, the slew limit on 4,005 pins and the port register skew
+limit on one register by 7.6 ps. Every measured figure below names its run.
+The misses are listed at the end.
 
 Outline and pins
 ----------------

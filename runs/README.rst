@@ -27,7 +27,9 @@ after its ECO stage's second clock round, on that round's extraction, and
 r29's like r28's, with its ECO stage's second clock round (the round its
 final database was written from) on that round's extraction, and trial
 r29b's tree and global route like r27's, and r30's like r28's, trial t30a's
-tree stage like r27's.
+tree stage like r27's, and r31's like r28's, with its ECO signal round
+(stage "eco rnd 1", the round its final database was written from) on that
+round's extraction.
 Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in the routed rows of r28 and r29 and r29's "eco clk 2" row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -100,6 +102,11 @@ r30   zrop         cts       -120.6     -8.278     -24.7     n/a      n/a    58,
 r30   zrop         grt       -63.3      -7.2       -26.1     0        n/a    58,162   87064c1
 r30   zrop         route     -139.6     -17.4      -97.8     0        0      58,162   87064c1
 t30a  zrop         cts       -67.4      -5.948     +0.3      n/a      n/a    58,699   80fba99
+r31   stencil_pipe signoff   +0.7       0.0        +4.6      0        0      35,030   80fba99
+r31   zrop         cts       -67.4      -5.948     +0.3      n/a      n/a    58,699   80fba99
+r31   zrop         grt       -47.5      -4.4       -12.2     0        n/a    58,699   80fba99
+r31   zrop         route     -81.7      -10.3      -46.3     0        0      58,699   80fba99
+r31   zrop         eco rnd 1 -114.6     -1.0       -2.6      n/a      0      59,749   80fba99
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -217,6 +224,11 @@ Records
   the mended L2 response match and STATUS idle, the idle term that failed
   setup at its tree stage and its register (trial t30a), and ``scan_en``'s
   shift paths into ``reg_clk``, which the locked limits cannot meet.
+- ``r31_release_on_mended_rtl.rst``: run r31, both levels on the mended
+  RTL and constraints, the partition's build and the top's stages to
+  placement taken from r30 and t30a by their content stamps, the ECO signal
+  round's full reroute at once (0 violations), the hold cell on the L2
+  response tag that became the worst path, and the top's sign-off.
 
 Mutant survivors
 ----------------

@@ -50,7 +50,107 @@ route DRC            0                 0                 0
 routed, extracted    n/a               -139.6 / -17.4 ns -81.7 / -10.3 ns
 routed hold          n/a               -97.8             -46.3
 routed slew pins     n/a               3,909             3,924
+after ECO (flow)     -84.8 / -8.2 ns   n/a               -114.6 / -1.0 ns
+after ECO hold       -40.2             n/a               -2.6
+after ECO slew pins  4,005             n/a               228
+cells, final         58,496            n/a               59,749
 ==================== ================= ================= =================
+
+r29's ECO row is its second clock round (its signal round was killed);
+r31's is its signal round, the first signal round since r27 to route to the
+end.
 
 Stage times of the top: tree 3,273 s (beside the partition's sign-off),
 global route 1,855 s, detailed route 3,218 s.
+
+The ECO stage
+-------------
+
+.. code-block:: text
+
+   eco: routed, setup -81.7 ps (TNS -10.3 ns), hold -46.3 ps, 3924 slew and 5 capacitance violations
+   eco: clock round 1 changes nothing
+   eco: 108 delay cells in front of the hold misses that the repair left, 1 endpoints still under the margin
+   eco: round 1 after sizing up, setup -29.0 ps (TNS -0.3 ns), hold 3.6 ps, 343 slew and 2 capacitance violations
+   eco: round 1, 1386 cells new or resized, every net routed globally
+   eco: round 1 tears up every signal net (57570) and routes them along their guides
+   eco: round 1 routed in full, 0 violations left
+   eco: after round 1, setup -114.6 ps (TNS -1.0 ns), hold -2.6 ps, 228 slew and 0 capacitance violations
+
+The full reroute took about an hour (first pass 32,861 violations, then
+3,674, down to 0). TNS fell from -10.3 ns to -1.0 ns and hold from -46.3 ps
+to -2.6 ps, but one path lost 86 ps between the repair's estimate and the
+routed extraction and is now the worst by far (the next is -33.8 ps, at
+``co_cov[43]_reg/D`` from ``co_stall``):
+
+.. code-block:: text
+
+   Startpoint: l2_rsp_tag[2] (input port clocked by clk)
+   Endpoint: u_engine.rsp_listed_reg (rising edge-triggered flip-flop clocked by clk)
+     1    0.6   25.7   76.2 1279.4 v hold30583/Y (HB4xp67_ASAP7_75t_L)
+     2   13.5   70.3   44.4 1323.9 v input19458/Y (BUFx2_ASAP7_75t_L)
+     2    8.8  131.8  177.7 1501.5 v hold34645/Y (HB4xp67_ASAP7_75t_L)
+     1    1.0   23.8   86.7 1588.2 v _58065_/Y (OA211x2_ASAP7_75t_L)
+                            -114.6   slack (VIOLATED)
+
+The response tag now feeds the outstanding-bit lookup of ``rsp_listed``
+(2bcb558), whose hold miss the repair left (``hold left at
+u_engine.rsp_listed_reg/D at 5.6 ps, setup slack 9.4 ps``). A tree-stage
+hold cell and a delay cell of the signal round sit in series on the tag's
+trunk, and the second drives two loads over 8.8 fF once routed (177.7 ps),
+on a path that had 9.4 ps of setup slack on the repair's estimate. No fix has been run: a delay cell on
+the branch to ``rsp_listed_reg`` alone, in place of the one on the shared
+net, is the next step.
+
+The top's sign-off
+------------------
+
+The top's build step passed in 14,347 s (tree stage on), and its scan
+shift simulation (1,445 s), floorplan check, bump check and withdrawn-shape
+check passed. ``signoff run signoff/zrop.toml -j 12 --release`` started at
+04:18 and had given these verdicts when the session ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  structure    7 of 7 items passed, 164 s
+   PASS  bench        16 of 16 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 258 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  gatesim      24 of 24 items passed, 584 s
+   PASS  crossings    11 of 11 items passed, 641 s
+   PASS  mutants      2 of 2 items passed, 872 s
+   PASS  grid         7 of 7 items passed, 2200 s
+   PASS  rtl          6 of 6 items passed, 2240 s
+   PASS  macros       11 of 11 items passed, 3755 s
+   PASS  placement    4 of 4 items passed, 4249 s
+
+Its timing reports for three of the six mode and corner pairs were written
+(the verdicts of slack and electrical were not):
+
+============ ============== ============ ==============
+mode, corner worst setup    worst hold   slew pins
+============ ============== ============ ==============
+func SS      -115.5 ps      +10.4 ps     229
+func TT      +27.5 ps       +2.4 ps      27
+func FF      +107.5 ps      -2.6 ps      23
+shift TT     -3,093.2 ps    +2.4 ps      27
+shift FF     -2,890.1 ps    -2.6 ps      23
+============ ============== ============ ==============
+
+The functional setup miss at SS is the path above (``l2_rsp_tag[2]`` into
+``u_engine.rsp_listed_reg``), with the next at -34.6 ps. The hold miss at
+FF runs from ``u_engine.evict_pair[1127]_reg`` into the evict staging
+buffer. The shift-mode setup misses are ``scan_en``'s paths into
+``reg_clk`` under the locked crossing bound (listed in ``signoff/pending``).
+
+What was not run
+----------------
+
+- The verdicts of the top's slack, electrical, clocks, DRC, LVS, routing,
+  power, IR drop and record checks: the session ended first, and the run
+  was stopped.
+- The flat timing, clock skew and hand-off steps, which wait for the top's
+  sign-off.
+- No fix of the ``rsp_listed_reg`` path has been tried.

@@ -11,9 +11,9 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed top](runs/pictures/zrop_route_r29.png)
+![Routed top](runs/pictures/zrop_route_r31.png)
 
-The routed top (run r29): the four `stencil_pipe` partitions (dark grey) in
+The routed top (run r31): the four `stencil_pipe` partitions (dark grey) in
 a row, the distributor in the west column (blue), the pipe links above their
 pipes (pink), the fill and evict engine (brown) and the collector (green) in
 the north strip with the two staging buffers in its north-east corner, the
@@ -21,21 +21,19 @@ register port (purple) at the south end of the west column, and clock
 buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
-The partition passes `signoff` in full with the release bars (SIGNOFF PASS,
-run r30), now with its shift mode timing `scan_en` at 10 ns, and with the
-same timing figures as in run r09. Run r30 also rebuilt the top on the RTL
-that drops an L2 response presented before the read of its tag and keeps
-STATUS idle low while a row waits in the east port register (commit
-87064c1). Its tree stage showed the new idle term failing setup at the
-register block, which commit 80fba99 mends by registering the unit's idle
-terms; trial t30a takes that RTL through the tree stage. The top of the
-current RTL has therefore not been routed or signed off. The last top
-sign-off, run r29's (RTL 4c10ce8, on its ECO clock round database), passed
-DRC, LVS, equivalence, netlist simulation, crossings, grid, IR drop,
-placement and power, and missed setup by 84.8 ps at SS (402 endpoints, TNS
--8.0 ns), hold by 27.0 ps at SS and 40.2 ps at FF, and the slew limit on
-4,005 pins at SS. See "Status" below, `runs/r29_release_attempt.rst` and
-`runs/r30_scan_en_and_idle.rst`.
+Run r31 took both levels of the current RTL (80fba99) and constraints
+through layout and into `signoff`. The partition passes `signoff` in full
+with the release bars (SIGNOFF PASS), its shift mode timing `scan_en` at
+10 ns, with the same timing figures as in run r09. The top was routed with
+no router violation and its ECO signal round ran to the end. Its `signoff`
+had passed size, design, structure, bench, equivalence, coverage, netlist
+simulation, crossings, mutants, grid, RTL match, macros and placement when
+the session ended, and had not yet given its slack, electrical, clock, DRC,
+LVS, routing, power, IR drop and record verdicts. Its timing reports read
+setup -115.5 ps at SS (one path from `l2_rsp_tag[2]`; the next is -34.6 ps),
+hold -2.6 ps at FF and 229 pins over the slew limit at SS. The last
+complete top sign-off is run r29's (RTL 4c10ce8). See "Status" below and
+`runs/r31_release_on_mended_rtl.rst`.
 
 ## Targets and measured results
 
@@ -43,11 +41,11 @@ placement and power, and missed setup by 84.8 ps at SS (402 endpoints, TNS
 |---|---|---|---|
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
-| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r30 (each a rebuild from an empty build folder since r26; r30 with `scan_en` timed in the shift mode) |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, ECO clock rounds only (signal round killed): setup -84.8 ps at SS (402 endpoints, TNS -8.0 ns), `l2_req_addr[26]` output -7.3 ps, hold -27.0 ps at SS, -29.5 ps at TT and -40.2 ps at FF, both modes (`signoff`, run r29); best with a signal round: setup -90.5 ps, hold -24.5 ps at SS and -10.1 ps at FF (run r27); flat across the hierarchy -84.8 ps setup and -40.2 ps hold in both modes (`scripts/flat_timing.tcl`, r29) | run r29 (RTL 4c10ce8, commit f10145f); run r27 |
+| partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r31 (each a rebuild from an empty build folder from r26 to r30; r30 and r31 with `scan_en` timed in the shift mode) |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO signal round: setup -115.5 ps at SS (one endpoint, `l2_rsp_tag[2]` into `u_engine.rsp_listed_reg`; next -34.6 ps), +27.5 ps at TT, hold -2.6 ps at FF and +10.4 ps at SS in the functional mode; the shift mode misses setup by 3.09 ns at TT on `scan_en` into `reg_clk` (see Status); from `signoff`'s timing reports, whose verdict was not reached (run r31); last complete top sign-off: setup -84.8 ps, hold -40.2 ps at FF (run r29) | run r31 (RTL 80fba99, commit 4f2d882); run r29 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,263 after synthesis, 58,491 after the clock tree, 58,496 routed | run r29 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.5% (top, routed) | runs r09, r29 |
+| top cells | about 42,000 planned, at most 84,000 | 41,264 after synthesis, 58,699 after the clock tree, 59,749 routed | run r31 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.5% (top, routed) | runs r09, r31 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r27 |
 | routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r29 |
@@ -132,7 +130,7 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r30, the same timing figures each time); the top of RTL 4c10ce8 routed to GDS and
+to r31, the same timing figures each time); the top of RTL 4c10ce8 routed to GDS and
 run through `signoff` in full (runs r25 to r27), with DRC, LVS, equivalence, RTL
 match, netlist simulation, crossings, structure, constraints, exceptions,
 grid, macros, placement, routing, power, static IR drop and clock slew
@@ -144,12 +142,16 @@ levels pass (again in run r27); the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top of the current RTL (80fba99) has not been routed. Run r30 built
-  the top of 87064c1, the RTL before it, to the ECO stage (figures in
-  `runs/r30_scan_en_and_idle.rst`) but was not signed off in this session;
-  trial t30a took 80fba99 through the tree stage.
-- The top misses timing. Run r29 (RTL 4c10ce8, commit f10145f, every step
-  from an empty build folder) ends, on its ECO clock round database, at
+- The top misses timing. On run r31's final database (RTL 80fba99), the
+  timing reports of `signoff`, whose verdict was not reached in the
+  session, read setup -115.5 ps at SS on one path (`l2_rsp_tag[2]` into
+  `u_engine.rsp_listed_reg`; the next worst is -34.6 ps, `co_stall` into
+  `co_cov[43]_reg`), hold -2.6 ps at FF (`u_engine.evict_pair[1127]_reg`
+  into the evict staging buffer) and 229 pins over the slew limit at SS.
+  The top's scan shift simulation, floorplan check and withdrawn-shape
+  check passed in r31; its flat timing, clock skew and hand-off were not
+  reached. Run r29 (RTL 4c10ce8, commit f10145f, every step
+  from an empty build folder) ended, on its ECO clock round database, at
   -84.8 ps of setup at SS (402 endpoints, TNS -8.0 ns), -27.0 ps of hold at
   SS and -40.2 ps at FF, 4,005 pins over the slew limit, 4 over the
   capacitance limit, and `link_up_reg` 53.1 ps early on the port registers'
@@ -166,22 +168,20 @@ Open, each with its figure in `signoff/pending`:
   wire itself still takes 167 ps, and the tree below it is 511 ps deep to a
   free flop, so the 5% derates still cost about 50 ps on paths between
   branches. A wide or repeated trunk and a shallower tree are not tried.
-- ECO stage. One signal round (f10145f). In r29 its incremental detailed
-  route lost the access point of `u_distributor.g_queue[2].u_queue.entry[136]_reg/D`,
-  as in run r28 and trial r29a, which next lose `u_engine.evict_pair[1198]_reg/SI`
-  and then stick near 3,300 violations, and the round was killed by the
-  out-of-memory killer during its retry (trials ran beside it). The cause of
-  the lost access points is not found; the round now goes to the full
-  signal reroute at the first DRT-1231 (10dddf4). In run r30 the
-  incremental route lost `fd_data[230]_reg/SI` instead, and the round went
-  to the full reroute, which had not ended when the session did. `repair_timing
-  -hold` leaves `u_engine.rsp_data[0]_reg/D` (RSZ-0064); the round now puts
-  delay cells in front of each such pin (f1d84a1), which took the worst hold
-  before routing from -24.3 ps to +4.7 ps in trial r29a and from -97.8 ps
-  to +1.8 ps in run r30; neither has been routed to the end. The
-  clock rounds padded a staging buffer's clock 30 ps past the mean with one
-  BUFx2; b304690 pads a memory only when it is early by more than half a
-  pad (not run).
+- ECO stage. One signal round. Its incremental detailed route of the
+  changed nets lost an unchanged pin's access point (DRT-1231) in four runs
+  in a row (r28, trial r29a, r29, r30), on a different pin in r30, and the
+  cause is not found. The round now routes every net globally and reroutes
+  every signal net at once (4f2d882). In run r31 that took about an hour
+  and ended with 0 violations: TNS went from -10.3 ns routed to -1.0 ns and
+  hold from -46.3 ps to -2.6 ps, with 228 pins over the slew limit, but one
+  path from `l2_rsp_tag[2]` into `u_engine.rsp_listed_reg`, with a tree
+  hold cell and a signal-round delay cell in series on the tag's net, went
+  from +9.4 ps on the repair's estimate to -114.6 ps routed (the next worst
+  is -33.8 ps). No fix for it has been run. The delay cells in front of the
+  hold misses that the repair leaves (f1d84a1) took hold before routing
+  from -46.3 ps to +3.6 ps in r31. b304690 pads a memory clock only when it
+  is early by more than half a pad; no memory was padded in r31.
 - Flat timing (r29) agrees with sign-off: -84.8 ps of setup, -40.2 ps of
   hold in both modes. `clock_skew.tcl` (r29) finds every partition's
   registers within 45 ps of the top's (+1.6 to +33.2 ps at SS), so padding
@@ -201,7 +201,12 @@ Open, each with its figure in `signoff/pending`:
   its commit would not give it. The top's global route again did not repeat
   an earlier run's from the same tree figures. Run r30 started as a third
   release run, but its working tree was moved to the mending commits before
-  their steps read them, and its top did not finish in the session.
+  their steps read them, and its top did not finish in the session. Run r31
+  (`make signoff` with the release bars) took the partition's build from
+  r30 and the top's stages up to placement from trial t30a, because every
+  input of those stages was the same by content, and ran the rest, the
+  top's tree stage on, at the pinned thread counts. It is therefore not a
+  rebuild from an empty build folder.
 - `make handoff` built the views of both levels from run r29's databases,
   which are not signed off at the top, and read them back (figures in the
   integration notes). The Liberty views carry no OCV
@@ -219,8 +224,8 @@ Open, each with its figure in `signoff/pending`:
 - In the shift mode `scan_en` also reaches the scan enables of chain 20's
   flops on `reg_clk`. Those paths fall under the 909 ps bound that the
   locked limits allow for every clock crossing, and the locked 3.0 ns shift
-  budget of the port alone exceeds it, so they miss by about 3.4 ns (run
-  r30's tree database, placement parasitics). A 10 ns bound is refused by
+  budget of the port alone exceeds it, so they miss by 3.09 ns at TT and
+  2.89 ns at FF on run r31's final database (`signoff`'s timing reports). A 10 ns bound is refused by
   the limits, and a budget on each clock with the other cut leaves the
   crossing unbounded, which the constraint check refuses too.
 - Each partition carries about 5,400 hold buffers, most on scan paths between
