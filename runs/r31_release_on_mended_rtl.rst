@@ -108,7 +108,7 @@ The top's sign-off
 The top's build step passed in 14,347 s (tree stage on), and its scan
 shift simulation (1,445 s), floorplan check, bump check and withdrawn-shape
 check passed. ``signoff run signoff/zrop.toml -j 12 --release`` started at
-04:18 and had given these verdicts when the session ended:
+04:18 and had given these verdicts when it was stopped at landing:
 
 .. code-block:: text
 
@@ -125,6 +125,8 @@ check passed. ``signoff run signoff/zrop.toml -j 12 --release`` started at
    PASS  rtl          6 of 6 items passed, 2240 s
    PASS  macros       11 of 11 items passed, 3755 s
    PASS  placement    4 of 4 items passed, 4249 s
+   PASS  power        4 of 4 items passed, 5559 s
+   PASS  drc          3 of 3 items passed, 5624 s
 
 Its timing reports for three of the six mode and corner pairs were written
 (the verdicts of slack and electrical were not):
@@ -148,8 +150,8 @@ buffer. The shift-mode setup misses are ``scan_en``'s paths into
 What was not run
 ----------------
 
-- The verdicts of the top's slack, electrical, clocks, DRC, LVS, routing,
-  power, IR drop and record checks: the session ended first, and the run
+- The verdicts of the top's slack, electrical, clocks, LVS, routing, IR
+  drop and record checks: the session ended first, and the run
   was stopped.
 - The flat timing, clock skew and hand-off steps, which wait for the top's
   sign-off.
