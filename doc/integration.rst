@@ -14,8 +14,8 @@ and again on every rebuild up to run r31, whose shift mode times
 ``scan_en``). Run r31 took the top of the current RTL, which mends the L2
 response match and the STATUS idle term, through layout with no router
 violation and into sign-off, which passed DRC, power, equivalence, the grid
-and netlist simulation, among others, before the session ended, without a
-verdict on timing, LVS or IR drop.
+and netlist simulation, among others, and failed slack and electrical
+before the session ended, without a verdict on clocks, LVS or IR drop.
 Its timing reports read setup -115.5 ps at SS on one path (-34.6 ps next),
 hold -2.6 ps at FF and 229 pins over the slew limit. The last complete top
 sign-off, run r29's on RTL 4c10ce8, passed DRC, LVS, equivalence, the grid,

@@ -127,6 +127,16 @@ check passed. ``signoff run signoff/zrop.toml -j 12 --release`` started at
    PASS  placement    4 of 4 items passed, 4249 s
    PASS  power        4 of 4 items passed, 5559 s
    PASS  drc          3 of 3 items passed, 5624 s
+   FAIL  electrical   7 of 13 items passed, 6017 s
+           fail slew/func/SS: 228 pins over; worst wire25423/A 0.8412 ns (at most 0.32)
+           fail slew/func/TT: 26 pins over; fail slew/func/FF: 22 pins over (and the same in shift)
+   PASS  parasitics   3 of 3 items passed, 6020 s
+   FAIL  slack        33 of 39 items passed, 6024 s
+           fail setup/func/SS: -0.11549 ns, l2_rsp_tag[2] to u_engine.rsp_listed_reg/D; 107 of 32459 endpoints miss, by 1.051 ns in all
+           fail hold/func/FF: -0.002589 ns, u_engine.evict_pair[1127]_reg/QN to u_engine.u_evict_stage.u_ram/wd_in[103]; 2 of 32480 endpoints miss
+           fail setup/shift/SS: -3.4589 ns, scan_en to held_addr[4]_reg/SE; 78 of 47886 endpoints miss
+           fail setup/shift/TT: -3.0932 ns, scan_en to held_addr[4]_reg/SE
+   PASS  corners      11 of 11 items passed, 6025 s
 
 Its timing reports for three of the six mode and corner pairs were written
 (the verdicts of slack and electrical were not):
@@ -150,8 +160,8 @@ buffer. The shift-mode setup misses are ``scan_en``'s paths into
 What was not run
 ----------------
 
-- The verdicts of the top's slack, electrical, clocks, LVS, routing, IR
-  drop and record checks: the session ended first, and the run
+- The verdicts of the top's clocks, LVS, routing, IR drop and record
+  checks: the session ended first, and the run
   was stopped.
 - The flat timing, clock skew and hand-off steps, which wait for the top's
   sign-off.

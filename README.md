@@ -27,11 +27,13 @@ with the release bars (SIGNOFF PASS), its shift mode timing `scan_en` at
 10 ns, with the same timing figures as in run r09. The top was routed with
 no router violation and its ECO signal round ran to the end. Its `signoff`
 had passed size, design, structure, bench, equivalence, coverage, netlist
-simulation, crossings, mutants, grid, RTL match, macros, placement, power
-and DRC when the session ended, and had not yet given its slack,
-electrical, clock, LVS, routing, IR drop and record verdicts. Its timing reports read
-setup -115.5 ps at SS (one path from `l2_rsp_tag[2]`; the next is -34.6 ps),
-hold -2.6 ps at FF and 229 pins over the slew limit at SS. The last
+simulation, crossings, mutants, grid, RTL match, macros, placement, power,
+DRC, parasitics and corners, and failed slack and electrical, when the
+session ended, without a clock, LVS, routing, IR drop or record verdict.
+Setup misses by 115.5 ps at SS (107 endpoints, TNS -1.05 ns, the worst on
+one path from `l2_rsp_tag[2]`; the next is -34.6 ps), hold by 2.6 ps at FF
+(2 endpoints), the slew limit on 228 pins at SS, and the shift mode by
+3.46 ns at SS on `scan_en` into `reg_clk` (78 endpoints). The last
 complete top sign-off is run r29's (RTL 4c10ce8). See "Status" below and
 `runs/r31_release_on_mended_rtl.rst`.
 
