@@ -152,10 +152,12 @@ Scheduler and write buffers
 S1. The read-data register loads in every cycle after a read. No stage after
 schedule stalls.
 
-S2. The write of a quad issued in cycle t is in the write-back register in
-cycle t+4 and arrives at the write buffer of its bank b in that cycle. A fill
-word arrives in the cycle in which it is taken. In every cycle in which b is
-not read, the port register of b takes the oldest entry of the buffer, or the
+S2. The write of a quad issued in cycle t (the cycle in which the scheduler
+takes it from the input queue, cycle 4 of the specification's pipeline table
+for a row without contention) is in the write-back register in cycle t+4 and
+arrives at the write buffer of its bank b in that cycle. A fill word arrives
+in the cycle in which it is taken. In every cycle in which no read of b is
+issued, the port register of b takes the oldest entry of the buffer, or the
 arriving quad write if the buffer is empty. Every other arriving word enters
 the buffer at the end of its cycle, so a quad write that is not written at
 once is held from edge t+5. The write-buffer check refuses a read of b, by a

@@ -223,9 +223,9 @@ Write buffers and forwarding
 
 Each bank has a single port, so a quad costs one read cycle and one write
 cycle of its bank. A quad's write arrives at the bank's write buffer
-(``WB_ENTRIES`` entries) from the write-back register in cycle 8 (see
-`Pipeline and latency`_). In every cycle in which the bank is not read, its
-port register takes the oldest buffered word, or the arriving write if the
+(``WB_ENTRIES`` entries) from the write-back register in cycle 8, four
+cycles after its read is issued (see `Pipeline and latency`_). In every cycle
+in which no read of the bank is issued, its port register takes the oldest buffered word, or the arriving write if the
 buffer is empty. Any other write is held in the buffer from the next cycle.
 No entry is held from scheduling. A read is refused for its bank's write
 buffer only when that buffer is full and a quad write to the bank arrives in

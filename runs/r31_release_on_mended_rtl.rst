@@ -93,11 +93,11 @@ routed extraction and is now the worst by far (the next is -33.8 ps, at
      1    1.0   23.8   86.7 1588.2 v _58065_/Y (OA211x2_ASAP7_75t_L)
                             -114.6   slack (VIOLATED)
 
-The response tag now feeds the outstanding-bit lookup of ``rsp_listed``
-(2bcb558), whose hold miss the repair left (``hold left at
-u_engine.rsp_listed_reg/D at 5.6 ps, setup slack 9.4 ps``). A tree-stage
-hold cell and a delay cell of the signal round sit in series on the tag's
-trunk, and the second drives two loads over 8.8 fF once routed (177.7 ps),
+The response tag feeds the outstanding-bit lookup of ``rsp_listed``, whose
+hold miss the repair left (``hold left at u_engine.rsp_listed_reg/D at 5.6
+ps, setup slack 9.4 ps``). The path's cause is the two delay cells in series
+on the tag's trunk: a tree-stage hold cell and a delay cell of the signal
+round, and the second drives two loads over 8.8 fF once routed (177.7 ps),
 on a path that had 9.4 ps of setup slack on the repair's estimate. No fix has been run: a delay cell on
 the branch to ``rsp_listed_reg`` alone, in place of the one on the shared
 net, is the next step.

@@ -42,7 +42,7 @@ complete top sign-off is run r29's (RTL 4c10ce8). See "Status" below and
 | target | requirement | measured | source |
 |---|---|---|---|
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
-| west to east latency without contention | at most 12 cycles | 11 cycles (12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
+| west to east latency without contention | at most 12 cycles | 11 cycles (at most 12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r31 (each a rebuild from an empty build folder from r26 to r30; r30 and r31 with `scan_en` timed in the shift mode) |
 | top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO signal round: setup -115.5 ps at SS (one endpoint, `l2_rsp_tag[2]` into `u_engine.rsp_listed_reg`; next -34.6 ps), +27.5 ps at TT, hold -2.6 ps at FF and +10.4 ps at SS in the functional mode; the shift mode misses setup by 3.09 ns at TT on `scan_en` into `reg_clk` (see Status); from `signoff`'s slack check, FAIL (run r31); last complete top sign-off: setup -84.8 ps, hold -40.2 ps at FF (run r29) | run r31 (RTL 80fba99, commit 4f2d882); run r29 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
