@@ -22,6 +22,7 @@ FLOW_THREADS_zrop := 8
 # count (FLOW_THREADS_LEVEL_STAGE) wins over the level's.
 FLOW_THREADS_zrop_5_2_route := 14
 FLOW_THREADS_zrop_5_3_eco := 14
+FLOW_THREADS_zrop_5_4_final := 14
 
 # Nothing runs beside the partition's routing stages, since the top waits for its views, so they
 # take 12 threads. Its clock tree and global route keep 4, the count of its earlier signed-off runs.
@@ -132,10 +133,24 @@ $(eval $(call stamp_rule,$(1),5_2_route,build/$(1)/5_1_grt.odb flow/detail_route
 build/$(1)/5_2_route.odb build/$(1)/5_2_route.def &: build/$(1)/stamps/5_2_route.sha
 	$$(call run,$(1),5_2_route,$(FLOW_OPENROAD) flow/detail_route.tcl)
 
-# A level may have an ECO stage of its own (flow/eco_LEVEL.tcl).
+# A level may have an ECO stage of its own (flow/eco_LEVEL.tcl). A level with a final ECO stage
+# (flow/eco_LEVEL_final.tcl) keeps the ECO stage's filled database as 5_3_eco.*, and the final ECO
+# stage writes 6_final.* from it.
 $(eval $(call stamp_rule,$(1),5_3_eco,build/$(1)/5_2_route.odb $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/clock_balance.tcl flow/eco_fill.tcl flow/eco_rounds.tcl flow/eco_$(1)_signal.tcl) $(wildcard flow/cts_$(1)_*.tcl) flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+ifeq ($(wildcard flow/eco_$(1)_final.tcl),)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/stamps/5_3_eco.sha
 	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl))
+else
+build/$(1)/5_3_eco.odb build/$(1)/5_3_eco.def build/$(1)/5_3_eco.v &: build/$(1)/stamps/5_3_eco.sha
+	$$(call run,$(1),5_3_eco,$(FLOW_OPENROAD) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl))
+	mv build/$(1)/6_final.odb build/$(1)/5_3_eco.odb
+	mv build/$(1)/6_final.def build/$(1)/5_3_eco.def
+	mv build/$(1)/6_final.v build/$(1)/5_3_eco.v
+	cp build/$(1)/reports/eco_summary.txt build/$(1)/reports/eco_stage_summary.txt
+$$(eval $$(call stamp_rule,$(1),5_4_final,build/$(1)/5_3_eco.odb flow/eco_$(1)_final.tcl flow/eco_$(1)_signal.tcl flow/eco_rounds.tcl flow/eco_fill.tcl flow/extract.tcl flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/stamps/5_4_final.sha
+	$$(call run,$(1),5_4_final,$(FLOW_OPENROAD) flow/eco_$(1)_final.tcl)
+endif
 
 $(eval $(call stamp_rule,$(1),6_final,build/$(1)/6_final.odb flow/final.tcl scripts/layout_picture.py flow/corners.tcl flow/config_$(1).tcl $(FLOW_COMMON)))
 build/$(1)/6_final.spef build/$(1)/reports/final_summary.txt &: build/$(1)/stamps/6_final.sha
