@@ -98,9 +98,7 @@ hold miss the repair left (``hold left at u_engine.rsp_listed_reg/D at 5.6
 ps, setup slack 9.4 ps``). The path's cause is the two delay cells in series
 on the tag's trunk: a tree-stage hold cell and a delay cell of the signal
 round, and the second drives two loads over 8.8 fF once routed (177.7 ps),
-on a path that had 9.4 ps of setup slack on the repair's estimate. No fix has been run: a delay cell on
-the branch to ``rsp_listed_reg`` alone, in place of the one on the shared
-net, is the next step.
+on a path that had 9.4 ps of setup slack on the repair's estimate. The fix, delay cells on each load's own branch in place of the one on the shared net, is run r32's final ECO stage (``runs/r32_final_eco.rst``).
 
 The top's sign-off
 ------------------
@@ -157,12 +155,38 @@ FF runs from ``u_engine.evict_pair[1127]_reg`` into the evict staging
 buffer. The shift-mode setup misses are ``scan_en``'s paths into
 ``reg_clk`` under the locked crossing bound (listed in ``signoff/pending``).
 
+The rest of the top's sign-off
+------------------------------
+
+In the next session, with the machine kept, the four checks that had no
+verdict were run on r31's final database alone, in the same clone:
+``signoff run signoff/zrop.toml --only clocks,lvs,routing,ir -j 8 --out
+/var/cache/rel31/so_rest`` (a run with ``--only`` is no sign-off and cannot
+take the release bars). Excerpts of its report:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 3999 s
+   FAIL  clocks       16 of 17 items passed, 10212 s
+           fail pending/*: nothing fails under the pending row zrop:clocks: remove the row
+           port_skew/func/SS/clk: 0.030634 ns (at most 0.04545), lane_quad[127]_reg/CLK at 0.6274, mean 0.658; 0 of 1638 port registers over
+           port_skew/func/FF/clk: 0.0205 ns (at most 0.04545); slew/func/TT: 46.201 ps (at most 60)
+   PASS  ir           2 of 2 items passed, 10893 s
+           drop/VDD: 1.863 % (at most 2.5), 13 mV at clkpad_390; drop/VSS: 2.0221 % (at most 2.5), 14.2 mV at u_pipe3
+   PASS  routing      6 of 6 items passed, 11883 s
+           0 of 61455 signal nets open, 0 violations, 0 shorts, 0 nets above M7
+
+Every clock item passed: ``link_up_reg``'s port register skew, open since
+run r27, is gone (4e3c904 pads such registers on their own), and the only
+failure is the pending row that no longer has a miss under it, which is
+removed. With these, every check of the top has a verdict on r31's
+database: slack, electrical and record fail, the rest pass.
+
 What was not run
 ----------------
 
-- The verdicts of the top's clocks, LVS, routing, IR drop and record
-  checks: the session ended first, and the run
-  was stopped.
-- The flat timing, clock skew and hand-off steps, which wait for the top's
-  sign-off.
-- No fix of the ``rsp_listed_reg`` path has been tried.
+- The record check's verdict in a full run: it fails while any check
+  fails, and no run of the top has passed.
+- The flat timing, clock skew and hand-off steps on r31's databases; they
+  were run on run r32's instead.
+- The fix of the ``rsp_listed_reg`` path is run r32's final ECO stage.
