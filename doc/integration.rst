@@ -12,17 +12,14 @@ around it.
 The unit is not signed off. The partition passes sign-off in full (run r09,
 and again on every rebuild up to run r31, whose shift mode times
 ``scan_en``). Run r31 took the top of the current RTL, which mends the L2
-response match and the STATUS idle term, through layout with no router
-violation and into sign-off, which passed DRC, power, equivalence, the grid
-and netlist simulation, among others, and failed slack and electrical
-before the session ended, without a verdict on clocks, LVS or IR drop.
-Its timing reports read setup -115.5 ps at SS on one path (-34.6 ps next),
-hold -2.6 ps at FF and 229 pins over the slew limit. The last complete top
-sign-off, run r29's on RTL 4c10ce8, passed DRC, LVS, equivalence, the grid,
-IR drop and clock slew, and missed setup by 84.8 ps, hold by 27.0 ps at SS
-and 40.2 ps at FF, the slew limit on 4,005 pins and the port register skew
-limit on one register by 7.6 ps. Every measured figure below names its run.
-The misses are listed at the end.
+response match and the STATUS idle term, through layout and sign-off, and
+run r32 took r31's top through a final ECO stage and sign-off again. On
+r32's final database sign-off fails on slack (setup -38.5 ps at SS on
+``co_stall`` into the east port's ``co_cov`` registers, an L2 output by
+2.3 ps, and the shift mode on ``scan_en`` into ``reg_clk``) and on the
+slew limit (111 pins at SS); hold passes at every corner. DRC, LVS, routing, IR drop, the clock
+checks and the constraint checks pass on r32. Every
+measured figure below names its run. The misses are listed at the end.
 
 Outline and pins
 ----------------
@@ -119,7 +116,7 @@ their drops add.
 level          share  measured                                        run
 ============== ====== =============================================== ============
 stencil_pipe   0.5%   0.43%                                           r09, r22
-zrop           2.5%   VDD 1.86% (13.0 mV at ``clkpad_4``),            r26
+zrop           2.5%   VDD 1.86% (13.0 mV at ``clkpad_390``),          r31
                       VSS 2.02% (14.2 mV at ``u_pipe3``)
 ============== ====== =============================================== ============
 
@@ -156,28 +153,28 @@ rows marked open miss their limit.
      - run
      - status
    * - ``clk`` pin to the top's port registers, mean
-     - 669.7 ps at SS, 520.9 ps at TT, 435.6 ps at FF
-     - r29
+     - 658.0 ps at SS, 510.1 ps at TT, 425.4 ps at FF
+     - r31
      - passes
    * - skew at the top's port registers (limit 45.5 ps)
-     - 53.1 ps at SS on ``link_up_reg``; 41.3 ps at TT, 34.9 ps at FF
-     - r29
-     - open at SS
+     - 30.6 ps at SS, 22.5 ps at TT, 20.5 ps at FF
+     - r31
+     - passes
    * - clock slew (limit 60 ps)
-     - 48.6 ps
-     - r29
+     - 46.2 ps at TT
+     - r31
      - passes
    * - partitions' registers against the top's, flat (limit 45 ps)
-     - 1.6 to 33.2 ps late at SS, 4.8 ps early to 8.1 ps late at FF
-     - r29
+     - 11.0 ps early to 4.2 ps late at SS, 14.4 to 0.2 ps early at FF
+     - r32
      - passes
    * - partitions' memories against the top's registers, flat
-     - 21.8 to 54.0 ps late at SS (pipes 0 and 2 over), 9.4 to 22.2 ps late at FF
-     - r29
-     - open at SS
+     - 9.2 to 24.3 ps late at SS, 0.6 ps early to 13.5 ps late at FF
+     - r32
+     - passes
    * - staging buffer clock pins against the top's registers
-     - 31.5 ps late at SS, 8.8 ps late at FF (padded past the mean in r29's ECO)
-     - r29
+     - 2.2 ps late at SS, 1.2 ps late at FF
+     - r32
      - passes
    * - partition clock pin to its latest register, from its timing view
      - 326.1 ps at SS, 200.4 ps at FF
@@ -191,15 +188,15 @@ rows marked open miss their limit.
      - 309 ps, 69 ps and 42 ps at SS, clock slew 35 ps
      - r09
      - passes
-   * - ``reg_clk`` insertion and skew
-     - no figure in any run record, and no miss reported by sign-off
-     - r26
-     - not measured
+   * - ``reg_clk`` pin to the port registers, mean, and their skew
+       (limit 200 ps)
+     - 71.8 ps and 1.2 ps at SS, 40.7 ps and 0.8 ps at FF
+     - r31
+     - passes
 
 Note that sign-off counts the top's port budgets from the mean over the
-top's own registers (672.1 ps at SS, run r27), while flat timing over every
-register, partitions included, reads a mean of 631.1 ps. Both will change when the top
-closes.
+top's own port registers (658.0 ps at SS, run r31), while flat timing over
+every register, partitions included, reads a mean of 654.2 ps (run r32).
 
 Resets
 ------
@@ -390,8 +387,8 @@ macro power has not been traced to its source.
 Open items
 ----------
 
-These rows stand in ``signoff/pending`` with the figures of run r27 (RTL
-4c10ce8), the last run in which the top went through sign-off.
+These rows stand in ``signoff/pending`` with the figures of run r32 (RTL
+80fba99), the last run in which the top went through sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -401,41 +398,30 @@ These rows stand in ``signoff/pending`` with the figures of run r27 (RTL
      - figure
      - cause
    * - ``zrop:slack``
-     - setup -90.5 ps at SS (147 endpoints, TNS -2.7 ns), hold -24.5 ps at
-       SS, -9.4 ps at TT and -10.1 ps at FF, the same in shift
-     - The worst setup path runs through a repair buffer that the ECO put
-       200 um from its load. The worst hold paths at SS run from
-       ``l2_rsp_data`` inputs into their capture registers, which the ECO's
-       hold repair has not delayed. It held both nets of each input (found
-       in run r28, changed in the flow since), and with the net free it
-       still left the worst at -24.3 ps in trial r28b, for a reason not yet
-       found. At FF the worst is a
-       scan path into ``u_core_reset.aligned_rst_n_reg``.
-   * - ``zrop:clocks``
-     - port register skew 51.1 ps at SS on ``link_up_reg``, against
-       45.45 ps
-     - ``link_up_reg`` stands beside its pin on the north edge, and its
-       branch comes out early; not yet looked into.
+     - setup -38.5 ps at SS in the functional mode (85 endpoints, TNS
+       -0.71 ns), output ``l2_req_data[208]`` -2.3 ps; hold passes at every
+       corner; the shift mode misses setup by 3.46 ns at SS on ``scan_en``
+       into the scan enables of chain 20's ``reg_clk`` flops (78 endpoints)
+     - The functional misses run from ``co_stall``, which arrives 410 ps
+       into the cycle by its port budget, through about ten gates of the
+       east port's select into ``co_cov``. The shift-mode misses follow
+       from the locked limits: every clock crossing is bounded by 909 ps,
+       in the shift mode too, and ``scan_en``'s locked 3.0 ns shift budget
+       alone exceeds that bound.
    * - ``zrop:electrical``
-     - 221 pins over the 320 ps slew limit at SS (worst 717.6 ps), 55 at TT
-       and 37 at FF, in both modes
-     - Left by the ECO stage's kept first signal round.
+     - 111 pins over the 320 ps slew limit at SS (worst 963.8 ps), 23 at TT
+       and 20 at FF
+     - 22, the worst among them, are inputs of long-wire buffers on nets
+       that cross the pipe row, where no buffer can stand over a partition;
+       others are outputs of small inverters driving the partitions'
+       ``fd_data`` pins. Why the repair leaves them is not yet found.
    * - ``zrop:record``
      - no passing run of the top to record
      - Follows from the rows above.
    * - ``flat_timing``
-     - setup -90.5 ps at SS, hold -30.5 ps at FF in the functional mode and
-       -13.9 ps at FF in shift
-     - The paths of ``zrop:slack``. The flat port budgets count from the
-       mean of every register, partitions included, which is earlier than
-       the top's own mean, so the inputs' hold reads worse than sign-off's.
-   * - ``clock_skew``
-     - partitions' registers 47.4 to 76.8 ps (SS) and 29.7 to 55.3 ps (FF)
-       before the top's, against 45 ps
-     - The pipe clock pins were padded toward the top's mean less the
-       partition's latest register (326.1 ps at SS), which lies 51 ps past
-       the mean of its registers (275.4 ps). The flow now pads to the mean;
-       no sign-off run has used it yet.
+     - setup -34.8 ps at SS in the functional mode; hold +0.4 ps at FF in
+       both modes (passing)
+     - The paths of ``zrop:slack``.
 
 Hand-off views
 --------------
@@ -546,29 +532,29 @@ clock arrives 33 ps later than that of ``s7_references[59]_reg``, which
 sign-off names. The shift mode now leaves ``scan_en`` free, and its hand-off
 files have not been written or read back since.
 
-The top's views were built by ``make signoff`` from run r29's routed
-database, which is not signed off and had no ECO signal round (step
-``handoff``, 836 s for both levels, manifest naming commit f10145f and run
-r29). The LEF was read back as a 528.066 x 329.940 um macro with 777
-``qi_`` pins on the west edge, 69 ``co_`` pins on the east edge, 555 ``l2_``
-pins on the north edge and 126 pins on the south edge (``clk``, ``reg_``,
-the resets and ``scan_``), on M4 and M5, and ``VDD`` (POWER) and ``VSS``
-(GROUND) on M9 (42 shapes each). ``clk`` and ``reg_clk`` are clock pins at
-every corner, with 3.68 fF and 2.50 fF at SS.
+The top's views were built by ``make handoff HANDOFF_RUN=r32`` from run
+r32's final database, which is not signed off (2,160 s for both levels,
+manifest naming commit 3c46eae and run r32). The LEF was read back as a
+528.066 x 329.940 um macro with 777 ``qi_`` pins on the west edge, 69
+``co_`` pins on the east edge, 555 ``l2_`` pins on the north edge and 126
+pins on the south edge (``clk``, ``reg_``, the resets and ``scan_``), on M4
+and M5, and ``VDD`` (POWER) and ``VSS`` (GROUND) on M9 (42 shapes each).
+``clk`` and ``reg_clk`` are clock pins at every corner, with 3.68 fF and
+3.47 fF at SS.
 
 =============================== ========= ========= =========
-top read-back, r29 (ps)         SS        TT        FF
+top read-back, r32 (ps)         SS        TT        FF
 =============================== ========= ========= =========
-``co_stall`` setup, rise        -256.13   -207.16   -173.26
-``co_stall`` setup, fall        -227.32   -189.44   -160.47
-``clk`` to ``qi_stall``, rise   1113.26   842.66    684.30
-``clk`` to ``qi_stall``, fall   1129.56   850.37    689.67
+``co_stall`` setup, rise        -242.28   -199.98   -167.96
+``co_stall`` setup, fall        -245.66   -200.66   -167.55
+``clk`` to ``qi_stall``, rise   1087.90   830.57    681.05
+``clk`` to ``qi_stall``, fall   1106.68   835.83    681.64
 =============================== ========= ========= =========
 
 These arcs count from the ``clk`` pin through the top's whole clock tree, so
-the output arcs include its insertion delay (669.7 ps mean at SS). The
-views show the setup misses of this database (402 endpoints in
-``signoff``). In every Liberty view, ``VDD`` and
+the output arcs include its insertion delay (658.0 ps mean at the port
+registers at SS, run r31). The views show the setup misses of this database
+(85 endpoints in ``signoff``). In every Liberty view, ``VDD`` and
 ``VSS`` are plain input pins rather than supply pins, and
 ``reg_wdata[31:24]`` and ``reg_rdata[31:24]`` have no arcs, because the
 register port does not use those bits. The Liberty area is the cells' area,

@@ -29,7 +29,9 @@ final database was written from) on that round's extraction, and trial
 r29b's tree and global route like r27's, and r30's like r28's, trial t30a's
 tree stage like r27's, and r31's like r28's, with its ECO signal round
 (stage "eco rnd 1", the round its final database was written from) on that
-round's extraction.
+round's extraction, and r32's top, its final ECO stage's second signal round
+(stage "eco rnd 2", the round its final database was written from) on that
+round's extraction and by ``signoff`` on the final database.
 Hold is at FF, except in r27's sign-off row, whose worst hold is at SS (-10.1 ps at FF), and in the routed rows of r28 and r29 and r29's "eco clk 2" row, the worst of SS and FF. Overflow is global route's total, DRC the router's count.
 
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
@@ -107,6 +109,8 @@ r31   zrop         cts       -67.4      -5.948     +0.3      n/a      n/a    58,
 r31   zrop         grt       -47.5      -4.4       -12.2     0        n/a    58,699   80fba99
 r31   zrop         route     -81.7      -10.3      -46.3     0        0      58,699   80fba99
 r31   zrop         eco rnd 1 -114.6     -1.0       -2.6      n/a      0      59,749   80fba99
+r32   zrop         eco rnd 2 -36.7      -0.6       +4.9      n/a      0      59,865   80fba99
+r32   zrop         signoff   -38.5      -0.71      +4.6      n/a      0      59,865   80fba99
 ===== ============ ========= ========== ========== ========= ======== ====== ======== ======================
 
 Cell area at placement: r05 10,480 um2 and r07 10,653 um2, both at 54%
@@ -228,7 +232,14 @@ Records
   RTL and constraints, the partition's build and the top's stages to
   placement taken from r30 and t30a by their content stamps, the ECO signal
   round's full reroute at once (0 violations), the hold cell on the L2
-  response tag that became the worst path, and the top's sign-off.
+  response tag that became the worst path, and the top's sign-off, its
+  clocks, LVS, routing and IR drop verdicts from a second run.
+- ``r32_final_eco.rst``: run r32, the top's final ECO stage on r31's
+  databases (the shared delay cell split, a second signal round with its
+  full reroute: setup from -114.6 ps to -36.7 ps, hold from -2.6 ps to
+  +4.9 ps, slew pins from 228 to 111), its sign-off, flat timing, clock
+  skew and hand-off views.
+- ``pictures/zrop_route_r32.png``: run r32's final top.
 
 Mutant survivors
 ----------------

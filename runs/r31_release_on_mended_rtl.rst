@@ -180,13 +180,15 @@ Every clock item passed: ``link_up_reg``'s port register skew, open since
 run r27, is gone (4e3c904 pads such registers on their own), and the only
 failure is the pending row that no longer has a miss under it, which is
 removed. With these, every check of the top has a verdict on r31's
-database: slack, electrical and record fail, the rest pass.
+database except sdc, constrained, exceptions, levels, goals, faults and
+record, which the stopped release run had not reached: slack and
+electrical fail, the rest pass.
 
 What was not run
 ----------------
 
-- The record check's verdict in a full run: it fails while any check
-  fails, and no run of the top has passed.
+- The sdc, constrained, exceptions, levels, goals, faults and record
+  checks on r31's database.
 - The flat timing, clock skew and hand-off steps on r31's databases; they
   were run on run r32's instead.
 - The fix of the ``rsp_listed_reg`` path is run r32's final ECO stage.

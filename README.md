@@ -11,9 +11,9 @@ engine moves tiles to and from the L2 over a 256-bit credit link, through two
 through a register port on its own 250 MHz clock. The top level `zrop` holds
 four hardened `stencil_pipe` partitions.
 
-![Routed top](runs/pictures/zrop_route_r31.png)
+![Routed top](runs/pictures/zrop_route_r32.png)
 
-The routed top (run r31): the four `stencil_pipe` partitions (dark grey) in
+The routed top (run r32): the four `stencil_pipe` partitions (dark grey) in
 a row, the distributor in the west column (blue), the pipe links above their
 pipes (pink), the fill and evict engine (brown) and the collector (green) in
 the north strip with the two staging buffers in its north-east corner, the
@@ -22,20 +22,21 @@ buffers in black.
 
 The design is **not signed off**, and release 1.0 has not been declared.
 Run r31 took both levels of the current RTL (80fba99) and constraints
-through layout and into `signoff`. The partition passes `signoff` in full
-with the release bars (SIGNOFF PASS), its shift mode timing `scan_en` at
-10 ns, with the same timing figures as in run r09. The top was routed with
-no router violation and its ECO signal round ran to the end. Its `signoff`
-had passed size, design, structure, bench, equivalence, coverage, netlist
-simulation, crossings, mutants, grid, RTL match, macros, placement, power,
-DRC, parasitics and corners, and failed slack and electrical, when the
-session ended, without a clock, LVS, routing, IR drop or record verdict.
-Setup misses by 115.5 ps at SS (107 endpoints, TNS -1.05 ns, the worst on
-one path from `l2_rsp_tag[2]`; the next is -34.6 ps), hold by 2.6 ps at FF
-(2 endpoints), the slew limit on 228 pins at SS, and the shift mode by
-3.46 ns at SS on `scan_en` into `reg_clk` (78 endpoints). The last
-complete top sign-off is run r29's (RTL 4c10ce8). See "Status" below and
-`runs/r31_release_on_mended_rtl.rst`.
+through layout and `signoff`. The partition passes `signoff` in full with
+the release bars (SIGNOFF PASS), its shift mode timing `scan_en` at 10 ns.
+Run r32 took r31's top through a final ECO stage (a shared delay cell split
+and a second signal round, both on the routed database) and through
+`signoff` again with the release bars, which ran every check (13,926 s):
+25 passed, DRC, LVS, routing, IR drop, equivalence, netlist simulation,
+crossings, constraints and exceptions among them, and slack, electrical,
+clocks (only on a pending row that no longer had a miss under it, since
+removed) and record failed.
+Setup misses by 38.5 ps at SS (85 endpoints, TNS -0.71 ns, `co_stall` into
+the east port's `co_cov` registers), an L2 output by 2.3 ps, the slew limit
+on 111 pins at SS, and the shift mode by 3.46 ns at SS on `scan_en` into
+`reg_clk` (78 endpoints), which the locked limits allow no constraint to
+meet (see "Status"). Hold passes at every corner. See "Status" below,
+`runs/r31_release_on_mended_rtl.rst` and `runs/r32_final_eco.rst`.
 
 ## Targets and measured results
 
@@ -44,15 +45,15 @@ complete top sign-off is run r29's (RTL 4c10ce8). See "Status" below and
 | sustained rate | at least 3.2 quads a cycle | 3.68 quads a cycle (the specification's workload, all hits in its measured window) | bench run `workload`, `make bench` and `signoff --only bench`, a2cf2d7 and 4c10ce8 |
 | west to east latency without contention | at most 12 cycles | 11 cycles (at most 12 for rows presented in a `co_stall` cycle) | bench run `latency`, a2cf2d7 and 4c10ce8 |
 | partition timing | 909 ps at SS with OCV, hold at FF | setup +0.7 ps (SS), hold +4.6 ps (FF), both modes, extracted | `signoff`, runs r09 to r31 (each a rebuild from an empty build folder from r26 to r30; r30 and r31 with `scan_en` timed in the shift mode) |
-| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the ECO signal round: setup -115.5 ps at SS (one endpoint, `l2_rsp_tag[2]` into `u_engine.rsp_listed_reg`; next -34.6 ps), +27.5 ps at TT, hold -2.6 ps at FF and +10.4 ps at SS in the functional mode; the shift mode misses setup by 3.09 ns at TT on `scan_en` into `reg_clk` (see Status); from `signoff`'s slack check, FAIL (run r31); last complete top sign-off: setup -84.8 ps, hold -40.2 ps at FF (run r29) | run r31 (RTL 80fba99, commit 4f2d882); run r29 |
+| top timing | 909 ps at SS with OCV, hold at FF | routed, extracted, after the final ECO stage: setup -38.5 ps at SS (85 endpoints, `co_stall` into `co_cov[51]_reg`), +87.1 ps at TT, output `l2_req_data[208]` -2.3 ps at SS; hold +4.6 ps at FF, +8.1 ps at TT, +11.9 ps at SS; the shift mode misses setup by 3.46 ns at SS on `scan_en` into `reg_clk` (see Status); `signoff`'s slack check, FAIL (run r32); before that stage: setup -115.5 ps, hold -2.6 ps at FF (run r31) | runs r32 (RTL 80fba99, commit 3c46eae) and r31 |
 | partition cells | about 26,000 | 25,922 after synthesis (`WB_ENTRIES` 3), 35,030 routed | run r09 |
-| top cells | about 42,000 planned, at most 84,000 | 41,264 after synthesis, 58,699 after the clock tree, 59,749 routed | run r31 |
-| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.5% (top, routed) | runs r09, r31 |
+| top cells | about 42,000 planned, at most 84,000 | 41,264 after synthesis, 58,699 after the clock tree, 59,865 routed | runs r31, r32 |
+| SLVT share | at most 32% of cells | 8.8% (partition, routed), 6.5% (top, routed) | runs r09, r32 |
 | partition utilization | 53% | 54.3% at placement, 58.7% routed, of a 94.99 x 215.73 um partition | run r09 |
 | top outline | rectangle about 1.6:1, channels at most 12 um | 528.07 x 329.94 um (1.60:1, `die_aspect` 1.6005), channels 10.85 um | floorplan of runs r12 to r27 |
-| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r29 |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 2.02% at the top (14.2 mV), with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r29 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r29 |
+| routing layers | partition M1 to M6, top to M7, M8 and M9 power | partition passes `routing` with M6 at the top; top passes `routing` to M7 | runs r09, r32 |
+| static IR drop | 3% per rail, 0.5% partition and 2.5% top | 0.43% in the partition; 2.02% at the top (14.2 mV), with 16 um bump pads on a 50 um pitch for each rail | `signoff`, runs r09 and r32 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (LVS traced to the cells' pins, as the kit has no LVS deck) | runs r09, r32 |
 | withdrawn `fakeram_256x128` | in no netlist | none found | `scripts/check_withdrawn.sh` |
 | mutants | 26 of 30, 14 of 20 in control | 28/30, 17/20 (partition, 8b8b6a2); 29/30, 18/20 (top, 890e450) | `signoff --only mutants`; top in run r23 |
 | coverage | 90% of lines and branches | 99.7% / 99.2% (partition, 8b8b6a2); 99.8% / 99.4% (top, 890e450) | `signoff --only coverage`; top in run r23 |
@@ -76,7 +77,7 @@ holds the floorplan, scan and withdrawn-shape rules with
 | command | what it does |
 |---|---|
 | `make pipe` | partition: platform copy, synthesis, floorplan, scan swap, grid, placement, clock tree, routing, ECO, GDS and its hand-off views (LEF, Liberty at SS, TT and FF) |
-| `make top` | top level on the partition's views, to GDS |
+| `make top` | top level on the partition's views, to GDS; after its ECO stage, a final ECO stage splits delay cells that a failing setup path shares and runs a second signal round on the routed database (`flow/eco_zrop_final.tcl`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, the project's own scripts below and `make handoff`; hours, not in CI. `SIGNOFF_STEP_JOBS=3` runs independent steps side by side, `SIGNOFF_JOBS` sets each step's threads (8), `SIGNOFF_RUN` names the run in the hand-off manifest, and `SIGNOFF_RELEASE=1` runs both levels' sign-off with `--release`, where any pending item fails |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of both levels, read back and listed in a manifest, under `build/handoff` |
 | `make bench` | every testbench run in Verilator, outside `signoff` |
@@ -132,11 +133,14 @@ passing at both levels with the rate and latency goals met, its core-reset
 sweep now covering every cycle around link-up; mutants (both levels above the
 bars) and coverage (above 99% at both levels) in CI; the partition routed,
 with its views, and signed off in full in both modes (SIGNOFF PASS, runs r09
-to r31, the same timing figures each time); the top of RTL 4c10ce8 routed to GDS and
-run through `signoff` in full (runs r25 to r27), with DRC, LVS, equivalence, RTL
-match, netlist simulation, crossings, structure, constraints, exceptions,
-grid, macros, placement, routing, power, static IR drop and clock slew
-passing; one `make signoff` from an empty build folder (run r26, 3 hours
+to r31, the same timing figures each time); the top of RTL 4c10ce8 routed
+to GDS and run through `signoff` in full (runs r25 to r27), with DRC, LVS,
+equivalence, RTL match, netlist simulation, crossings, structure,
+constraints, exceptions, grid, macros, placement, routing, power, static IR
+drop and clock slew passing; the top of the current RTL (80fba99) routed to
+GDS and through every `signoff` check but sdc, constrained, exceptions,
+levels, goals, faults and record (run r31: all of them passing but slack
+and electrical, clocks, LVS, routing and IR drop included); one `make signoff` from an empty build folder (run r26, 3 hours
 41 minutes with `SIGNOFF_STEP_JOBS=3`), in which the scan shift simulation
 through every chain of both levels, the four-state reset simulation, the
 floorplan checks, the withdrawn-shape check and `make handoff` at both
@@ -144,22 +148,27 @@ levels pass (again in run r27); the cache map check in `make bench`; and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing. On run r31's final database (RTL 80fba99), the
-  slack and electrical checks of `signoff` fail with setup -115.5 ps at SS
-  (107 endpoints, TNS -1.05 ns), the worst on one path (`l2_rsp_tag[2]` into
-  `u_engine.rsp_listed_reg`; the next worst is -34.6 ps, `co_stall` into
-  `co_cov[43]_reg`), hold -2.6 ps at FF (`u_engine.evict_pair[1127]_reg`
-  into the evict staging buffer) and 228 pins over the slew limit at SS.
-  The top's scan shift simulation, floorplan check and withdrawn-shape
-  check passed in r31; its flat timing, clock skew and hand-off were not
-  reached. Run r29 (RTL 4c10ce8, commit f10145f, every step
-  from an empty build folder) ended, on its ECO clock round database, at
-  -84.8 ps of setup at SS (402 endpoints, TNS -8.0 ns), -27.0 ps of hold at
-  SS and -40.2 ps at FF, 4,005 pins over the slew limit, 4 over the
-  capacitance limit, and `link_up_reg` 53.1 ps early on the port registers'
-  mean (limit 45.45 ps), with no router violation. `signoff` ends SIGNOFF
-  FAIL with the release bars and 25 checks passed. Run r27, whose ECO
-  signal round ran, read -90.5 ps, -24.5 ps and 221 slew pins.
+- The top misses timing. On run r32's final database (RTL 80fba99, r31's
+  top after the final ECO stage), `signoff`'s slack check fails with setup
+  -38.5 ps at SS (85 endpoints, TNS -0.71 ns), all on `co_stall` into the
+  east port's `co_cov` registers: `co_stall` arrives 410 ps into the cycle
+  by its port budget and passes about ten gates of the east port's select.
+  An L2 output (`l2_req_data[208]`) misses by 2.3 ps. Hold passes at every
+  corner (+4.6 ps at FF). Its electrical check fails on 111 pins over the
+  slew limit at SS (23 at TT, 20 at FF). 22 of them, the worst (963.8 ps)
+  among them, are inputs of long-wire buffers whose nets cross the pipe
+  row, where no buffer can stand over a partition; one such net runs from
+  the north strip to the south edge and back. Others are outputs of small
+  inverters that drive the partitions' `fd_data` pins, and gate inputs.
+  Why the signal round's slew repair leaves them is not yet found. Flat timing (r32) reads
+  -34.8 ps of setup at SS and +0.4 ps of hold at FF in both modes, and
+  `clock_skew.tcl` finds every partition's registers and memories within
+  the 45 ps limit of the top's registers (-11.0 to +24.3 ps at SS, -14.4 to +13.5 ps at FF).
+  Before the final ECO stage (run r31) the top read -115.5 ps of setup,
+  -2.6 ps of hold at FF and 228 slew pins; over two runs (the release run,
+  stopped at the session's end, and `--only` for clocks, LVS, routing and
+  IR drop) r31's `signoff` passed every check it reached but slack and
+  electrical.
 - Clock tree. The routed r26 tree drove its register tree and its gate tree
   over the pipe row by two unbuffered 218 um wires below the point where
   they part (245 ps and 159 ps), which left the free registers 45 to 60 ps
@@ -170,50 +179,42 @@ Open, each with its figure in `signoff/pending`:
   wire itself still takes 167 ps, and the tree below it is 511 ps deep to a
   free flop, so the 5% derates still cost about 50 ps on paths between
   branches. A wide or repeated trunk and a shallower tree are not tried.
-- ECO stage. One signal round. Its incremental detailed route of the
-  changed nets lost an unchanged pin's access point (DRT-1231) in four runs
-  in a row (r28, trial r29a, r29, r30), on a different pin in r30, and the
-  cause is not found. The round now routes every net globally and reroutes
-  every signal net at once (4f2d882). In run r31 that took about an hour
-  and ended with 0 violations: TNS went from -10.3 ns routed to -1.0 ns and
-  hold from -46.3 ps to -2.6 ps, with 228 pins over the slew limit, but one
-  path from `l2_rsp_tag[2]` into `u_engine.rsp_listed_reg`, with a tree
-  hold cell and a signal-round delay cell in series on the tag's net, went
-  from +9.4 ps on the repair's estimate to -114.6 ps routed (the next worst
-  is -33.8 ps). No fix for it has been run. The delay cells in front of the
-  hold misses that the repair leaves (f1d84a1) took hold before routing
-  from -46.3 ps to +3.6 ps in r31. b304690 pads a memory clock only when it
-  is early by more than half a pad; no memory was padded in r31.
-- Flat timing (r29) agrees with sign-off: -84.8 ps of setup, -40.2 ps of
-  hold in both modes. `clock_skew.tcl` (r29) finds every partition's
-  registers within 45 ps of the top's (+1.6 to +33.2 ps at SS), so padding
-  the pipe pins to the mean of the partition's registers (badf34e) closed
-  that miss, but the memories of pipes 0 and 2 sit 54.0 and 49.0 ps late at
-  SS, because the second clock round padded those two pins 11 to 16 ps past
-  its target.
-- `link_up_reg` hangs straight on an inner node of the tree, whose latest
-  sink lies deeper, so the balancing left it early. Commit 4e3c904 pads
-  such registers on their own (trial r29b: on the tree estimate from 579.9
-  to 622.9 ps against a mean of 624.2 ps; tree and global route only).
+  The port register skew at the top is 30.6 ps at SS (limit 45.45 ps, run
+  r31), since 4e3c904 pads registers that hang on an inner node of the tree
+  on their own.
+- ECO stages. The ECO stage runs one signal round, and a final ECO stage
+  (`flow/eco_zrop_final.tcl`, 3c46eae) takes its filled database, splits
+  every delay cell that drives several loads on a failing setup path
+  (each load gets delay cells of its own while its hold needs them), and
+  runs the signal round a second time. Each signal round reroutes every
+  signal net at once (4f2d882), because the incremental detailed route of
+  the changed nets lost an unchanged pin's access point (DRT-1231) in four
+  runs in a row, for a cause not found. In run r32 the final stage took
+  4,133 s: the split took r31's worst path (`l2_rsp_tag[2]` into
+  `u_engine.rsp_listed_reg`, through one HB4xp67 shared with
+  `u_engine.rsp_beat[2]_reg`) from -114.6 ps to +24.1 ps on estimates, and
+  the second round routed with 0 violations at -36.7 ps of setup, +4.9 ps
+  of hold and 111 slew pins. The delay-cell insertion of the final stage
+  repeats that of the signal round (found by a duplicate-code scan), kept
+  so that the ECO stage's inputs, and r31's databases, stay as they were.
 - Release 1.0 is not declared. Two release runs were made: r28 was stopped
   in the top's ECO stage for time, and r29 ran every step (about 5 hours
   25 minutes: partition build 2,214 s, top build 9,434 s, top `signoff`
   7,191 s) but its top's final database came from the ECO's clock rounds
   after the out-of-memory killer stopped the signal round, so a rebuild of
-  its commit would not give it. The top's global route again did not repeat
-  an earlier run's from the same tree figures. Run r30 started as a third
-  release run, but its working tree was moved to the mending commits before
-  their steps read them, and its top did not finish in the session. Run r31
-  (`make signoff` with the release bars) took the partition's build from
-  r30 and the top's stages up to placement from trial t30a, because every
-  input of those stages was the same by content, and ran the rest, the
-  top's tree stage on, at the pinned thread counts. It is therefore not a
-  rebuild from an empty build folder.
-- `make handoff` built the views of both levels from run r29's databases,
-  which are not signed off at the top, and read them back (figures in the
-  integration notes). The Liberty views carry no OCV
-  derate or clock uncertainty, and the top's shift-mode SDC files name a
-  later reference register than `signoff` does (see the integration notes).
+  its commit would not give it. Run r30 started as a third release run, but
+  its working tree was moved to the mending commits before their steps read
+  them. Run r31 (`make signoff` with the release bars) took the partition's
+  build from r30 and the top's stages up to placement from trial t30a, and
+  run r32 took every stage up to the ECO stage from r31, because every
+  input of those stages was the same by content; neither is a rebuild from
+  an empty build folder.
+- `make handoff` built the views of both levels from run r32's databases
+  (2,160 s, manifest naming commit 3c46eae), which are not signed off at the top,
+  and read them back (figures in the integration notes). The Liberty views carry
+  no OCV derate or clock uncertainty, and the top's shift-mode SDC files
+  name a later reference register than `signoff` does (see the integration
+  notes).
 - Synthesis merges the `l2_link_up` pin register with `link_up` despite its
   keep attribute. With the register fixed beside its pin the output path
   does not fail, but its other loads reach across the die.
